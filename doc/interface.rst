@@ -1,0 +1,149 @@
+wuppertal-tee interface
+=======================
+
+This page gives what you see at the block's ports and registers. The data flow
+and the algorithms behind it are in :doc:`specification`.
+
+Ports
+-----
+
+========================== ===== ====== ========== =================================
+Port                       Dir   Width  Clock      Function
+========================== ===== ====== ========== =================================
+``core_clk``               in    1                 core clock, 127.5 MHz
+``core_rst_n``             in    1      async      core reset, active low
+``aclk``                   in    1                 control clock, 63.75 MHz
+``aresetn``                in    1      async      control reset, active low
+``rx0_clk``                in    1                 lane 0 clock, 100 MHz
+``rx0_rst_n``              in    1      async      lane 0 reset, active low
+``rx0_hit_valid``          in    1      rx0_clk    lane 0 hit strobe
+``rx0_hit_data``           in    64     rx0_clk    lane 0 hit word
+``rx1_clk``                in    1                 lane 1 clock, 100 MHz
+``rx1_rst_n``              in    1      async      lane 1 reset, active low
+``rx1_hit_valid``          in    1      rx1_clk    lane 1 hit strobe
+``rx1_hit_data``           in    64     rx1_clk    lane 1 hit word
+``ev_valid``               out   1      core_clk   entry event valid
+``ev_ready``               in    1      core_clk   entry event ready
+``ev_data``                out   64     core_clk   entry event
+``s_axi_*``                            aclk       AXI4-Lite slave, 16-bit address,
+                                                  32-bit data
+``scan_en``                in    1                 scan shift enable
+``scan_mode``              in    1                 scan mode
+``scan_in``                in    16                scan chain inputs
+``scan_out``               out   16                scan chain outputs
+========================== ===== ====== ========== =================================
+
+The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awprot[2:0]``,
+``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_araddr[15:0]``, ``s_axi_arprot[2:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. ``awprot`` and ``arprot`` are not
+used.
+
+Hit lanes
+---------
+
+A hit is taken on each rising edge of the lane clock on which
+``rxN_hit_valid`` is 1. The lane has no back-pressure: a hit that finds the
+lane FIFO full, or that arrives while the lane is in reset, is dropped and
+counted in ``LANE0_DROPS`` or ``LANE1_DROPS``. The hit word is
+``{column[8:0], row[8:0], toa[31:0], tot[13:0]}`` from bit 63 down.
+
+Entry events
+------------
+
+An event is transferred on a rising edge of ``core_clk`` on which ``ev_valid``
+and ``ev_ready`` are both 1. ``ev_valid`` and ``ev_data`` hold until the
+transfer. Events leave in an order that the block chooses: compare them as a
+set.
+
+========= ======== ============================================================
+Bits      Field    Meaning
+========= ======== ============================================================
+63:55     x        entry pixel column
+54:46     y        entry pixel row
+45:42     sub_x    sub-pixel column offset, sixteenths of a pixel
+41:38     sub_y    sub-pixel row offset, sixteenths of a pixel
+37:36     bin      energy bin
+35        early    the track was closed early because every engine was open
+34        overflow the track had more than 32 pixels and hits were dropped
+33:32     reserved reads 0
+31:0      toa      ``toa`` of the track's first hit
+========= ======== ============================================================
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address. Writes honour
+``s_axi_wstrb``. An access to an address that the table does not list gets
+DECERR, with read data 0.
+
+====== =============== ===== ========== ==========================================
+Offset Name            Type  Reset      Function
+====== =============== ===== ========== ==========================================
+0x0000 ID              RO    0x7EE0_01NN NN is ``NUM_ENGINES``
+0x0004 CONTROL         WO    0          bit 0 FLUSH: writing 1 closes every open
+                                        track; reads 0
+0x0008 STATUS          RO               bit 0 map clear running; bits 11:8 open
+                                        engines; bits 19:16 closing engines
+0x0010 WINDOW          RW    256        track window in ``toa`` counts
+0x0014 MERGE_HOLD      RW    32         merge hold, core cycles (bits 7:0)
+0x0018 FLUSH_CYCLES    RW    4096       idle flush, core cycles (bits 15:0)
+0x001C BIN_TH0         RW    64         first energy threshold (bits 19:0)
+0x0020 BIN_TH1         RW    256        second energy threshold (bits 19:0)
+0x0024 BIN_TH2         RW    1024       third energy threshold (bits 19:0)
+0x0030 LANE0_DROPS     RO    0          hits dropped by lane 0 (wraps at 2^16)
+0x0034 LANE1_DROPS     RO    0          hits dropped by lane 1 (wraps at 2^16)
+0x0038 HITS            RO    0          hits popped by the merge (wraps)
+0x003C EVENTS          RO    0          events written to the output FIFO (wraps)
+0x8000 LUT             RW    kept       lookup-table window, 0x8000 to 0x9FFF
+====== =============== ===== ========== ==========================================
+
+The lookup-table window holds code ``c`` at byte offset ``0x8000 + 8c``: the
+word at ``+0`` holds bins 0 and 1 (bin 0 in bits 15:0), and the word at ``+4``
+holds bins 2 and 3. The table is not reset, so a read before the first write
+returns an undefined value.
+
+The reset values of WINDOW, MERGE_HOLD, FLUSH_CYCLES and the thresholds take
+effect at a core reset. A reset of ``aclk`` alone leaves every register as it
+is.
+
+Control port timing
+-------------------
+
+The slave takes one access at a time. A write needs both the address and the
+data. When a write and a read are both waiting, the write goes first. Every
+access is carried out in the core, so its response comes a few ``aclk`` cycles
+later; the latency is not fixed. While ``core_rst_n`` or ``aresetn`` is low,
+``awready``, ``wready`` and ``arready`` are low.
+
+Where requests meet
+-------------------
+
+================================ ===============================================
+Case                             Outcome
+================================ ===============================================
+Back-to-back hits on one tile    Each hit sees the entry that the hit before it
+                                 wrote, through forwarding. The second joins
+                                 the first one's track.
+Hits on the two tiles of one     Each hit sees the other tile's entry as the
+word                             earlier hit left it.
+Clear against a read of its word The clear waits one edge. The read sees the
+                                 entry before the clear, and its later write
+                                 carries the cleared entry.
+Claim of a tile that a closing   The claim wins and the clear of that tile is
+track still names                cancelled.
+Control access to the table and  The arbiter serves them in round-robin order;
+lookups                          the access takes one cycle from the lookups.
+Two engines at the lookup table  Round-robin order, one a cycle.
+Two engines at the packer        Round-robin order, one a cycle.
+Read and write of one register   One access at a time; the write first when both
+                                 wait.
+Full output FIFO                 The engines hold their events; the ingest
+                                 waits once no engine is free. No event is lost.
+Full lane FIFO                   The hit is dropped and counted.
+FLUSH during traffic             Every track that is open on the edge of the
+                                 write closes; later hits start new tracks.
+================================ ===============================================
