@@ -51,6 +51,15 @@ lane FIFO full, or that arrives while the lane is in reset, is dropped and
 counted in ``LANE0_DROPS`` or ``LANE1_DROPS``. The hit word is
 ``{column[8:0], row[8:0], toa[31:0], tot[13:0]}`` from bit 63 down.
 
+A lane FIFO holds 515 hits (512 in the macros and three in the prefetch).
+After ``rxN_rst_n`` rises, the lane takes hits again within 8 cycles of its rx
+clock, and the hits before that are dropped and counted. After ``core_rst_n``
+rises, both lanes open once the rx sides have seen the core out of reset, within
+8 rx cycles. Hits that arrive before the rx side has seen the core reset are
+dropped but not counted, because the drop counters are cleared by the core
+reset. The hits that a lane FIFO holds when either of its resets is asserted
+are discarded. A reset of an rx clock alone does not clear the drop counter.
+
 Entry events
 ------------
 
@@ -105,6 +114,10 @@ The lookup-table window holds code ``c`` at byte offset ``0x8000 + 8c``: the
 word at ``+0`` holds bins 0 and 1 (bin 0 in bits 15:0), and the word at ``+4``
 holds bins 2 and 3. The table is not reset, so a read before the first write
 returns an undefined value.
+
+Change MERGE_HOLD only while both lanes are idle. A new value takes full
+effect after twice the old value in core cycles, so raising it during traffic
+can reorder hits for that long.
 
 The reset values of WINDOW, MERGE_HOLD, FLUSH_CYCLES and the thresholds take
 effect at a core reset. A reset of ``aclk`` alone leaves every register as it

@@ -238,8 +238,12 @@ Forwarding
   forwarded like any other write.
 
 Clear timing
-  A clear never lands on the edge that latches a read of the same word,
-  because its mask covers only half the word. A clear that would do so waits.
+  A clear never lands on the edge that latches a read of the same word that a
+  hit will use, because its mask covers only half the word. A clear that would
+  do so waits. While the hit at S3 waits, clears go on, so that the engine
+  that the hit waits for can become free. A clear that then meets the word of
+  the hit at S1 drops that bank's read, and the hit at S1 reads again on the
+  next edge.
   Because every held copy of a word is updated from every write that lands
   after its read, a hit's whole-word write never restores an entry that was
   cleared after the hit read it.
@@ -252,15 +256,15 @@ Waits
 Cycle bound
   The bound of 2n + 12 core cycles for an n-pixel track counts from the edge on
   which the engine takes its close to the edge on which its event is loaded
-  into its output register, with the output register empty. The engine
-  takes one cycle to start the walk, at most n - 1 walk steps, and then
-  registers its lookup request with the code and bin. The request may wait
-  ``NUM_ENGINES`` grants (the other engines and the control port). The granted
-  address goes straight to the macro, the read data is captured on the next
-  edge, and the event is formed and loaded on the edge after that. The worst
-  case is therefore 1 + (n - 1) + NUM_ENGINES + 2 = n + NUM_ENGINES + 2 cycles,
-  which is 2n + 12 at n = 1 and NUM_ENGINES = 10, and less for every larger n
-  or fewer engines.
+  into its output register, with the output register empty. The walk visits
+  at most n pixels, one a cycle, and the lookup request is registered on the
+  edge after the last visit. The request waits at most ``NUM_ENGINES`` cycles
+  for its grant (the other engines and the control port). The granted address
+  goes straight to the macro, which latches it on the next edge, the read data
+  is captured on the edge after that, and the event is formed and loaded on
+  the third edge. The worst case is therefore n + NUM_ENGINES + 3 cycles, which
+  is 2n + 12 at n = 1 and NUM_ENGINES = 10, and less for every larger n or
+  fewer engines.
 
 Throughput
   The ingest takes one hit a cycle, 127.5 M hits/s, while the engines keep up.
@@ -276,7 +280,15 @@ pops:
 * the older of two visible heads (lane 0 on equal ``toa``);
 * a lone visible head, once it is not later than the last popped hit of the
   other lane (strictly earlier, for lane 1);
-* a lone visible head, once it has been visible for ``MERGE_HOLD`` cycles.
+* a lone visible head, once it has been visible for ``MERGE_HOLD`` cycles;
+* a lone visible head that the lane marks as old.
+
+Each lane FIFO takes a snapshot of its synchronized write pointer every
+``MERGE_HOLD`` cycles and keeps the one before it. A word below the older
+snapshot became visible to the core at least ``MERGE_HOLD`` cycles ago, so it
+is old. A lane with a backlog therefore drains at one hit a cycle while the
+other lane is idle, and a hit waits at most twice ``MERGE_HOLD`` cycles after
+its write.
 
 ``MERGE_HOLD`` must cover the lane skew plus the synchronizer and prefetch
 delay of the other lane: 200 ns is 26 cycles, and the other lane's write

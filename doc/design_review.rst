@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases came from a later
+reading of the plan. Each fault below was shown with a failing case, and the
+fix is in the specification. The last column names the testbench run
+(``+test=NAME``), assertion or flow run that covers the case.
+
+First review
+------------
+
+=== ======== ================================================ ================================================ =====================================
+ID  Severity Failing case                                     Fix                                              Covered by
+=== ======== ================================================ ================================================ =====================================
+R1  high     Nine tracks open in one window with eight        The open track with the oldest last ``toa``      ``engines``: ``NUM_ENGINES`` + 1
+             engines: the ninth track's first hit stalls S3   closes early and is flagged. The idle flush      tracks in one window, and one track
+             for ever, because windows expire only against    closes every open track after ``FLUSH_CYCLES``   followed by silence
+             the ``toa`` of hits at S3. The last tracks of a  idle cycles, and CONTROL.FLUSH does so at once.
+             stream never close.
+R2  high     Tile entries were never cleared and liveness     Exclusive ownership, clears of every claimed     ``tiles``: revisits after 8 and 2,048
+             used a 3-bit tag, so one new track in eight      tile on close, engine freed only after its       tracks, overlapping neighbourhoods,
+             joined an unrelated track far away, and a core   clears, and a full map clear after a core        traffic right after a core reset
+             reset left stale entries.                        reset. Liveness is valid and engine open.
+R3  high     A lane idle past the merge wait stopped holding  A lone head waits ``MERGE_HOLD`` cycles unless   ``merge``: near-simultaneous hits
+             the other back, so a hit one count older popped  the other lane's last popped hit proves it       after an idle lane, and a ``toa``
+             after a younger one and expired every track.     older. Time differences are signed 32-bit.      wrap inside a track
+R4  medium   Forwarding matched 16-bit tiles, but a read and  Whole-word forwarding on bank and word from the   ``forward``: back-to-back hits on one
+             a write of one word on one edge corrupt the      three latest writes, hit writes carry the whole  tile and on the two tiles of one word
+             whole word.                                      word, clears never land on a read edge.          at distances of 1 to 4 cycles
+R5  medium   The throughput goal accepted one lost cycle in   The goal is 126 M hits/s on the full-rate        ``workload`` (``FIGURE
+             eight, and the 2n + 12 bound was not checked.    workload. The bound is asserted on every track.  ingest_mhits_per_s``) and
+                                                                                                               ``sustained``; the engine's cycle-bound
+                                                                                                               assertion
+R6  medium   A 1-pixel track closing with every other engine  One grant per requester at most, the address     ``engines``: every engine closing 1-
+             waited about 20 cycles at the shared lookup      goes straight to the macro, and each engine has  and 2-pixel tracks together, with the
+             table and packer, against 14 allowed.            its own output register.                         cycle-bound assertion on
+R7  medium   An asynchronous reset of one domain half-cleared Resets cross domains only through synchronizers. ``resets``: each reset alone in mid-
+             words that a running domain was sampling.        Flops that feed a running domain reset           traffic, swept over the phases of
+                                                              synchronously in their own clock.                the other clocks
+R8  medium   With the core in reset, the control port         No control channel is ready while the core is    ``control``: a table access during a
+             accepted a table write and lost it.              in reset. An access outstanding when the core    core reset and in the first ``aclk``
+                                                              resets ends with SLVERR.                         cycle after it
+R9  high     Lane and output FIFO macros turned on their side Every macro stands upright (R0 or MX), in pairs  The floorplan check in CI, and the
+             left their Metal4 supply stripes parallel to the facing a horizontal channel.                     grid and supply checks of sign-off
+             Metal5 straps.
+R10 high     Ungated units left about 16% of the flops        Every register with a load enable is behind a    The gated-flop share from the
+             ungated, and idle power at 15 to 30% of full     local gate in every unit and domain.             synthesized netlist, and idle against
+             load.                                                                                             full-load power on the placed design
+R11 medium   Engine regions of 0.25 mm2 for about 0.2 mm2 of  Regions are sized from the trial synthesis at    Per-region density and congestion at
+             cells meant 80% local density.                   62% or less.                                     the first placement
+R12 low      The two lookup-table macros did not fit side by  The lookup table and output FIFO form one group  The floorplan check in CI (macro
+             side in the east half, and the output channel    along the south edge, opening onto the east edge orientation, pin sides)
+             did not open onto the ``ev_*`` pins.             at the ``ev_*`` pins.
+=== ======== ================================================ ================================================ =====================================
+
+Second review
+-------------
+
+=== ======== ================================================ ================================================ =====================================
+ID  Severity Failing case                                     Fix                                              Covered by
+=== ======== ================================================ ================================================ =====================================
+S1  high     A new electron's hits B1, B2, B3 on a tile whose A tile that names a closing engine is free. A    ``tiles``: three back-to-back hits on
+             previous owner is closing each opened a new      claim of it cancels that engine's pending clear  a tile whose owner has just expired
+             engine, because the tile was neither free nor    of the tile.
+             the new owner's.
+S2  high     A hit's whole-word write restored an entry that  Every held copy of a word is updated from every  ``forward`` and ``tiles``, and the
+             a clear had removed between the hit's read and   write that lands after its read, clears          tile map's assertions
+             its write.                                       included.
+S3  high     Tiles claimed by hits that a full engine drops   The dispatcher keeps each track's claimed tiles  ``tiles``: a track of more than 32
+             were never cleared, because only pixel slots     (up to ``CLAIMS`` = 8) apart from the pixel      pixels spilling into free tiles,
+             recorded the track's tiles.                      slots, and clears from that list.                then far-away tracks
+S4  medium   The idle flush fired during back-pressure and    The flush counts only cycles in which the lane   ``backpressure``: ``ev_ready`` low
+             split tracks whose hits were waiting.            FIFOs and S0 to S3 hold no hit.                  past ``FLUSH_CYCLES`` with hits
+                                                                                                               waiting
+S5  medium   An asynchronous core reset changed the lookup    The registers that drive the table macros and    ``control``: the table read back after
+             macros' inputs inside their setup window and     the table's gate enable assert reset             a core reset in mid-traffic
+             could damage stored words.                       synchronously. The table survives a core reset.
+=== ======== ================================================ ================================================ =====================================
