@@ -1,0 +1,12 @@
+# Tool command lines
+
+THREADS ?= 8
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: every stage script runs in a fresh session
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# Pictures and checks run in the open tools
+OPEN_LAYOUT = openroad -threads $(THREADS) -no_splash -exit
