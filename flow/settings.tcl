@@ -1,0 +1,134 @@
+# Flow settings
+
+# Kit and platform
+# The platform's views come first, because sign-off reads them: its technology LEF names
+# other via rules than the kit's. Macros that the platform lacks come from the kit.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set macro_lefs {}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  set lef $platform_dir/lef/$master.lef
+  set slow_lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
+  if {![file exists $lef]} {
+    set lef $kit_dir/sg13g2_sram/lef/$master.lef
+    set slow_lib $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
+  lappend macro_lefs $lef
+  lappend slow_libs $slow_lib
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Design
+set top wuppertal_tee
+set build_dir $::env(BUILD_DIR)
+set func_sdc $::env(FUNC_SDC)
+
+# Floorplan: outline
+# The outline stays at the planned 2.8 x 2.24 mm until it is fixed from the frozen design.
+# Every place below is given at that size and scaled with the die.
+set plan_width 2800.0
+set plan_height 2240.0
+set die_width 2800.0
+set die_height 2240.0
+set core_margin 20.16
+set site CoreSite
+set target_utilization 0.62
+
+# Floorplan: macros
+# Each group is found by instance path and master, sorted by name, and takes its slots in order.
+# A slot is the lower left corner in um and the orientation (R0 pins down, MX pins up).
+set macro_groups {
+  {lane0 u_lane0.* RM_IHPSG13_2P_512x32_c2_bm_bist {{50.0 1990.23 R0} {50.0 1650.0 MX}}}
+  {lane1 u_lane1.* RM_IHPSG13_2P_512x32_c2_bm_bist {{1500.0 1990.23 R0} {1500.0 1650.0 MX}}}
+  {tile_map *u_tile_map.* RM_IHPSG13_2P_512x32_c2_bm_bist
+    {{680.0 1229.77 R0} {1425.49 1229.77 R0} {680.0 850.0 MX} {1425.49 850.0 MX}}}
+  {lookup u_lut.* RM_IHPSG13_1P_512x64_c2_bm_bist {{1150.0 288.66 R0} {1994.4 288.66 R0}}}
+  {output u_out_fifo.* RM_IHPSG13_2P_256x32_c2_bm_bist {{1200.0 22.68 MX} {2076.0 22.68 MX}}}
+}
+set allowed_orientations {R0 MX}
+
+# Floorplan: keep-outs
+# A hard halo leaves the macro edge free for supply straps and pin access. The legalizer
+# takes partial blockages as hard, so the channels get no density cap and the room for
+# capture flops and hold buffers comes from the placement density alone.
+set macro_halo 5.0
+
+# Floorplan: engine regions
+# One guide region per engine, sized from the synthesized engine area at the target
+# utilization, with its centre in um and its aspect (width over height).
+set engine_region_utilization 0.62
+set engine_regions {
+  {0 350.0 1420.0 1.6}
+  {1 350.0 960.0 1.6}
+  {2 350.0 470.0 1.6}
+  {3 910.0 480.0 0.79}
+  {4 1700.0 665.0 2.25}
+  {5 2450.0 720.0 1.7}
+  {6 2450.0 1250.0 1.7}
+  {7 1120.0 1640.0 2.1}
+  {8 2490.0 1900.0 1.4}
+}
+
+# Floorplan: pins
+# Edges are counted in um along the edge from the lower left corner of the die.
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_regions {
+  {top 760 1080 {rx0_hit_valid rx0_hit_data[*] rx0_rst_n}}
+  {top 2210 2530 {rx1_hit_valid rx1_hit_data[*] rx1_rst_n}}
+  {right 140 480 {ev_valid ev_ready ev_data[*]}}
+  {right 1600 2150 {s_axi_*}}
+  {bottom 200 1100 {scan_en scan_mode scan_in[*] scan_out[*]}}
+}
+set pin_places {
+  {rx0_clk Metal2 920.0 top}
+  {rx1_clk Metal2 2370.0 top}
+  {core_clk Metal2 40.0 bottom}
+  {core_rst_n Metal2 60.0 bottom}
+  {aclk Metal2 80.0 bottom}
+  {aresetn Metal2 100.0 bottom}
+}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set highest_signal_layer Metal5
+set forbidden_layers {TopMetal2}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set ring_layers {Metal5 TopMetal1}
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 1.0
+set strap_tm1_width 5.0
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# Scan
+set scan_chains 16
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_cell sg13g2_slgcp_1
+set lockup_latch sg13g2_dllrq_1
+
+# Placement
+set place_density 0.70
+set place_timing_driven 1
