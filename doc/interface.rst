@@ -130,7 +130,11 @@ The slave takes one access at a time. A write needs both the address and the
 data. When a write and a read are both waiting, the write goes first. Every
 access is carried out in the core, so its response comes a few ``aclk`` cycles
 later; the latency is not fixed. While ``core_rst_n`` or ``aresetn`` is low,
-``awready``, ``wready`` and ``arready`` are low.
+``awready``, ``wready`` and ``arready`` are low. They fall as soon as
+``core_rst_n`` falls and rise again on the second ``aclk`` edge after it rises.
+A transfer whose handshake falls on the edge at which ``core_rst_n`` falls may
+or may not be taken. An access that the core has not finished when
+``core_rst_n`` falls ends with SLVERR.
 
 Where requests meet
 -------------------

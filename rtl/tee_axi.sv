@@ -8,6 +8,8 @@ module tee_axi
   input  logic        aresetn_sync,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_reset_n,
+  input  logic        scan_mode,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic [2:0]  s_axi_awprot,
@@ -72,14 +74,18 @@ module tee_axi
   assign unused_prot = {s_axi_awprot, s_axi_arprot};
 
   // Bring the core reset state into aclk
-  tee_sync #(
-    .WIDTH (1)
-  ) u_core_up (
-    .clk   (aclk),
-    .rst_n (aresetn_sync),
-    .d     (core_rst_n),
-    .q     (core_up)
+  // The core reset port has a synchronizer of its own here, so that the channels stop being
+  // ready as soon as the port falls, not two aclk edges later.
+  logic core_out_of_reset;
+
+  tee_reset_sync u_core_up (
+    .clk        (aclk),
+    .rst_n      (core_reset_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_out_of_reset)
   );
+
+  assign core_up = core_out_of_reset && aresetn_sync;
 
   // Requests cross on timed paths, because aclk is core_clk divided by two
   // from the same source, with rising edges aligned.

@@ -2,7 +2,7 @@
 module wuppertal_tee
   import tee_pkg::*;
 #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 9
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -146,6 +146,8 @@ module wuppertal_tee
     .aresetn_sync  (axi_rst_sync_n),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
+    .core_reset_n  (core_rst_n),
+    .scan_mode     (scan_mode),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awprot  (s_axi_awprot),
     .s_axi_awvalid (s_axi_awvalid),

@@ -1,0 +1,145 @@
+Floorplan and clocking
+======================
+
+The block is a rectangle of 1.25:1 that holds twelve SRAM macros and about
+106,000 standard cells. The macros stand in pairs that face a horizontal
+channel, so that every macro's pins face the logic that reads them. The lanes
+enter from the north, the events and the control port leave on the east edge,
+and the clocks and resets come in at the southwest corner, beside the chip's
+clock pad.
+
+Sizes
+-----
+
+============================= ====================== =================================
+Item                          Size                   Source
+============================= ====================== =================================
+2P 512x32 macro (8)           685.49 x 219.77 um     kit LEF
+1P 512x64 macro (2)           784.48 x 191.34 um     kit LEF
+2P 256x32 macro (2)           702.83 x 136.97 um     kit LEF
+Macros together               1.698 mm2              run :doc:`../runs/r02_nine_engines`
+Standard cells, placed        2.016 mm2, 106,457     run :doc:`../runs/r02_nine_engines`
+Die                           2800 x 2240 um         this page
+Core (20.16 um inset)         6.06 mm2               this page
+Utilization                   61.3%                  run :doc:`../runs/r02_nine_engines`
+============================= ====================== =================================
+
+The outline follows from the target of 62% utilization (cells and macros over
+the core). With 3.71 mm2 to place, the core needs 3.71 / 0.62 = 5.99 mm2. A
+rectangle of 1.25:1 with that area is 2736 x 2189 um, and the inset for the
+power ring brings the die to 2776 x 2229 um. The die is rounded up to
+2800 x 2240 um (6.27 mm2), within the 7 mm2 allowed. The outline stays at this
+size until the RTL is frozen and is then fixed from the frozen design's
+placed area.
+
+``NUM_ENGINES`` is 9. Run :doc:`../runs/r01_trial_synthesis` gives the
+placed count for 8 and 9 engines, and 9 comes nearest the planned 105,000.
+
+Macro groups
+------------
+
+============== ====================== ================ ===================================
+Group          Lower left corners     Orientation      Channel
+============== ====================== ================ ===================================
+Lane 0 FIFO    (50, 1990), (50, 1650) R0 above, MX     120 um, opening east to the rx0 pins
+                                      below
+Lane 1 FIFO    (1500, 1990),          R0 above, MX     120 um, opening east to the rx1 pins
+               (1500, 1650)           below
+Tile map       (680, 1230),           R0 above, MX     160 um for the dispatcher, with a
+               (1425, 1230),          below            gap between the two macros of a
+               (680, 850), (1425, 850)                 row for the hit from the north and
+                                                       the dispatch bus to the south
+Lookup table   (1150, 289),           R0 (pins down)   the packer and arbiter channel
+               (1994, 289)                             above the output FIFO
+Output FIFO    (1200, 23), (2076, 23) MX (pins up)     opens onto the east edge
+============== ====================== ================ ===================================
+
+Every macro stands upright, because its supply pins are vertical Metal4
+stripes that only horizontal Metal5 straps can cross. A 5 um hard halo keeps
+each macro's edge free for the straps and for pin access. The channels have no
+density cap, because the legalizer treats a partial blockage as a hard one and
+emptied them. The capture flops are pulled to the macro pins after global
+placement instead.
+
+Engine regions
+--------------
+
+Each engine has a guide region sized from its own synthesized cell area at 62%.
+The regions are released after global placement, because the legalizer treats
+a region as a fence for every other cell, which moved cells by up to 1.7 mm.
+
+====== =================== ======== =========================================
+Engine Centre (um)         Aspect   Place
+====== =================== ======== =========================================
+0      (350, 1420)         1.6      west band, under lane 0
+1      (350, 960)          1.6      west band
+2      (350, 470)          1.6      west band
+3      (910, 480)          0.79     south centre
+4      (1700, 665)         2.25     south centre, above the lookup table
+5      (2450, 720)         1.7      east band
+6      (2450, 1250)        1.7      east band
+7      (1120, 1640)        2.1      north strip, between the lanes
+8      (2490, 1900)        1.4      northeast corner
+====== =================== ======== =========================================
+
+Pins
+----
+
+========================== ================ ======================================
+Ports                      Edge             Place (um from the lower left corner)
+========================== ================ ======================================
+``rx0_*``                  north            760 to 1080, ``rx0_clk`` at 920
+``rx1_*``                  north            2210 to 2530, ``rx1_clk`` at 2370
+``ev_*``                   east             140 to 480
+``s_axi_*``                east             1600 to 2150
+``core_clk``, ``aclk``     south            40 and 80, at the southwest corner
+``core_rst_n``, ``aresetn`` south           60 and 100
+``scan_*``                 south            200 to 1100
+========================== ================ ======================================
+
+Routing layers
+--------------
+
+Signals and clocks use Metal1 to Metal5. The power grid uses Metal1 rails,
+Metal5 straps over the macros and vertical TopMetal1 straps, which are the
+block's supply pins. TopMetal2 is left to the chip.
+
+Power grid
+----------
+
+================= ====================== ==========================================
+Layer             Shape                  Purpose
+================= ====================== ==========================================
+Metal1            rails, 0.44 um         standard-cell supplies
+Metal5            2.2 um at 20 um pitch  crosses every macro's Metal4 supply pins
+TopMetal1         5 um at 75.6 um pitch  block supply pins, fed from the chip
+Metal5, TopMetal1 5 um ring              joins the straps at the core edge
+================= ====================== ==========================================
+
+Every supply pin of every macro (``VDD!``, ``VDDARRAY!``, ``VSS!``) must reach a
+Metal5 strap, and the grid stage fails otherwise. The rails join TopMetal1
+directly, because Metal5 straps over the core run parallel to the rails and
+block their vias.
+
+Clock trunk
+-----------
+
+The core clock enters at the southwest corner. A trunk of placed buffers carries
+it to a root in the dispatcher channel at the die centre, and balanced branches
+go from there to the regional gates: one for each engine, one for each pair of
+tile-map banks, one for the lookup table and one for the output, 13 in all at
+nine engines. Each gate sits at the centre of its region, with its enable flop
+beside it on the ungated clock. The tree builder then works only below the tap
+nets. The lane read sides, the merge, the dispatcher and the control crossing
+hang on ungated taps of the trunk.
+
+The latency budget at the slow corner is 1.6 ns for the trunk, 0.3 ns for the
+gate and 1.0 ns for the local tree, within the 3.0 ns allowed. The aclk trunk
+follows the core trunk to the control unit in the northeast, so that core_clk to
+aclk paths keep their skew within 0.6 ns. The rx clocks get local trees at their
+lanes, within 2.7 ns.
+
+The SRAM read paths are the tightest in the block, because a macro's
+clock-to-output is 6.4 to 6.6 ns of the 7.843 ns period at the slow corner. The
+macro clock pins are therefore tapped up to 0.3 ns ahead of their capture flops,
+which stays within the 0.6 ns skew limit.
