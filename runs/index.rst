@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow at full size. WNS and TNS are setup at the slow
+corner (1.08 V, 125 C) with 5% derates and the specification's uncertainties,
+and hold is the worst hold slack, all on ``core_clk`` unless noted. Placement
+figures use ideal clocks and estimated wires. The record of each run that
+decided something is linked in the first column.
+
+====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
+Run                                    Engines Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells       Cell area
+====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
+:doc:`r01_trial_synthesis` first       8       placement  -0.246    -7.945    -0.604    0        n/a   126,778     2.01 mm2
+:doc:`r01_trial_synthesis` gated, 8    8       placement  +0.119    0         -0.667    0        n/a   94,013      1.81 mm2
+:doc:`r01_trial_synthesis` gated, 9    9       placement  +0.036    0         -0.578    0        n/a   107,851     2.04 mm2
+:doc:`r02_nine_engines`                9       placement  -0.068    -0.068    -0.602    0        n/a   106,457     2.02 mm2
+====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
