@@ -334,7 +334,12 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop synchronizer. Flops whose outputs feed another running
+through a two-flop synchronizer. In the core, every engine, the lookup table and
+the output have a synchronizer of their own beside the one of the rest of the
+core, so that the release never has to cross the die in one cycle. These regions
+can leave reset one cycle apart, which is never seen: the engines and the output
+get no work before the tile map has been cleared, 512 cycles later, and a control
+access reaches the lookup table no sooner than two aclk cycles after the release. Flops whose outputs feed another running
 domain assert their reset synchronously in their own clock.
 
 ============ ========================= =========================================

@@ -312,12 +312,24 @@ module wuppertal_tee
   logic [NUM_ENGINES*64-1:0] engine_ev_data;
   logic [NUM_ENGINES-1:0]    engine_ev_take;
 
+  // Each engine, the lookup table and the output take the core reset through a
+  // synchronizer of their own, so that the release does not have to cross the die
+  // in one cycle. Regions can leave reset one cycle apart, which is harmless because
+  // nothing reaches them until the tile map has been cleared.
   for (genvar i = 0; i < NUM_ENGINES; i++) begin : gen_engine
     logic engine_clk;
+    logic engine_rst_n;
+
+    tee_reset_sync u_reset (
+      .clk        (core_clk),
+      .rst_n      (core_rst_n),
+      .scan_mode  (scan_mode),
+      .rst_sync_n (engine_rst_n)
+    );
 
     tee_region_gate u_gate (
       .clk     (core_clk),
-      .rst_n   (core_rst_sync_n),
+      .rst_n   (engine_rst_n),
       .en_next (engine_clock_en[i] | ~engine_idle[i]),
       .test_en (scan_en),
       .gclk    (engine_clk)
@@ -327,7 +339,7 @@ module wuppertal_tee
       .INDEX (i)
     ) u_engine (
       .clk           (engine_clk),
-      .rst_n         (core_rst_sync_n),
+      .rst_n         (engine_rst_n),
       .disp_valid    (disp_valid),
       .disp_engine   (disp_engine),
       .disp_first    (disp_first),
@@ -353,11 +365,19 @@ module wuppertal_tee
 
   // lookup table
   logic lut_clk;
+  logic lut_rst_n;
+
+  tee_reset_sync u_lut_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (lut_rst_n)
+  );
   logic lut_busy;
 
   tee_region_gate u_lut_gate (
     .clk     (core_clk),
-    .rst_n   (core_rst_sync_n),
+    .rst_n   (lut_rst_n),
     .en_next ((|lut_active) | ctl_lut_active | lut_busy),
     .test_en (scan_en),
     .gclk    (lut_clk)
@@ -367,7 +387,7 @@ module wuppertal_tee
     .NUM_ENGINES (NUM_ENGINES)
   ) u_lut (
     .clk           (lut_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (lut_rst_n),
     .req           (lut_req),
     .code          (lut_code),
     .bin           (lut_bin),
@@ -388,6 +408,14 @@ module wuppertal_tee
 
   // output packer and FIFO
   logic        out_clk;
+  logic        out_rst_n;
+
+  tee_reset_sync u_out_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (out_rst_n)
+  );
   logic        out_wr_valid;
   logic [63:0] out_wr_data;
   logic        out_wr_ready;
@@ -395,7 +423,7 @@ module wuppertal_tee
 
   tee_region_gate u_out_gate (
     .clk     (core_clk),
-    .rst_n   (core_rst_sync_n),
+    .rst_n   (out_rst_n),
     .en_next ((|lut_active) | (|engine_ev_valid) | ~out_empty),
     .test_en (scan_en),
     .gclk    (out_clk)
@@ -405,7 +433,7 @@ module wuppertal_tee
     .NUM_ENGINES (NUM_ENGINES)
   ) u_packer (
     .clk           (out_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (out_rst_n),
     .ev_valid      (engine_ev_valid),
     .ev_data       (engine_ev_data),
     .ev_take       (engine_ev_take),
@@ -417,7 +445,7 @@ module wuppertal_tee
 
   tee_out_fifo u_out_fifo (
     .clk       (out_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (out_rst_n),
     .wr_valid  (out_wr_valid),
     .wr_data   (out_wr_data),
     .wr_ready  (out_wr_ready),
