@@ -434,15 +434,38 @@ module tee_dispatch
     end
   end
 
+  // Hold the history while no write can start. Every stage then holds the
+  // all-zero word that it would load anyway.
+  logic write_active;
+  logic now_active;
+  logic last_active;
+
+  always_comb begin
+    write_active = clearing || s3_valid || engine_closing != '0;
+    now_active = clearing;
+    last_active = clearing;
+    for (int b = 0; b < 4; b++) begin
+      write_active = write_active || write_now[b].valid;
+      now_active = now_active || write_now[b].valid || write_last[b].valid;
+      last_active = last_active || write_last[b].valid || write_prev[b].valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_now <= '0;
       write_last <= '0;
       write_prev <= '0;
     end else begin
-      write_now <= write_next;
-      write_last <= write_now;
-      write_prev <= write_last;
+      if (write_active) begin
+        write_now <= write_next;
+      end
+      if (now_active) begin
+        write_last <= write_now;
+      end
+      if (last_active) begin
+        write_prev <= write_last;
+      end
     end
   end
 
@@ -505,16 +528,18 @@ module tee_dispatch
     end
   end
 
-  // load hit words on a move
+  // load hit words on a move of a valid hit
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && (skid_valid || take)) begin
       s1 <= skid_valid ? skid : in_info;
     end
     if (!advance && take) begin
       skid <= in_info;
     end
-    if (advance) begin
+    if (advance && s1_valid) begin
       s2 <= s1;
+    end
+    if (advance && s2_valid) begin
       s3 <= s2;
     end
   end
@@ -547,7 +572,7 @@ module tee_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && s2_valid) begin
       s3_expired_old <= s2_expired_old;
       s3_expired_new <= s2_expired_new;
       s3_updated <= update_engine;
@@ -569,6 +594,35 @@ module tee_dispatch
     end
   end
 
+  // Engine states change only with an engine in use or a hit at S3
+  logic state_active;
+
+  assign state_active = s3_valid || engine_open != '0 || engine_closing != '0;
+
+  logic [N-1:0] engine_open_next;
+  logic [N-1:0] engine_closing_next;
+  logic [1:0]   close_age_next [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      engine_open_next[i] = engine_open[i];
+      engine_closing_next[i] = engine_closing[i];
+      close_age_next[i] = close_age[i];
+      if (close_now[i]) begin
+        engine_open_next[i] = 1'b0;
+        engine_closing_next[i] = 1'b1;
+        close_age_next[i] = '0;
+      end else if (engine_free_next[i]) begin
+        engine_closing_next[i] = 1'b0;
+      end else if (update_engine[i] && first_hit) begin
+        engine_open_next[i] = 1'b1;
+      end
+      if (engine_closing[i] && close_age[i] != 2'd3) begin
+        close_age_next[i] = close_age[i] + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_open <= '0;
@@ -576,20 +630,11 @@ module tee_dispatch
       for (int i = 0; i < N; i++) begin
         close_age[i] <= '0;
       end
-    end else begin
+    end else if (state_active) begin
+      engine_open <= engine_open_next;
+      engine_closing <= engine_closing_next;
       for (int i = 0; i < N; i++) begin
-        if (close_now[i]) begin
-          engine_open[i] <= 1'b0;
-          engine_closing[i] <= 1'b1;
-          close_age[i] <= '0;
-        end else if (engine_free_next[i]) begin
-          engine_closing[i] <= 1'b0;
-        end else if (update_engine[i] && first_hit) begin
-          engine_open[i] <= 1'b1;
-        end
-        if (engine_closing[i] && close_age[i] != 2'd3) begin
-          close_age[i] <= close_age[i] + 2'd1;
-        end
+        close_age[i] <= close_age_next[i];
       end
     end
   end
@@ -606,23 +651,47 @@ module tee_dispatch
     end
   end
 
+  logic [N-1:0] older_next [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      older_next[i] = older[i];
+    end
+    for (int u = 0; u < N; u++) begin
+      if (update_engine[u]) begin
+        for (int i = 0; i < N; i++) begin
+          if (i != u) begin
+            older_next[u][i] = toa_diff[i][31];
+            older_next[i][u] = toa_diff[i] != '0 && (!toa_diff[i][31] || toa_diff[i] == 32'h8000_0000);
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
         last_toa[i] <= '0;
-        older[i] <= '0;
       end
     end else begin
       for (int u = 0; u < N; u++) begin
         if (update_engine[u]) begin
           last_toa[u] <= s3_toa;
-          for (int i = 0; i < N; i++) begin
-            if (i != u) begin
-              older[u][i] <= toa_diff[i][31];
-              older[i][u] <= toa_diff[i] != '0 && (!toa_diff[i][31] || toa_diff[i] == 32'h8000_0000);
-            end
-          end
         end
+      end
+    end
+  end
+
+  // Load the order on an S3 hit only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N; i++) begin
+        older[i] <= '0;
+      end
+    end else if (s3_valid) begin
+      for (int i = 0; i < N; i++) begin
+        older[i] <= older_next[i];
       end
     end
   end
@@ -643,33 +712,46 @@ module tee_dispatch
     end
   end
 
+  logic [CLAIMS-1:0] claim_pending_next [N];
+  logic [CLAIM_CNT_W-1:0] claim_count_next [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      claim_pending_next[i] = claim_pending[i];
+      claim_count_next[i] = claim_count[i];
+      for (int k = 0; k < CLAIMS; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (clear_issue[b] && bank_pick[b][i * CLAIMS + k]) begin
+            claim_pending_next[i][k] = 1'b0;
+          end
+        end
+        if (cancel_engine[i] && tile_match[i][k]) begin
+          claim_pending_next[i][k] = 1'b0;
+        end
+      end
+      if (new_claim && update_engine[i]) begin
+        if (first_hit) begin
+          claim_count_next[i] = CLAIM_CNT_W'(1);
+          claim_pending_next[i][0] = 1'b1;
+        end else begin
+          claim_count_next[i] = claim_count[i] + CLAIM_CNT_W'(1);
+          claim_pending_next[i][CLAIM_IDX_W'(claim_count[i])] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Load the claims only with a hit at S3 or an engine closing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
         claim_pending[i] <= '0;
         claim_count[i] <= '0;
       end
-    end else begin
+    end else if (s3_valid || engine_closing != '0) begin
       for (int i = 0; i < N; i++) begin
-        for (int k = 0; k < CLAIMS; k++) begin
-          for (int b = 0; b < 4; b++) begin
-            if (clear_issue[b] && bank_pick[b][i * CLAIMS + k]) begin
-              claim_pending[i][k] <= 1'b0;
-            end
-          end
-          if (cancel_engine[i] && tile_match[i][k]) begin
-            claim_pending[i][k] <= 1'b0;
-          end
-        end
-        if (new_claim && update_engine[i]) begin
-          if (first_hit) begin
-            claim_count[i] <= CLAIM_CNT_W'(1);
-            claim_pending[i][0] <= 1'b1;
-          end else begin
-            claim_count[i] <= claim_count[i] + CLAIM_CNT_W'(1);
-            claim_pending[i][CLAIM_IDX_W'(claim_count[i])] <= 1'b1;
-          end
-        end
+        claim_pending[i] <= claim_pending_next[i];
+        claim_count[i] <= claim_count_next[i];
       end
     end
   end
@@ -694,6 +776,8 @@ module tee_dispatch
 
   assign ingest_idle = lanes_idle && !in_valid && !skid_valid && !s1_valid && !s2_valid && !s3_valid;
 
+  // The count holds while no track is open, because a flush would then close
+  // nothing and the hit that opens the next track clears the count anyway.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
@@ -704,6 +788,8 @@ module tee_dispatch
       idle_fire <= 1'b0;
       if (!ingest_idle || clearing) begin
         idle_cycles <= '0;
+      end else if (engine_open == '0) begin
+        idle_cycles <= idle_cycles;
       end else if (17'(idle_cycles) + 17'd1 >= 17'(flush_cycles)) begin
         idle_cycles <= '0;
         idle_fire <= 1'b1;
@@ -720,16 +806,35 @@ module tee_dispatch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disp_valid <= 1'b0;
+    end else begin
+      disp_valid <= s3_go;
+    end
+  end
+
+  // Load the hit fields only with a hit, because the engines read them on disp_valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       disp_first <= 1'b0;
       disp_engine <= '0;
+    end else if (s3_go) begin
+      disp_first <= first_hit;
+      disp_engine <= chosen;
+    end
+  end
+
+  // Hold the close pulses and counts while every engine is free and they read zero
+  logic status_active;
+
+  assign status_active = engine_open != '0 || engine_closing != '0 || close != '0 || close_early != '0
+                         || open_count != '0 || closing_count != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       close <= '0;
       close_early <= '0;
       open_count <= '0;
       closing_count <= '0;
-    end else begin
-      disp_valid <= s3_go;
-      disp_first <= first_hit;
-      disp_engine <= chosen;
+    end else if (status_active) begin
       close <= close_now;
       close_early <= early_now;
       open_count <= 4'($countones(engine_open));

@@ -366,7 +366,7 @@ module tee_lane_fifo
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drops <= '0;
-    end else begin
+    end else if (drops != drop_count) begin
       drops <= drop_count;
     end
   end

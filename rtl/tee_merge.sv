@@ -103,15 +103,19 @@ module tee_merge
       age0 <= '0;
       age1 <= '0;
     end else begin
-      if (!lane0_valid || lane0_pop) begin
-        age0 <= '0;
-      end else if (age0 != 8'hFF) begin
-        age0 <= age0 + 1'b1;
+      if (lane0_valid || age0 != '0) begin
+        if (!lane0_valid || lane0_pop) begin
+          age0 <= '0;
+        end else if (age0 != 8'hFF) begin
+          age0 <= age0 + 1'b1;
+        end
       end
-      if (!lane1_valid || lane1_pop) begin
-        age1 <= '0;
-      end else if (age1 != 8'hFF) begin
-        age1 <= age1 + 1'b1;
+      if (lane1_valid || age1 != '0) begin
+        if (!lane1_valid || lane1_pop) begin
+          age1 <= '0;
+        end else if (age1 != 8'hFF) begin
+          age1 <= age1 + 1'b1;
+        end
       end
     end
   end
