@@ -19,9 +19,18 @@ export SHIFT_SDC = $(abspath constraints/shift.sdc)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place stitch picture check_floorplan clean
+# GDS merge in KLayout
+GDS_MERGE = klayout -zz -r
 
-all: stitch picture check_floorplan
+VIEWS := $(BUILD)/views
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/corners.tcl
+HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
+  $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+
+.PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
+  trunk cts route final gds views clock_report route_picture clean
+
+all: stitch picture check_floorplan gds views route_picture clock_report
 
 $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -72,5 +81,107 @@ $(BUILD)/stitch.png: $(BUILD)/stitch.odb flow/picture.tcl
 check_floorplan: $(BUILD)/stitch.odb flow/check_floorplan.tcl
 	STAGE=stitch $(OPEN_LAYOUT) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
 
+# Clock trunk and trees
+trunk: $(BUILD)/trunk.odb
+
+$(BUILD)/trunk.odb: $(BUILD)/stitch.odb flow/trunk.tcl $(FLOW_SETTINGS)
+	$(LAYOUT) -log $(LOGS)/trunk.log flow/trunk.tcl
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/trunk.odb flow/cts.tcl $(ROUTE_SETTINGS) constraints/func.sdc
+	$(LAYOUT) -log $(LOGS)/cts.log flow/cts.tcl
+
+# Routing
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(ROUTE_SETTINGS) constraints/func.sdc
+	$(LAYOUT) -log $(LOGS)/route.log flow/route.tcl
+
+# Fill, final database and GDS
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl $(FLOW_SETTINGS)
+	$(LAYOUT) -log $(LOGS)/final.log flow/final.tcl
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	GDS_INPUTS=$(BUILD_DIR)/final_gds.txt $(GDS_MERGE) flow/gds.py > $(LOGS)/gds.log 2>&1
+
+# Hand-off views
+# Each view is written in a session of its own, and each corner's Liberty too.
+views: $(HANDOFF)
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl
+	VIEW=abstract $(LAYOUT) -log $(LOGS)/views_abstract.log flow/views.tcl
+
+$(VIEWS)/$(TOP).v: $(BUILD)/final.odb flow/views.tcl
+	VIEW=netlist $(LAYOUT) -log $(LOGS)/views_netlist.log flow/views.tcl
+
+$(VIEWS)/$(TOP).spef: $(BUILD)/final.odb flow/views.tcl
+	VIEW=parasitics $(LAYOUT) -log $(LOGS)/views_parasitics.log flow/views.tcl
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef flow/views.tcl constraints/func.sdc
+	VIEW=liberty CORNER=$* $(LAYOUT) -log $(LOGS)/views_liberty_$*.log flow/views.tcl
+
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/views.tcl constraints/%.sdc
+	VIEW=constraints MODE=$* $(LAYOUT) -log $(LOGS)/views_constraints_$*.log flow/views.tcl
+
+# Clock report
+clock_report: $(VIEWS)/$(TOP).spef flow/clock_report.tcl
+	STAGE=final $(OPEN_LAYOUT) -log $(LOGS)/clock_report.log flow/clock_report.tcl
+
+# Routed picture
+route_picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=final $(OPEN_LAYOUT) -log $(LOGS)/route_picture.log flow/picture.tcl
+
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# Each reads the netlist and DEF of FINAL_STAGE, so the routed design is checked with
+# FINAL_STAGE set to its stage name.
+
+FINAL_STAGE ?= stitch
+FINAL_DEF ?= $(BUILD)/$(FINAL_STAGE).def
+FINAL_NETLIST ?= $(BUILD)/$(FINAL_STAGE).v
+FINAL_SPEF ?=
+OWN := $(BUILD)/own
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+include tools/own_checks.mk
+
+export FINAL_DEF FINAL_NETLIST FINAL_SPEF KIT_MODELS
+export OWN_DIR = $(abspath $(OWN))
+
+.PHONY: own_checks scan_shift xcheck gated_share idle_power
+
+own_checks: scan_shift xcheck gated_share idle_power
+
+scan_shift:
+	@SCAN_SIM="$(SCAN_SIM)" OWN_LAYOUT="$(OWN_LAYOUT)" tests/scan/scan_shift.sh
+
+xcheck:
+	@XCHECK_SIM="$(XCHECK_SIM)" tests/xcheck/xcheck.sh
+
+gated_share:
+	@mkdir -p $(OWN)
+	@echo "Counting gated flops in $(FINAL_DEF)"
+	@SHARE_DEF=$(FINAL_DEF) SHARE_REPORT=$(OWN_DIR)/gated_share.txt $(OWN_LAYOUT) flow/gated_share.tcl \
+	  > $(OWN)/gated_share.log 2>&1; status=$$?; \
+	  grep -E "^(Sequential|Report)" $(OWN)/gated_share.log; \
+	  grep -E "^(PASS|FAIL) gated" $(OWN)/gated_share.log \
+	  || echo "FAIL gated flop share: the count did not finish (see $(OWN)/gated_share.log)"; \
+	  [ $$status -eq 0 ] && grep -q "^PASS gated" $(OWN)/gated_share.log
+
+idle_power:
+	@WORKLOAD_SIM="$(WORKLOAD_SIM)" WORKLOAD_ACTIVITY="$(WORKLOAD_ACTIVITY)" IDLE_ACTIVITY="$(IDLE_ACTIVITY)" \
+	  OWN_LAYOUT="$(OWN_LAYOUT)" tests/power/idle_power.sh

@@ -35,6 +35,16 @@ foreach lane_clock {rx0_clk rx1_clk} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $lane_clock]
 }
 
+# Scan joints between domains
+# aclk and the two rx clocks share no functional path. The scan chains join them through
+# lockup latches, and those joints are timed in this mode although scan_en holds every scan
+# flop on its functional input. A bound of one rx period keeps them timed, and hold is cut
+# because the clocks are asynchronous here.
+foreach {launch capture} {aclk rx0_clk aclk rx1_clk rx0_clk aclk rx1_clk aclk rx0_clk rx1_clk rx1_clk rx0_clk} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Test controls
 # scan_en and scan_mode are 0 in functional mode. This opens no clock gate by its test enable
 # and lets every synchronized reset through.

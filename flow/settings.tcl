@@ -132,3 +132,66 @@ set lockup_latch sg13g2_dllrq_1
 # Placement
 set place_density 0.70
 set place_timing_driven 1
+
+# Clock trunk
+# Places are in um at the planned die size, as for the floorplan. The trunk runs from the
+# core_clk port along these points to its root in the dispatcher channel, which is the last
+# point. It reaches the channel through the gap between the lower tile-map banks.
+set trunk_points {{1395 800} {1395 1120}}
+set trunk_cell sg13g2_buf_16
+set branch_cell sg13g2_buf_16
+set pad_cell sg13g2_buf_2
+set trunk_spacing 900.0
+set branch_spacing 900.0
+set regional_gate_pattern *.u_gate.u_cell
+set tap_grid {4 4}
+set trunk_layers Metal4-Metal5
+set gate_spread_target 0.2
+set pad_rounds 4
+
+# Clock trees
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# Flops on a tree with local gates are padded when the gated flops come this much later.
+set direct_pad_cell sg13g2_buf_1
+set direct_pad_threshold 0.12
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tap_balance_target 0.1
+# An SRAM clock pin may be clocked up to this much ahead of its capture flops.
+set sram_clock_lead 0.3
+
+# Timing repair
+# The fast corner is loaded beside the slow one, so that hold is repaired at both.
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  set fast_lib $platform_dir/lib/${master}_fast_1p32V_m55C.lib
+  if {![file exists $fast_lib]} {
+    set fast_lib $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  }
+  lappend fast_libs $fast_lib
+}
+set setup_margin 0.05
+# The SRAM inputs need about 0.45 ns of hold delay at the slow corner, and the repair keeps
+# 0.1 ns in hand for the extracted wires.
+set hold_margin 0.1
+
+# Routing
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_repair_rounds 1
+
+# Fill and views
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set gds_tech $platform_dir/sg13g2.lyt
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds {}
+foreach master $macro_masters {
+  set gds $platform_dir/gds/$master.gds
+  if {![file exists $gds]} {
+    set gds $kit_dir/sg13g2_sram/gds/$master.gds
+  }
+  lappend macro_gds $gds
+}
+# The SRAM layouts hold empty placeholder cells of their bit-cell kit.
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/wuppertal_tee/1_synth.v"
-def = "build/wuppertal_tee/6_final.def"
-gds = "build/wuppertal_tee/6_final.gds"
+synth = "build/wuppertal_tee/synth/synth.v"
+def = "build/wuppertal_tee/final.def"
+gds = "build/wuppertal_tee/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,325 @@
+# Clock trees and timing repair
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+load_corner_stage trunk
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Returns the register and macro clock pins below a clock net, through buffers and gates.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq $::clock_gate_cell} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock] || [is_flop $master] || [string match sg13g2_dl* $master]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+# Collect the nets below the trunk
+# The tree builder works only on the listed nets, so every tap, every lane clock and the
+# output of every clock gate is named. A local gate left out drove its flops over long
+# wires without a buffer, which spread them by a nanosecond. Trunk nets stay as the trunk
+# script built them.
+set tree_nets {}
+set regional_gates {}
+set taps {}
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_tap_* $name] && ![string match *_pad* $name]} {
+    lappend tree_nets [[output_net $inst] getName]
+    lappend taps $name
+  } elseif {[string match clock_gate_leaf_* $name] && ![string match *_pad* $name]} {
+    lappend gate_leaves $name
+  }
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    set gated [output_net $inst]
+    if {$gated eq "NULL"} continue
+    set regional [string match $regional_gate_pattern [string map {\\ ""} $name]]
+    if {[llength [$gated getITerms]] > 1} {
+      lappend tree_nets [$gated getName]
+    }
+    if {$regional} {
+      lappend regional_gates $inst
+    }
+  }
+}
+foreach port {rx0_clk rx1_clk} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+puts "Tree nets: [llength $tree_nets], taps: [llength $taps], gate leaves: [llength $gate_leaves]"
+
+# Build the trees
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
+  -buf_list $cts_buffers -max_skew $cts_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the flops beside the local gates
+# The builder does not balance a flop on a tree against the flops behind a local gate on the
+# same tree, which come a gate delay later. Each leaf net of a tree with local gates hands
+# its flops to a pad of their own. Macro clock pins stay ahead, as their read paths want.
+set db [ord::get_db]
+set direct_pads 0
+proc leaf_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop [[$inst getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  return $flops
+}
+foreach root [concat $regional_gates [lmap name $taps {$block findInst $name}]] {
+  set nets [list [output_net $root]]
+  set leaves {}
+  set gated 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend nets [output_net [$iterm getInst]]
+      } elseif {$master eq $clock_gate_cell} {
+        set gated 1
+      }
+    }
+    if {[llength [leaf_flops $net]]} {
+      lappend leaves $net
+    }
+  }
+  if {!$gated} continue
+  set direct {}
+  set behind {}
+  foreach pin [clock_sinks [output_net $root]] {
+    set inst [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+    if {$inst eq "NULL" || ![is_flop [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact $leaves $clock_net] >= 0} {
+      lappend direct $pin
+    } else {
+      lappend behind $pin
+    }
+  }
+  if {![llength $direct] || ![llength $behind]} continue
+  if {[mean_arrival $behind] - [mean_arrival $direct] < $direct_pad_threshold} continue
+  foreach net $leaves {
+    set flops [leaf_flops $net]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $flops {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name clock_direct_pad_[incr direct_pads]
+    set pad [odb::dbInst_create $block [$db findMaster $direct_pad_cell] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $output
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $pad setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    $pad setPlacementStatus PLACED
+  }
+}
+puts "Direct flop pads: $direct_pads"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Even out the regional gate outputs
+# The latest output sets the aim. An early gate gets a pad ahead of its last branch buffer,
+# or, when it is less than a pad early, a weaker last branch buffer.
+set pad_delay 0.11
+set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set outputs {}
+  foreach gate $regional_gates {
+    lappend outputs [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise]
+  }
+  set target [tcl::mathfunc::max {*}$outputs]
+  set spread [expr {$target - [tcl::mathfunc::min {*}$outputs]}]
+  puts [format "Gate trim round %d: output spread %.3f ns" $round $spread]
+  if {$spread <= $gate_spread_target / 2} break
+  set changed 0
+  foreach gate $regional_gates arrival $outputs {
+    set deficit [expr {$target - $arrival}]
+    if {$deficit < 0.03} continue
+    set leaf ""
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    set name [$leaf getName]
+    set master [[$leaf getMaster] getName]
+    if {$deficit >= 0.7 * $pad_delay || ![dict exists $weaker $master]} {
+      lassign [$leaf getLocation] x y
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${name}_trim_pad -net_name ${name}_trim_pad_net
+    } else {
+      $leaf swapMaster [$db findMaster [dict get $weaker $master]]
+    }
+    incr changed
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Balance the ungated taps against the gated sinks
+# A tap drives a shallower tree than a regional gate, so each tap gets pads ahead of it until
+# its mean sink arrival meets the mean of the gated sinks.
+set gated_pins {}
+foreach name $gate_leaves {
+  lappend gated_pins {*}[clock_sinks [output_net [$block findInst $name]]]
+}
+set pad_delay 0.11
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set gated_mean [mean_arrival $gated_pins]
+  set added 0
+  foreach name $taps {
+    set inst [$block findInst $name]
+    set tap_pins [clock_sinks [output_net $inst]]
+    set deficit [expr {$gated_mean - [mean_arrival $tap_pins]}]
+    if {$deficit < $tap_balance_target} continue
+    set count [expr {int(round($deficit / $pad_delay))}]
+    lassign [$inst getLocation] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${name}_tree_pad -net_name ${name}_tree_pad_net
+      incr added
+    }
+  }
+  puts [format "Tap balance round %d: gated mean %.3f ns, %d pads added" $round $gated_mean $added]
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Hold the SRAM clock pins near their flops
+# A macro clock pin that the builder left far ahead of the flops of its clock gets pads
+# until it leads them by the allowed amount at most. The lead helps the read paths.
+array set flop_sum {}
+array set flop_count {}
+foreach pin [get_pins -of_objects [get_cells -filter "is_sequential"] -filter "is_register_clock"] {
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if {![info exists flop_sum($name)]} {
+      set flop_sum($name) 0.0
+      set flop_count($name) 0
+    }
+    set flop_sum($name) [expr {$flop_sum($name) + [get_property $pin arrival_max_rise]}]
+    incr flop_count($name)
+  }
+}
+set sram_pads 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match *_CLK $pin_name] || [string match *BIST* $pin_name] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/$pin_name]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set mean [expr {$flop_sum($clock) / $flop_count($clock)}]
+    set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+    set count [expr {int(ceil(($lead - $sram_clock_lead) / $pad_delay))}]
+    lassign [pin_point $iterm] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $pad_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name clock_sram_pad -net_name clock_sram_pad_net
+      incr sram_pads
+    }
+    puts [format "SRAM clock %s/%s leads its flops by %.3f ns, %d pads" [$inst getName] $pin_name $lead [expr {max(0, $count)}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Freeze the clock cells
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    lappend trunk_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $trunk_cells]
+
+# Repair timing at both corners
+# The constraints are read again with the tree built, so that port budgets follow the
+# mean arrival at the port registers.
+read_sdc $func_sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the trees and timing
+set report [open $build_dir/reports/cts.txt w]
+foreach path_delay {max min} {
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1 -sort_by_slack]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts $report "worst $path_delay slack at $corner: $worst"
+  }
+}
+close $report
+report_tns -max -digits 3 >> $build_dir/reports/cts.txt
+report_tns -min -digits 3 >> $build_dir/reports/cts.txt
+report_clock_latency >> $build_dir/reports/cts.txt
+report_clock_skew >> $build_dir/reports/cts.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/reports/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $build_dir/reports/cts_hold_paths.txt
+puts [exec cat $build_dir/reports/cts.txt]
+
+save_stage cts
