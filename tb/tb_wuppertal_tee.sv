@@ -1,0 +1,2598 @@
+// wuppertal-tee top-level testbench
+`timescale 1ns/1ps
+
+module tb_wuppertal_tee;
+  import tee_model_pkg::*;
+  import tb_stream_pkg::*;
+  import tb_epoch_pkg::*;
+
+  // register map
+  localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_CONTROL = 16'h0004;
+  localparam bit [15:0] REG_STATUS = 16'h0008;
+  localparam bit [15:0] REG_WINDOW = 16'h0010;
+  localparam bit [15:0] REG_MERGE_HOLD = 16'h0014;
+  localparam bit [15:0] REG_FLUSH_CYCLES = 16'h0018;
+  localparam bit [15:0] REG_BIN_TH0 = 16'h001C;
+  localparam bit [15:0] REG_BIN_TH1 = 16'h0020;
+  localparam bit [15:0] REG_BIN_TH2 = 16'h0024;
+  localparam bit [15:0] REG_LANE0_DROPS = 16'h0030;
+  localparam bit [15:0] REG_LANE1_DROPS = 16'h0034;
+  localparam bit [15:0] REG_HITS = 16'h0038;
+  localparam bit [15:0] REG_EVENTS = 16'h003C;
+  localparam bit [15:0] LUT_BASE = 16'h8000;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_SLVERR = 2;
+  localparam int RESP_DECERR = 3;
+  localparam int RESP_ABORTED = -1;
+
+  // lane clocks: odd phases and a small drift between them
+  localparam real RX_PHASE[2] = '{1.234, 4.567};
+  localparam real RX_PERIOD[2] = '{10.000, 9.997};
+
+  // reset minimum lengths
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int ARESET_CYCLES = 8;
+  localparam int RX_RESET_CYCLES = 8;
+
+  // check margins around a reset, in ns
+  localparam real UNCERTAIN_BEFORE_NS = 1000.0;
+  localparam real UNCERTAIN_AFTER_NS = 300.0;
+  localparam real OUTPUT_MARGIN_NS = 1000.0;
+
+  string test_name;
+  int seed;
+  real period_ns;
+  real limit_ns;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic aclk;
+  logic aresetn;
+  logic rx0_clk;
+  logic rx0_rst_n;
+  logic rx0_hit_valid;
+  logic [63:0] rx0_hit_data;
+  logic rx1_clk;
+  logic rx1_rst_n;
+  logic rx1_hit_valid;
+  logic [63:0] rx1_hit_data;
+  logic ev_valid;
+  logic ev_ready;
+  logic [63:0] ev_data;
+  logic [15:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  wuppertal_tee dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .rx0_clk(rx0_clk),
+    .rx0_rst_n(rx0_rst_n),
+    .rx0_hit_valid(rx0_hit_valid),
+    .rx0_hit_data(rx0_hit_data),
+    .rx1_clk(rx1_clk),
+    .rx1_rst_n(rx1_rst_n),
+    .rx1_hit_valid(rx1_hit_valid),
+    .rx1_hit_data(rx1_hit_data),
+    .ev_valid(ev_valid),
+    .ev_ready(ev_ready),
+    .ev_data(ev_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // Run state
+
+  tb_random rng;
+  tb_random noise;
+  tee_model model;
+  tb_epoch epochs[$];
+  int num_engines;
+  int errors;
+  int window_value;
+  int flush_cycles_value;
+  int merge_hold_value;
+  bit lut_loaded[2048];
+  bit [31:0] lut_word[2048];
+  longint cycle;
+  bit drops_allowed;
+  bit hits_exact;
+  real last_core_reset_end_ns;
+  int received_at_core_reset;
+  bit random_start;
+  int core_resets;
+  bit control_running;
+
+  typedef struct {
+    longint edge_index;
+    bit [63:0] data;
+  } lane_slot_t;
+
+  lane_slot_t lane_queue[2][$];
+  longint lane_edge[2];
+  longint lane_last[2];
+  longint lane_sent[2];
+
+  bit [63:0] received[$];
+  real received_ns[$];
+
+  typedef enum int {
+    READY_HIGH,
+    READY_LOW,
+    READY_RANDOM
+  } ready_mode_t;
+
+  ready_mode_t ready_mode;
+  int ready_percent;
+
+  bit axi_busy;
+
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 400) $display("[%0.3f us] ERROR %s", $realtime / 1000.0, message);
+  endtask
+
+  task automatic note(string message);
+    $display("[%0.3f us] %s", $realtime / 1000.0, message);
+  endtask
+
+  task automatic fatal(string message);
+    $display("[%0.3f us] ERROR %s", $realtime / 1000.0, message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic wait_until(real at_ns);
+    if (at_ns > $realtime) #(at_ns - $realtime);
+  endtask
+
+  task automatic wait_ns(real delay_ns);
+    #(delay_ns);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    longint half;
+    core_clk = 1'b0;
+    aclk = 1'b0;
+    half = 0;
+    wait (period_ns > 0.0);
+    forever begin
+      half++;
+      #(real'(half) * period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
+      if (core_clk) aclk = ~aclk;
+    end
+  end
+
+  initial begin
+    longint n;
+    rx0_clk = 1'b0;
+    n = 0;
+    forever begin
+      #(RX_PHASE[0] + real'(n) * RX_PERIOD[0] - $realtime);
+      rx0_clk = 1'b1;
+      #(RX_PHASE[0] + (real'(n) + 0.5) * RX_PERIOD[0] - $realtime);
+      rx0_clk = 1'b0;
+      n++;
+    end
+  end
+
+  initial begin
+    longint n;
+    rx1_clk = 1'b0;
+    n = 0;
+    forever begin
+      #(RX_PHASE[1] + real'(n) * RX_PERIOD[1] - $realtime);
+      rx1_clk = 1'b1;
+      #(RX_PHASE[1] + (real'(n) + 0.5) * RX_PERIOD[1] - $realtime);
+      rx1_clk = 1'b0;
+      n++;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  function automatic real edge_time(int lane, longint n);
+    return RX_PHASE[lane] + real'(n) * RX_PERIOD[lane];
+  endfunction
+
+  function automatic longint first_edge(int lane, real at_ns);
+    longint n;
+    n = longint'($ceil((at_ns - RX_PHASE[lane]) / RX_PERIOD[lane]));
+    if (n < 0) n = 0;
+    while (edge_time(lane, n) < at_ns) n++;
+    return n;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Lane drivers
+
+  // A lane drives on the falling edge before the rising edge that takes the hit, and edge_index counts
+  // those rising edges.
+  function automatic bit [63:0] idle_word();
+    return {noise.word(), noise.word()};
+  endfunction
+
+  initial begin
+    rx0_hit_valid = 1'b0;
+    rx0_hit_data = '0;
+    lane_edge[0] = 0;
+    forever begin
+      @(negedge rx0_clk);
+      lane_edge[0]++;
+      if (lane_queue[0].size() > 0 && lane_queue[0][0].edge_index < lane_edge[0]) fail("lane 0 schedule slipped");
+      if (lane_queue[0].size() > 0 && lane_queue[0][0].edge_index == lane_edge[0]) begin
+        rx0_hit_valid = 1'b1;
+        rx0_hit_data = lane_queue[0][0].data;
+        void'(lane_queue[0].pop_front());
+        lane_sent[0]++;
+      end else begin
+        rx0_hit_valid = 1'b0;
+        rx0_hit_data = (noise != null) ? idle_word() : '0;
+      end
+    end
+  end
+
+  initial begin
+    rx1_hit_valid = 1'b0;
+    rx1_hit_data = '0;
+    lane_edge[1] = 0;
+    forever begin
+      @(negedge rx1_clk);
+      lane_edge[1]++;
+      if (lane_queue[1].size() > 0 && lane_queue[1][0].edge_index < lane_edge[1]) fail($sformatf("lane 1 schedule slipped: %0d %0d", lane_queue[1][0].edge_index, lane_edge[1]));
+      if (lane_queue[1].size() > 0 && lane_queue[1][0].edge_index == lane_edge[1]) begin
+        rx1_hit_valid = 1'b1;
+        rx1_hit_data = lane_queue[1][0].data;
+        void'(lane_queue[1].pop_front());
+        lane_sent[1]++;
+      end else begin
+        rx1_hit_valid = 1'b0;
+        rx1_hit_data = (noise != null) ? idle_word() : '0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Event sink and output checks
+
+  logic held_valid;
+  logic [63:0] held_data;
+  int core_low_edges;
+  int aclk_core_low_edges;
+  int aclk_areset_low_edges;
+
+  always @(posedge core_clk) begin
+    case (ready_mode)
+      READY_HIGH: ev_ready <= 1'b1;
+      READY_LOW: ev_ready <= 1'b0;
+      default: ev_ready <= (noise != null) ? noise.chance(ready_percent) : 1'b1;
+    endcase
+  end
+
+  always @(posedge core_clk) begin
+    core_low_edges <= core_rst_n ? 0 : core_low_edges + 1;
+    if (core_rst_n && core_low_edges == 0 && !random_start) begin
+      if (ev_valid && ev_ready) begin
+        received.push_back(ev_data);
+        received_ns.push_back($realtime);
+      end
+      if (held_valid && !(ev_valid === 1'b1 && ev_data === held_data)) fail("ev_valid or ev_data changed before the transfer");
+    end
+    if (!core_rst_n && core_low_edges > 0 && ev_valid !== 1'b0) fail("ev_valid not low in core reset");
+    held_valid <= core_rst_n && ev_valid === 1'b1 && !ev_ready;
+    held_data <= ev_data;
+  end
+
+  // Check that no control channel is ready in reset. The core reset may take two aclk edges to reach
+  // the slave.
+  always @(posedge aclk) begin
+    aclk_core_low_edges <= core_rst_n ? 0 : aclk_core_low_edges + 1;
+    aclk_areset_low_edges <= aresetn ? 0 : aclk_areset_low_edges + 1;
+    if (!random_start) begin
+      if ((aclk_areset_low_edges > 0 && !aresetn) || (aclk_core_low_edges >= 2 && !core_rst_n)) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+          fail($sformatf("AXI channel ready in reset (aw %b w %b ar %b, core reset seen on %0d aclk edges, aresetn on %0d)", s_axi_awready, s_axi_wready, s_axi_arready, aclk_core_low_edges, aclk_areset_low_edges));
+      end
+      if (aclk_areset_low_edges > 0 && !aresetn && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) fail("AXI response valid in aresetn");
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // AXI4-Lite master, one access at a time
+
+  task automatic axi_lock();
+    while (axi_busy) @(posedge aclk);
+    axi_busy = 1'b1;
+  endtask
+
+  task automatic axi_unlock();
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_drop();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // The bench drives and samples the slave on falling aclk edges, so that it never races the slave's
+  // own update on the rising edge. A handshake is predicted from the values that the rising edge will see.
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe, output int response, input bit at_release = 1'b0);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    int waited;
+    axi_lock();
+    // at_release presents the access on the first edge after aresetn rises
+    if (at_release && !aresetn) wait (aresetn === 1'b1);
+    else axi_align();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    response = RESP_ABORTED;
+    forever begin
+      #(0.01);
+      if (!aresetn) break;
+      address_now = !address_done && s_axi_awready === 1'b1;
+      data_now = !data_done && s_axi_wready === 1'b1;
+      response_now = address_done && data_done && s_axi_bvalid === 1'b1;
+      if (response_now) response = int'(s_axi_bresp);
+      @(negedge aclk);
+      if (!aresetn) begin
+        response = RESP_ABORTED;
+        break;
+      end
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (response_now) break;
+      waited++;
+      if (waited > 2000) fatal($sformatf("AXI write to 0x%04h got no response in 2000 aclk cycles (address %s, data %s)", address, address_done ? "taken" : "not taken", data_done ? "taken" : "not taken"));
+    end
+    axi_drop();
+    axi_unlock();
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output int response, input bit at_release = 1'b0);
+    bit address_done;
+    bit address_now;
+    bit response_now;
+    int waited;
+    axi_lock();
+    if (at_release && !aresetn) wait (aresetn === 1'b1);
+    else axi_align();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    address_done = 1'b0;
+    waited = 0;
+    response = RESP_ABORTED;
+    data = '0;
+    forever begin
+      #(0.01);
+      if (!aresetn) break;
+      address_now = !address_done && s_axi_arready === 1'b1;
+      response_now = address_done && s_axi_rvalid === 1'b1;
+      if (response_now) begin
+        data = s_axi_rdata;
+        response = int'(s_axi_rresp);
+      end
+      @(negedge aclk);
+      if (!aresetn) begin
+        response = RESP_ABORTED;
+        break;
+      end
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (response_now) break;
+      waited++;
+      if (waited > 2000) fatal($sformatf("AXI read of 0x%04h got no response in 2000 aclk cycles", address));
+    end
+    axi_drop();
+    axi_unlock();
+  endtask
+
+  task automatic axi_align();
+    @(negedge aclk);
+    while (!aresetn) @(negedge aclk);
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] data);
+    int response;
+    axi_write(address, data, 4'hF, response);
+    if (response != RESP_OKAY) fail($sformatf("write of 0x%08h to 0x%04h gave response %0d", data, address, response));
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [31:0] data);
+    int response;
+    axi_read(address, data, response);
+    if (response != RESP_OKAY) fail($sformatf("read of 0x%04h gave response %0d", address, response));
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, address, data & mask, expected & mask));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Lookup table contents
+
+  function automatic bit [15:0] random_entry();
+    bit [31:0] value;
+    value = rng.word();
+    return value[15:0];
+  endfunction
+
+  function automatic void fill_lut_random();
+    for (int code = 0; code < 1024; code++) begin
+      for (int bin = 0; bin < 4; bin++) model.set_lut(code, bin, random_entry());
+    end
+  endfunction
+
+  function automatic bit [31:0] lut_pair(int word);
+    int code;
+    int bin;
+    code = word >> 1;
+    bin = (word & 1) * 2;
+    return {model.lut[code * 4 + bin + 1], model.lut[code * 4 + bin]};
+  endfunction
+
+  task automatic load_lut_word(int word);
+    write_register(LUT_BASE + 16'(word * 4), lut_pair(word));
+    lut_loaded[word] = 1'b1;
+    lut_word[word] = lut_pair(word);
+  endtask
+
+  // load the words that the model's events need, or the whole table
+  task automatic load_lut(bit whole);
+    int count;
+    count = 0;
+    for (int word = 0; word < 2048; word++) begin
+      if (whole || model.lut_needed[word * 2] || model.lut_needed[word * 2 + 1]) begin
+        if (!lut_loaded[word] || lut_word[word] != lut_pair(word)) begin
+          load_lut_word(word);
+          count++;
+        end
+      end
+    end
+    note($sformatf("lookup table: %0d words loaded", count));
+  endtask
+
+  task automatic check_lut(int first, int last, string what);
+    bit [31:0] data;
+    int bad;
+    bad = 0;
+    for (int word = first; word <= last; word++) begin
+      if (!lut_loaded[word]) continue;
+      read_register(LUT_BASE + 16'(word * 4), data);
+      if (data !== lut_word[word]) begin
+        bad++;
+        if (bad <= 5) fail($sformatf("%s: table word %0d reads 0x%08h, expected 0x%08h", what, word, data, lut_word[word]));
+      end
+    end
+    if (last > first || bad > 0) note($sformatf("%s: table words %0d to %0d read back, %0d wrong", what, first, last, bad));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Reset and set-up
+
+  task automatic pulse_core_reset(real length_ns);
+    core_resets++;
+    core_rst_n = 1'b0;
+    received_at_core_reset = received.size();
+    #(length_ns);
+    core_rst_n = 1'b1;
+    core_resets++;
+    last_core_reset_end_ns = $realtime;
+    window_value = 256;
+    flush_cycles_value = 4096;
+    merge_hold_value = 32;
+  endtask
+
+  task automatic pulse_areset(real length_ns);
+    aresetn = 1'b0;
+    #(length_ns);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(int lane, real length_ns);
+    if (lane == 0) rx0_rst_n = 1'b0;
+    else rx1_rst_n = 1'b0;
+    #(length_ns);
+    if (lane == 0) rx0_rst_n = 1'b1;
+    else rx1_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_map_clear();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 400) fatal("tile map clear did not finish");
+    end while (status[0]);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    aresetn = 1'b0;
+    rx0_rst_n = 1'b0;
+    rx1_rst_n = 1'b0;
+    #(40.0 * period_ns);
+    rx0_rst_n = 1'b1;
+    #3.3;
+    rx1_rst_n = 1'b1;
+    #5.1;
+    aresetn = 1'b1;
+    #2.7;
+    core_rst_n = 1'b1;
+    last_core_reset_end_ns = $realtime;
+    window_value = 256;
+    flush_cycles_value = 4096;
+    merge_hold_value = 32;
+  endtask
+
+  task automatic identify();
+    bit [31:0] id;
+    read_register(REG_ID, id);
+    if (id[31:8] !== 24'h7EE001) fail($sformatf("ID reads 0x%08h", id));
+    num_engines = id[7:0];
+    if (num_engines < 4 || num_engines > 10) fatal($sformatf("ID gives %0d engines, outside 4 to 10", num_engines));
+    note($sformatf("ID 0x%08h: %0d engines", id, num_engines));
+    model = new(num_engines);
+    wait_map_clear();
+  endtask
+
+  task automatic set_window(int value);
+    write_register(REG_WINDOW, value);
+    window_value = value;
+  endtask
+
+  task automatic set_flush_cycles(int value);
+    write_register(REG_FLUSH_CYCLES, value);
+    flush_cycles_value = value;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Model
+
+  // every epoch in order, so that the table can be loaded before traffic
+  function automatic void run_model();
+    int m;
+    foreach (epochs[e]) begin
+      tb_epoch ep;
+      ep = epochs[e];
+      ep.sort_hits();
+      ep.classify(UNCERTAIN_BEFORE_NS, UNCERTAIN_AFTER_NS);
+      if (e > 0) model.flush(0.0);
+      model.segment = e;
+      if (ep.window >= 0) model.window = ep.window[31:0];
+      for (int k = 0; k < 3; k++) if (ep.bin_th[k] >= 0) model.bin_th[k] = ep.bin_th[k];
+      m = 0;
+      foreach (ep.hits[i]) begin
+        while (m < ep.marks.size() && ep.marks[m].at_ns <= ep.hits[i].release_ns) begin
+          model_mark(ep.marks[m]);
+          m++;
+        end
+        model.push(ep.hits[i], ep.hits[i].release_ns);
+      end
+      while (m < ep.marks.size()) begin
+        model_mark(ep.marks[m]);
+        m++;
+      end
+      ep.open_at_end = model.open_count();
+    end
+    model.flush(0.0);
+  endfunction
+
+  function automatic void model_mark(tb_mark mark);
+    mark.open_before = model.open_count();
+    if (mark.kind == MARK_CORE_RESET) model.core_reset(mark.at_ns, OUTPUT_MARGIN_NS);
+    if (mark.kind == MARK_FLUSH) model.flush(mark.at_ns);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Epoch execution
+
+  function automatic real lane_skew(tb_epoch ep);
+    real worst;
+    int j;
+    int other;
+    longint keys[2][$];
+    real pins[2][$];
+    worst = 0.0;
+    foreach (ep.hits[i]) begin
+      if (ep.hits[i].forbidden) continue;
+      keys[ep.hits[i].lane].push_back(ep.hits[i].key);
+      pins[ep.hits[i].lane].push_back(ep.pins[i]);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      other = 1 - lane;
+      j = 0;
+      for (int i = 0; i < keys[lane].size(); i++) begin
+        while (j < keys[other].size() && keys[other][j] < keys[lane][i]) j++;
+        if (j < keys[other].size() && pins[lane][i] - pins[other][j] > worst) worst = pins[lane][i] - pins[other][j];
+      end
+    end
+    return worst;
+  endfunction
+
+  task automatic launch_epoch(tb_epoch ep);
+    real base;
+    longint n;
+    real skew;
+    if (ep.window >= 0) set_window(int'(ep.window));
+    if (ep.flush_cycles >= 0) set_flush_cycles(ep.flush_cycles);
+    if (ep.merge_hold >= 0) begin
+      write_register(REG_MERGE_HOLD, ep.merge_hold);
+      merge_hold_value = ep.merge_hold;
+    end
+    if (ep.bin_th[0] >= 0) write_register(REG_BIN_TH0, ep.bin_th[0]);
+    if (ep.bin_th[1] >= 0) write_register(REG_BIN_TH1, ep.bin_th[1]);
+    if (ep.bin_th[2] >= 0) write_register(REG_BIN_TH2, ep.bin_th[2]);
+    base = $realtime + 400.0;
+    ep.base_ns = base;
+    ep.received_at_launch = received.size();
+    ep.pins.delete();
+    // lanes take their hits in merged order, which is also each lane's own order
+    foreach (ep.hits[i]) begin
+      lane_slot_t slot;
+      n = first_edge(ep.hits[i].lane, base + ep.hits[i].release_ns);
+      if (n <= lane_last[ep.hits[i].lane]) n = lane_last[ep.hits[i].lane] + 1;
+      lane_last[ep.hits[i].lane] = n;
+      ep.pins.push_back(edge_time(ep.hits[i].lane, n));
+      slot.edge_index = n;
+      slot.data = ep.hits[i].word();
+      lane_queue[ep.hits[i].lane].push_back(slot);
+    end
+    skew = lane_skew(ep);
+    note($sformatf("epoch %s: %0d hits over %0.1f us, lane skew %0.1f ns", ep.name, ep.hits.size(),
+                   (ep.last_release_ns) / 1000.0, skew));
+    if (skew > 150.0) fatal($sformatf("epoch %s breaks the lane skew (%0.1f ns)", ep.name, skew));
+    foreach (ep.marks[m]) spawn_mark(ep.marks[m], base);
+  endtask
+
+  task automatic spawn_mark(tb_mark mark, real base);
+    fork
+      begin
+        wait_until(base + mark.at_ns);
+        case (mark.kind)
+          MARK_CORE_RESET: pulse_core_reset(mark.length_ns);
+          MARK_ARESET: pulse_areset(mark.length_ns);
+          MARK_RX0_RESET: pulse_rx_reset(0, mark.length_ns);
+          MARK_RX1_RESET: pulse_rx_reset(1, mark.length_ns);
+          MARK_FLUSH: write_register(REG_CONTROL, 32'h1);
+        endcase
+      end
+    join_none
+  endtask
+
+  task automatic wait_lanes_sent();
+    while (lane_queue[0].size() > 0 || lane_queue[1].size() > 0) #(200.0);
+  endtask
+
+  // wait until no hit moves, then for the idle flush
+  task automatic settle();
+    bit [31:0] previous;
+    bit [31:0] after;
+    int polls;
+    wait_lanes_sent();
+    read_register(REG_HITS, after);
+    polls = 0;
+    do begin
+      previous = after;
+      #(1500.0);
+      read_register(REG_HITS, after);
+      polls++;
+      if (polls > 2000) fatal("hits kept moving");
+    end while (after != previous);
+    #(real'(flush_cycles_value + 300) * period_ns);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Comparison against the model
+
+  function automatic string describe(bit [63:0] data);
+    return $sformatf("x %0d y %0d sub %0d,%0d bin %0d early %0d overflow %0d rsv %0d toa 0x%08h", data[63:55], data[54:46],
+                     data[45:42], data[41:38], data[37:36], data[35], data[34], data[33:32], data[31:0]);
+  endfunction
+
+  function automatic bit fragment_of(bit [63:0] data);
+    int x;
+    int y;
+    x = data[63:55];
+    y = data[54:46];
+    if (data[33:32] != 2'b00) return 1'b0;
+    foreach (model.fragment_sources[i]) begin
+      tee_track t;
+      t = model.fragment_sources[i];
+      if (x < t.min_column - 8 || x > t.max_column + 8 || y < t.min_row - 8 || y > t.max_row + 8) continue;
+      foreach (t.toas[k]) if (t.toas[k] == data[31:0]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit forbidden_source(bit [63:0] data);
+    foreach (model.forbidden_hits[i]) begin
+      if (model.forbidden_hits[i].toa == data[31:0]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic compare_events();
+    int required[bit [63:0]];
+    int optional[bit [63:0]];
+    int matched;
+    int optional_matched;
+    int fragments;
+    int missing;
+    int unexpected;
+    bit [63:0] key;
+    foreach (model.events[i]) begin
+      key = model.events[i].data;
+      if (model.events[i].required) begin
+        if (required.exists(key)) required[key]++;
+        else required[key] = 1;
+      end else begin
+        if (optional.exists(key)) optional[key]++;
+        else optional[key] = 1;
+      end
+    end
+    matched = 0;
+    optional_matched = 0;
+    fragments = 0;
+    unexpected = 0;
+    foreach (received[i]) begin
+      key = received[i];
+      if ($isunknown(key)) begin
+        fail($sformatf("event %0d has unknown bits: %h", i, key));
+        unexpected++;
+      end else if (required.exists(key) && required[key] > 0) begin
+        required[key]--;
+        matched++;
+      end else if (optional.exists(key) && optional[key] > 0) begin
+        optional[key]--;
+        optional_matched++;
+      end else if (fragment_of(key)) begin
+        fragments++;
+      end else begin
+        unexpected++;
+        if (forbidden_source(key)) fail($sformatf("event from a hit sent while its lane was in reset: %s", describe(key)));
+        else fail($sformatf("unexpected event at %0.1f ns: %s", received_ns[i], describe(key)));
+      end
+    end
+    missing = 0;
+    foreach (model.events[i]) begin
+      key = model.events[i].data;
+      if (model.events[i].required && required[key] > 0) begin
+        required[key]--;
+        missing++;
+        fail($sformatf("missing event: %s (track %0d, %0d hits, %0d pixels, E %0d,%0d F %0d,%0d code 0x%03h, epoch %0d%s)",
+                       describe(key), model.events[i].track.label, model.events[i].track.hits,
+                       model.events[i].track.columns.size(), model.events[i].entry_column, model.events[i].entry_row,
+                       model.events[i].far_column, model.events[i].far_row, model.events[i].code, model.events[i].segment,
+                       model.events[i].track.after_early_close ? ", opened by the hit of an early close" : ""));
+      end
+    end
+    note($sformatf("events: %0d received, %0d of %0d required matched, %0d optional, %0d fragments, %0d unexpected, %0d missing",
+                   received.size(), matched, model.required_count(), optional_matched, fragments, unexpected, missing));
+    note($sformatf("model: %0d hits, %0d tracks, %0d early closes, %0d overflowed, at most %0d open", model.hits_processed,
+                   model.events.size(), model.early_closes, model.overflow_tracks, model.max_open));
+    if (model.ambiguous > 0) fail($sformatf("stream has %0d early-close ties that the model cannot order", model.ambiguous));
+  endtask
+
+  task automatic final_checks();
+    bit [31:0] value;
+    bit [31:0] drops0;
+    bit [31:0] drops1;
+    longint expected_hits;
+    read_register(REG_LANE0_DROPS, drops0);
+    read_register(REG_LANE1_DROPS, drops1);
+    if (!drops_allowed && (drops0[15:0] != 0 || drops1[15:0] != 0)) fail($sformatf("lanes dropped %0d and %0d hits", drops0[15:0], drops1[15:0]));
+    if (hits_exact) begin
+      expected_hits = model.hits_since_reset;
+      read_register(REG_HITS, value);
+      if (model.uncertain_since_reset == 0 && value != expected_hits[31:0]) fail($sformatf("HITS reads %0d, %0d hits were sent", value, expected_hits));
+    end
+    read_register(REG_EVENTS, value);
+    if (value != received.size() - received_at_core_reset) fail($sformatf("EVENTS reads %0d, %0d events were received", value, received.size() - received_at_core_reset));
+    read_register(REG_STATUS, value);
+    if (value[11:8] != 0 || value[19:16] != 0 || value[0] != 0) fail($sformatf("STATUS reads 0x%08h at the end", value));
+  endtask
+
+  task automatic finish_run();
+    int waited;
+    settle();
+    waited = 0;
+    while (received.size() < model.required_count() && waited < 100) begin
+      #(500.0);
+      waited++;
+    end
+    #(2000.0);
+    compare_events();
+    final_checks();
+    note($sformatf("run %s done at %0.1f us, %0d core cycles", test_name, $realtime / 1000.0, cycle));
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Stream helpers
+
+  int label_count;
+
+  function automatic int new_label();
+    label_count++;
+    return label_count;
+  endfunction
+
+  // hits of one track released every spacing_ns, lane by policy (0, 1, or 2 for alternating)
+  function automatic real add_track(tb_epoch ep, tb_track t, longint base_key, int lane_policy, real start_ns, real spacing_ns);
+    int lane;
+    for (int i = 0; i < t.size(); i++) begin
+      lane = lane_policy == 2 ? (i % 2) : lane_policy;
+      void'(ep.add(t.columns[i], t.rows[i], t.tots[i], base_key + t.offsets[i], lane, start_ns + real'(i) * spacing_ns, t.label));
+    end
+    return start_ns + real'(t.size()) * spacing_ns;
+  endfunction
+
+  function automatic tb_track line_track(int column, int row, int step_column, int step_row, int pixels, int tot);
+    tb_track t;
+    t = new();
+    t.label = new_label();
+    for (int i = 0; i < pixels; i++) t.add(column + i * step_column, row + i * step_row, tot + 7 * i, i);
+    return t;
+  endfunction
+
+  function automatic tb_track one_pixel(int column, int row, int tot);
+    tb_track t;
+    t = new();
+    t.label = new_label();
+    t.add(column, row, tot, 0);
+    return t;
+  endfunction
+
+  // a free spot on a coarse grid, so that tracks of one stretch never share a neighbourhood
+  function automatic void grid_spot(int index, output int column, output int row);
+    int spot;
+    spot = (index * 37) % 196;
+    column = 20 + (spot % 14) * 34 + rng.range(0, 6);
+    row = 20 + (spot / 14) * 34 + rng.range(0, 6);
+  endfunction
+
+  // repeated hits on one far pixel keep the lane FIFOs backed up without using engines
+  function automatic void add_filler(tb_epoch ep, int column, int row, ref longint key, input int count, ref real at_ns, input int label);
+    for (int i = 0; i < count; i++) begin
+      key++;
+      void'(ep.add(column, row, 1, key, i % 2, at_ns, label));
+      if (i % 2 == 1) at_ns = at_ns + 10.0;
+    end
+  endfunction
+
+  // every engine open on far tracks, then a probe that must start its own track
+  function automatic void add_probe(tb_epoch ep, int probe_column, int probe_row, ref longint key, ref real at_ns, input int far_row);
+    tb_track t;
+    for (int k = 0; k < num_engines; k++) begin
+      t = line_track(40 + 40 * (k % 10), far_row + 20 * (k / 10), 1, 0, 2, 30 + k);
+      at_ns = add_track(ep, t, key, k % 2, at_ns, 20.0);
+      key = key + 3;
+    end
+    t = line_track(probe_column, probe_row, 0, 0, 1, 500);
+    at_ns = add_track(ep, t, key, 0, at_ns, 20.0);
+    key = key + 400;
+    at_ns = at_ns + 40.0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Progress
+
+  initial begin
+    forever begin
+      #(25000.0);
+      note($sformatf("progress: %0d and %0d hits sent, %0d events received", lane_sent[0], lane_sent[1], received.size()));
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Full-rate workload
+
+  // Both lanes send a hit in every rx cycle for 12 us, then at 40% while the lane FIFOs drain. The FIFOs
+  // hold the 12 us excess without a drop for any ingest above 115 M hits/s, so the merge sets the pace over
+  // the whole window and every event is still checked exactly.
+  task automatic test_workload();
+    tb_epoch ep;
+    tb_rate_source source;
+    real phases[$];
+    int duty[$];
+    bit [31:0] hits_start;
+    bit [31:0] hits_end;
+    longint cycle_start;
+    longint cycle_end;
+    real start_ns;
+    real end_ns;
+    real rate;
+    identify();
+    set_flush_cycles(1024);
+    ep = new("workload");
+    source = new(rng, 64'h0000_1000);
+    phases = '{12000.0, 14000.0};
+    duty = '{100, 40};
+    source.fill(ep, 0.0, phases, duty);
+    epochs.push_back(ep);
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    note($sformatf("workload: %0d tracks, %0d hits, %0.1f M hits/s offered in the first 12 us", source.tracks_made,
+                   ep.hits.size(), 200.0));
+    launch_epoch(ep);
+
+    // measure over the window in which both lane FIFOs hold a backlog
+    wait_until(ep.base_ns + 1500.0);
+    read_register(REG_HITS, hits_start);
+    cycle_start = cycle;
+    start_ns = $realtime;
+    wait_until(ep.base_ns + 24000.0);
+    read_register(REG_HITS, hits_end);
+    cycle_end = cycle;
+    end_ns = $realtime;
+    rate = real'(hits_end - hits_start) / real'(cycle_end - cycle_start) * 1000.0 / 7.843;
+    note($sformatf("workload window %0.1f to %0.1f us: %0d hits in %0d cycles", start_ns / 1000.0, end_ns / 1000.0,
+                   hits_end - hits_start, cycle_end - cycle_start));
+    $display("FIGURE ingest_mhits_per_s %0.2f", rate);
+    $display("FIGURE workload_window_start_ns %0.0f", start_ns);
+    $display("FIGURE workload_window_end_ns %0.0f", end_ns);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sustained rate with bursts
+
+  task automatic test_sustained();
+    tb_epoch ep;
+    tb_rate_source source;
+    real phases[$];
+    int duty[$];
+    real offered;
+    identify();
+    set_flush_cycles(1024);
+    ep = new("sustained");
+    source = new(rng, 64'h0100_0000);
+    phases = '{5000.0, 20000.0, 5000.0, 20000.0};
+    duty = '{100, 44, 100, 44};
+    source.fill(ep, 0.0, phases, duty);
+    epochs.push_back(ep);
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    offered = real'(ep.hits.size()) / 50000.0 * 1000.0;
+    note($sformatf("sustained: %0d tracks, %0.1f M hits/s offered, 200 M hits/s bursts of 5 us", source.tracks_made, offered));
+    launch_epoch(ep);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Crowded sensor under a long window
+
+  // Tracks crowd one corner of the sensor and stay open for a long window, so that every engine is
+  // open most of the time: early closes, waits for closing engines, neighbour joins and tile claims
+  // all run under load, with a random ev_ready.
+  task automatic test_stress();
+    tb_epoch ep;
+    tb_rate_source source;
+    real phases[$];
+    int duty[$];
+    identify();
+    set_flush_cycles(1024);
+    ep = new("crowded");
+    ep.window = 4000;
+    source = new(rng, 64'h0000_4000);
+    source.region = 256;
+    source.min_pixels = 2;
+    source.max_pixels = 10;
+    phases = '{25000.0};
+    duty = '{50};
+    source.fill(ep, 0.0, phases, duty);
+    epochs.push_back(ep);
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    note($sformatf("crowded: %0d tracks, %0d hits in a %0d-pixel square", source.tracks_made, ep.hits.size(), source.region));
+    if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
+    ready_mode = READY_RANDOM;
+    launch_epoch(ep);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Engines: early close, idle flush, closes in one cycle
+
+  task automatic test_engines();
+    tb_epoch burst;
+    tb_epoch single;
+    tb_epoch together;
+    tb_epoch backed_up;
+    tb_track t;
+    int filler;
+    longint key;
+    real at;
+    int column;
+    int row;
+    real close_pin[2];
+    tee_hit close_hit[2];
+    bit [31:0] status;
+    real last_pin;
+    real delay_cycles;
+    int bound;
+    int count;
+
+    identify();
+    set_flush_cycles(1024);
+
+    // twice NUM_ENGINES tracks inside one window: the (NUM_ENGINES + 1)th closes the oldest early
+    burst = new("early close");
+    key = 64'h0000_2000;
+    at = 0.0;
+    for (int k = 0; k < 2 * num_engines; k++) begin
+      grid_spot(k, column, row);
+      t = line_track(column, row, 1, 1, 3, 40 + k);
+      at = add_track(burst, t, key, k % 2, at, 15.0);
+      key = key + 10;
+    end
+    epochs.push_back(burst);
+
+    // one track, then silence
+    single = new("idle flush");
+    t = line_track(300, 300, 1, 0, 5, 60);
+    void'(add_track(single, t, 64'h0001_0000, 0, 0.0, 20.0));
+    epochs.push_back(single);
+
+    // every engine holds a 1- or 2-pixel track, and one far hit closes them all
+    together = new("closes together");
+    key = 64'h0002_0000;
+    at = 0.0;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < num_engines - round; k++) begin
+        grid_spot(k + 20 * round, column, row);
+        t = line_track(column, row, 1, 0, ((k + round) % 2) + 1, 90);
+        at = add_track(together, t, key, k % 2, at, 15.0);
+        key = key + 4;
+      end
+      key = key + 400;
+      t = one_pixel(500 - 30 * round, 10, 200);
+      at = add_track(together, t, key, 0, at + 50.0, 15.0);
+      close_hit[round] = together.hits[together.hits.size() - 1];
+      key = key + 4;
+      at = at + 3000.0;
+    end
+    epochs.push_back(together);
+
+    // early closes while the lane FIFOs are backed up, so that hits queue behind the waiting one
+    backed_up = new("early close in a backlog");
+    key = 64'h0003_0000;
+    at = 0.0;
+    for (int k = 0; k < num_engines - 1; k++) begin
+      t = line_track(40 + 40 * (k % 10), 60 + 20 * (k / 10), 1, 0, 2, 30 + k);
+      at = add_track(backed_up, t, key, k % 2, at, 10.0);
+      key = key + 3;
+    end
+    filler = new_label();
+    add_filler(backed_up, 470, 470, key, 120, at, filler);
+    for (int k = 0; k < 8; k++) begin
+      t = line_track(100 + 45 * k, 300, 1, 0, 3, 60 + 10 * k);
+      for (int i = 0; i < t.size(); i++) begin
+        key++;
+        void'(backed_up.add(t.columns[i], t.rows[i], t.tots[i], key, i % 2, at, t.label));
+        at = at + 5.0;
+      end
+      add_filler(backed_up, 470, 470, key, 10, at, filler);
+    end
+    // new tracks back to back, each closing the oldest early
+    for (int k = 0; k < 12; k++) begin
+      t = line_track(60 + 36 * k, 400 + 8 * (k % 3), 1, 0, 1 + k % 3, 70 + 10 * k);
+      for (int i = 0; i < t.size(); i++) begin
+        key++;
+        void'(backed_up.add(t.columns[i], t.rows[i], t.tots[i], key, (k + i) % 2, at, t.label));
+        at = at + 5.0;
+      end
+    end
+    add_filler(backed_up, 470, 470, key, 20, at, filler);
+    epochs.push_back(backed_up);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+
+    launch_epoch(backed_up);
+    settle();
+
+    launch_epoch(burst);
+    wait_until(burst.base_ns + burst.last_release_ns + 2500.0);
+    read_register(REG_STATUS, status);
+    if (status[11:8] != burst.open_at_end || status[19:16] != 0)
+      fail($sformatf("STATUS 0x%08h after the burst: expected %0d open engines and none closing", status, burst.open_at_end));
+    else note($sformatf("STATUS shows %0d open engines after the burst", status[11:8]));
+    settle();
+
+    // the idle flush comes FLUSH_CYCLES after the last hit, not before
+    launch_epoch(single);
+    settle();
+    last_pin = single.pins[single.pins.size() - 1];
+    count = received.size() - single.received_at_launch;
+    if (count != 1) fail($sformatf("idle flush: %0d events for one track", count));
+    else begin
+      delay_cycles = (received_ns[single.received_at_launch] - last_pin) / period_ns;
+      note($sformatf("idle flush: event %0.0f cycles after the last hit", delay_cycles));
+      if (delay_cycles < real'(flush_cycles_value) || delay_cycles > real'(flush_cycles_value + merge_hold_value + 200))
+        fail($sformatf("idle flush after %0.0f cycles, FLUSH_CYCLES is %0d", delay_cycles, flush_cycles_value));
+    end
+
+    // each engine finishes within 2n + 12 cycles, so all events leave soon after the closing hit
+    launch_epoch(together);
+    settle();
+    bound = merge_hold_value + 16 + num_engines + 40;
+    for (int round = 0; round < 2; round++) begin
+      foreach (together.hits[i]) if (together.hits[i] == close_hit[round]) close_pin[round] = together.pins[i];
+      count = 0;
+      for (int i = together.received_at_launch; i < received.size(); i++) begin
+        if (received_ns[i] > close_pin[round] && received_ns[i] < close_pin[round] + real'(bound) * period_ns) count++;
+      end
+      if (count < num_engines - round)
+        fail($sformatf("closes together, round %0d: %0d of %0d events within %0d cycles of the closing hit", round, count, num_engines - round, bound));
+      else note($sformatf("closes together, round %0d: %0d events within %0d cycles", round, count, bound));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tile map: revisits, neighbourhoods, closing owners, overflow, core reset
+
+  function automatic void add_revisit(tb_epoch ep, int tracks, ref longint key, ref real at);
+    tb_track t;
+    int column;
+    int row;
+    longint owner_key;
+    real spacing;
+    // keep the offered rate of 1-pixel tracks well inside what the engines can close
+    spacing = period_ns * real'(num_engines + 12) / (0.7 * real'(num_engines));
+    t = line_track(100, 100, 1, 0, 3, 70);
+    owner_key = key;
+    at = add_track(ep, t, key, 0, at, 20.0);
+    key = key + 300;
+    for (int k = 0; k < tracks; k++) begin
+      grid_spot(k % 150 + 30, column, row);
+      column = (column + 200) % 480 + 16;
+      if (column >= 84 && column <= 124 && row >= 84 && row <= 124) column = column + 60;
+      t = one_pixel(column, row, 20 + k % 50);
+      at = add_track(ep, t, key, k % 2, at, spacing);
+      key = key + 300;
+    end
+    // align the probe to the owner's tile time, so that a stale time would also match
+    key = key + ((owner_key - key) & 64'hFFFF);
+    add_probe(ep, 101, 101, key, at, 400);
+    key = key + 300;
+    add_probe(ep, 104, 100, key, at, 440);
+    key = key + 300;
+  endfunction
+
+  function automatic void add_neighbourhoods(tb_epoch ep, ref longint key, ref real at);
+    tb_track t;
+    int x;
+    int y;
+    longint base;
+
+    // a track reaching into the next tile joins through the neighbour entry
+    t = new();
+    t.label = new_label();
+    t.add(87, 84, 30, 0);
+    t.add(86, 85, 30, 1);
+    t.add(85, 86, 60, 2);
+    at = add_track(ep, t, key, 0, at, 20.0);
+    t = new();
+    t.label = new_label();
+    t.add(88, 84, 200, 0);
+    t.add(89, 84, 30, 1);
+    t.add(90, 84, 30, 2);
+    at = add_track(ep, t, key + 10, 1, at, 20.0);
+    key = key + 300;
+
+    // the own tile's owner wins over a later neighbour
+    t = new();
+    t.label = new_label();
+    t.add(153, 161, 30, 0);
+    t.add(154, 161, 40, 1);
+    at = add_track(ep, t, key, 0, at, 20.0);
+    t = new();
+    t.label = new_label();
+    t.add(165, 161, 30, 0);
+    t.add(166, 161, 50, 1);
+    at = add_track(ep, t, key + 40, 1, at, 20.0);
+    t = one_pixel(159, 162, 900);
+    at = add_track(ep, t, key + 80, 0, at, 20.0);
+    key = key + 400;
+
+    // two live neighbours: later time wins, then horizontal, vertical, diagonal
+    for (int variant = 0; variant < 6; variant++) begin
+      x = 240 - 64 * (variant % 3);
+      y = 240 + 64 * (variant / 3) - 128;
+      base = (key + 64) & ~64'd31;
+      case (variant)
+        0: begin
+          t = line_track(x + 10, y + 2, 1, 0, 2, 40);
+          at = add_track(ep, t, base + 1, 0, at, 20.0);
+          t = line_track(x + 2, y + 10, 0, 1, 2, 40);
+          at = add_track(ep, t, base + 33, 1, at, 20.0);
+        end
+        1: begin
+          t = line_track(x + 2, y + 10, 0, 1, 2, 40);
+          at = add_track(ep, t, base + 1, 1, at, 20.0);
+          t = line_track(x + 10, y + 2, 1, 0, 2, 40);
+          at = add_track(ep, t, base + 33, 0, at, 20.0);
+        end
+        2: begin
+          t = line_track(x + 2, y + 10, 0, 1, 2, 40);
+          at = add_track(ep, t, base + 1, 1, at, 20.0);
+          t = line_track(x + 10, y + 2, 1, 0, 2, 40);
+          at = add_track(ep, t, base + 5, 0, at, 20.0);
+        end
+        3: begin
+          t = line_track(x + 13, y + 13, 1, 0, 2, 40);
+          at = add_track(ep, t, base + 1, 0, at, 20.0);
+          t = line_track(x + 2, y + 10, 0, 1, 2, 40);
+          at = add_track(ep, t, base + 5, 1, at, 20.0);
+        end
+        4: begin
+          t = line_track(x + 2, y + 10, 0, 1, 2, 40);
+          at = add_track(ep, t, base + 1, 1, at, 20.0);
+          t = line_track(x + 13, y + 13, 1, 0, 2, 40);
+          at = add_track(ep, t, base + 33, 0, at, 20.0);
+        end
+        default: begin
+          t = line_track(x + 10, y + 2, 1, 0, 2, 40);
+          at = add_track(ep, t, base + 1, 0, at, 20.0);
+          t = line_track(x + 13, y + 13, 1, 0, 2, 40);
+          at = add_track(ep, t, base + 5, 1, at, 20.0);
+        end
+      endcase
+      t = one_pixel(x + 6, y + 6, 800);
+      at = add_track(ep, t, base + 60, variant % 2, at, 20.0);
+      key = base + 400;
+    end
+
+    // two tracks whose neighbourhoods share a free tile stay apart, until a hit lands in that tile
+    t = line_track(327, 324, 0, 1, 3, 30);
+    at = add_track(ep, t, key, 0, at, 20.0);
+    t = line_track(336, 324, 0, 1, 3, 35);
+    at = add_track(ep, t, key + 1, 1, at, 20.0);
+    t = one_pixel(332, 325, 600);
+    at = add_track(ep, t, key + 20, 0, at, 20.0);
+    t = one_pixel(331, 326, 700);
+    at = add_track(ep, t, key + 21, 1, at, 20.0);
+    key = key + 400;
+  endfunction
+
+  // back-to-back hits of a new electron on a tile whose owner closes at the first of them
+  function automatic void add_closing_owner(tb_epoch ep, ref longint key, ref real at);
+    tb_track t;
+    int x;
+    int y;
+    longint owner_last;
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      x = 200 + 80 * spacing;
+      y = 300;
+      t = line_track(x, y, 1, 0, 2, 40);
+      at = add_track(ep, t, key, 0, at, 10.0);
+      owner_last = key + 1;
+      key = key + 2;
+      add_filler(ep, 450, 40 + 30 * spacing, key, 240, at, new_label());
+      key = owner_last + 256;
+      for (int b = 0; b < 3; b++) begin
+        key++;
+        void'(ep.add(x + 2 + b, y + 1, 50 + 100 * b, key, b % 2, at, label_count));
+        at = at + 5.0;
+        if (b < 2) add_filler(ep, 450, 40 + 30 * spacing, key, spacing - 1, at, label_count);
+      end
+      key = key + 400;
+      at = at + 500.0;
+    end
+  endfunction
+
+  // a clear of one tile against the hit write of the other tile in its word
+  function automatic void add_clear_race(tb_epoch ep, int distance, int place, ref longint key, ref real at);
+    tb_track t;
+    int x;
+    int y;
+    int filler_label;
+    // U is tile (4k + 2, r), T is tile (4k, r), one bank word
+    x = 32 * (place % 14) + 16;
+    y = 16 * (place / 14) * 2 + 96;
+    t = line_track(x + 3, y + 3, 1, 0, 2, 40);
+    at = add_track(ep, t, key, 0, at, 10.0);
+    key = key + 2;
+    filler_label = new_label();
+    add_filler(ep, 480, 480, key, 160, at, filler_label);
+    key = key + 260;
+    if (distance == 0) begin
+      t = one_pixel(x - 13, y + 3, 90);
+      at = add_track(ep, t, key, 0, at, 5.0);
+    end else begin
+      t = one_pixel(470, 20 + 10 * place, 90);
+      at = add_track(ep, t, key, 0, at, 5.0);
+      add_filler(ep, 480, 480, key, distance - 1, at, filler_label);
+      key++;
+      t = one_pixel(x - 13, y + 3, 90);
+      at = add_track(ep, t, key, 1, at, 5.0);
+    end
+    key = key + 400;
+    at = at + 300.0;
+    add_probe(ep, x + 5, y + 2, key, at, 420);
+    key = key + 300;
+  endfunction
+
+  // a track of 40 pixels spills into tiles that only its dropped hits claimed
+  function automatic void add_overflow(tb_epoch ep, ref longint key, ref real at);
+    tb_track t;
+    t = line_track(100, 200, 1, 0, 40, 20);
+    at = add_track(ep, t, key, 2, at, 10.0);
+    key = key + 400;
+    t = line_track(300, 260, 1, 1, 90, 15);
+    at = add_track(ep, t, key, 2, at, 10.0);
+    key = key + 400;
+    at = at + 500.0;
+    add_probe(ep, 138, 201, key, at, 420);
+    add_probe(ep, 132, 203, key, at, 440);
+    add_probe(ep, 380, 340, key, at, 460);
+    add_probe(ep, 340, 301, key, at, 480);
+  endfunction
+
+  task automatic test_tiles();
+    tb_epoch short_revisit;
+    tb_epoch long_revisit;
+    tb_epoch neighbourhoods;
+    tb_epoch closing;
+    tb_epoch races;
+    tb_epoch overflow;
+    tb_epoch after_reset;
+    tb_track t;
+    longint key;
+    real at;
+    int column;
+    int row;
+
+    identify();
+    set_flush_cycles(512);
+
+    short_revisit = new("revisit after 8 tracks per engine");
+    key = 64'h0000_4000;
+    at = 0.0;
+    add_revisit(short_revisit, 8 * num_engines, key, at);
+    epochs.push_back(short_revisit);
+
+    long_revisit = new("revisit after 2048 tracks per engine");
+    key = 64'h0010_0000;
+    at = 0.0;
+    add_revisit(long_revisit, 2048 * num_engines, key, at);
+    epochs.push_back(long_revisit);
+
+    neighbourhoods = new("neighbourhoods");
+    key = 64'h0100_0000;
+    at = 0.0;
+    add_neighbourhoods(neighbourhoods, key, at);
+    epochs.push_back(neighbourhoods);
+
+    closing = new("new track on a closing owner's tile");
+    key = 64'h0200_0000;
+    at = 0.0;
+    add_closing_owner(closing, key, at);
+    epochs.push_back(closing);
+
+    races = new("clear against a word write");
+    key = 64'h0300_0000;
+    at = 0.0;
+    for (int d = 0; d <= 6; d++) add_clear_race(races, d, d, key, at);
+    epochs.push_back(races);
+
+    overflow = new("overflow spill");
+    key = 64'h0400_0000;
+    at = 0.0;
+    add_overflow(overflow, key, at);
+    epochs.push_back(overflow);
+
+    // open tracks at a core reset leave entries that the map clear must remove
+    after_reset = new("traffic after a core reset");
+    key = 64'h0500_0000;
+    at = 0.0;
+    for (int k = 0; k < num_engines - 1; k++) begin
+      grid_spot(k, column, row);
+      t = line_track(column, row, 1, 0, 3, 50);
+      at = add_track(after_reset, t, key, k % 2, at, 20.0);
+      key = key + 5;
+    end
+    after_reset.mark(MARK_CORE_RESET, at + 2000.0, real'(CORE_RESET_CYCLES) * period_ns);
+    at = at + 2000.0 + real'(CORE_RESET_CYCLES) * period_ns + 400.0;
+    key = key + 1000;
+    for (int k = 0; k < num_engines - 1; k++) begin
+      t = line_track(30 + 50 * k, 470, 1, 0, 2, 60);
+      at = add_track(after_reset, t, key, k % 2, at, 10.0);
+      key = key + 3;
+    end
+    for (int k = 0; k < num_engines - 1; k++) begin
+      grid_spot(k, column, row);
+      t = one_pixel(column + 1, row + 1, 400);
+      at = add_track(after_reset, t, key, k % 2, at, 10.0);
+      key = key + 3;
+    end
+    epochs.push_back(after_reset);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    foreach (epochs[e]) begin
+      launch_epoch(epochs[e]);
+      if (e == epochs.size() - 1) begin
+        wait_until(epochs[e].base_ns + epochs[e].marks[0].at_ns + epochs[e].marks[0].length_ns + 10.0);
+        set_flush_cycles(512);
+      end
+      if (e < epochs.size() - 1) settle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Merge: an idle lane, equal toa, toa wrap
+
+  task automatic test_merge();
+    tb_epoch idle;
+    tb_epoch step;
+    tb_epoch wrap;
+    tb_track t;
+    longint key;
+    real at;
+    real skews[5];
+    int busy;
+    int quiet;
+    int column;
+    int row;
+    int x;
+    int y;
+    int label;
+
+    identify();
+    set_flush_cycles(512);
+    skews = '{0.0, 20.0, 60.0, 100.0, 130.0};
+
+    // a hit one count older reaches the idle lane's pins up to 130 ns after the younger one
+    idle = new("idle lane");
+    key = 64'h0000_8000;
+    at = 0.0;
+    for (int side = 0; side < 2; side++) begin
+      busy = side;
+      quiet = 1 - side;
+      for (int s = 0; s < 7; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          grid_spot(b + 10 * s + 80 * side, column, row);
+          t = line_track(column, row, 1, 0, 3, 40);
+          at = add_track(idle, t, key, busy, at, 100.0);
+          key = key + 300;
+        end
+        x = 100 + 50 * s;
+        y = 450 - 40 * side;
+        label = new_label();
+        case (s)
+          5: begin
+            // equal toa on both lanes: lane 0 goes first
+            void'(idle.add(x, y, 80, key, busy, at, label));
+            void'(idle.add(x + 1, y, 90, key, quiet, at + 60.0, label));
+          end
+          6: begin
+            void'(idle.add(x, y, 80, key + 200, busy, at, label));
+            void'(idle.add(x + 1, y, 90, key, quiet, at + 130.0, label));
+          end
+          default: begin
+            void'(idle.add(x, y, 80, key + 1, busy, at, label));
+            void'(idle.add(x + 1, y, 90, key, quiet, at + skews[s], label));
+          end
+        endcase
+        void'(idle.add(x + 2, y, 100, key + 201, busy, at + skews[s % 5] + 170.0, label));
+        key = key + 600;
+        at = at + 1600.0;
+      end
+    end
+
+    // window edge: a gap of exactly WINDOW joins, one more count closes
+    t = line_track(60, 60, 1, 0, 1, 50);
+    at = add_track(idle, t, key, 0, at, 20.0);
+    t = line_track(61, 60, 1, 0, 1, 60);
+    at = add_track(idle, t, key + 256, 1, at, 20.0);
+    key = key + 256 + 1000;
+    t = line_track(60, 90, 1, 0, 1, 50);
+    at = add_track(idle, t, key, 1, at, 20.0);
+    t = line_track(61, 90, 1, 0, 1, 60);
+    at = add_track(idle, t, key + 257, 0, at, 20.0);
+    epochs.push_back(idle);
+
+    // walk toa toward 2^32 in steps below 2^31, so that every step is forward
+    step = new("toa steps");
+    key = 64'h7000_0000;
+    at = 0.0;
+    for (int k = 0; k < 3; k++) begin
+      grid_spot(k, column, row);
+      t = line_track(column, row, 1, 1, 4, 40);
+      at = add_track(step, t, key, k % 2, at, 20.0);
+      key = key + 64'h3800_0000;
+    end
+    epochs.push_back(step);
+
+    // tracks across the wrap, and the window edge across it
+    wrap = new("toa wrap");
+    key = 64'h1_0000_0000 - 150;
+    at = 0.0;
+    t = line_track(200, 200, 1, 0, 20, 30);
+    foreach (t.offsets[i]) t.offsets[i] = 15 * i;
+    at = add_track(wrap, t, key, 2, at, 20.0);
+    t = line_track(300, 240, 0, 1, 20, 35);
+    foreach (t.offsets[i]) t.offsets[i] = 15 * i + 7;
+    void'(add_track(wrap, t, key, 2, 10.0, 20.0));
+    key = 64'h1_0000_0000 - 100 + 64'h1_0000_0000;
+    epochs.push_back(wrap);
+
+    wrap = new("window edge across the wrap");
+    key = 64'h1_FFFF_FF80;
+    at = 0.0;
+    t = line_track(400, 400, 1, 0, 2, 50);
+    at = add_track(wrap, t, 64'h1_FFFF_FF80, 0, at, 20.0);
+    t = line_track(402, 400, 1, 0, 2, 60);
+    at = add_track(wrap, t, 64'h1_FFFF_FF81 + 257, 1, at, 20.0);
+    t = line_track(420, 400, 1, 0, 2, 50);
+    at = add_track(wrap, t, 64'h2_0000_0300, 0, at, 20.0);
+    t = line_track(422, 400, 1, 0, 2, 60);
+    at = add_track(wrap, t, 64'h2_0000_0301 + 256, 1, at, 20.0);
+    epochs.push_back(wrap);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    foreach (epochs[e]) begin
+      launch_epoch(epochs[e]);
+      if (e < epochs.size() - 1) settle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tile-map forwarding
+
+  task automatic test_forward();
+    tb_epoch ep;
+    longint key;
+    real at;
+    int place;
+    int filler;
+    int tx;
+    int ty;
+    int ux;
+    int label;
+
+    identify();
+    set_flush_cycles(512);
+    ep = new("forwarding");
+    key = 64'h0001_0000;
+    at = 0.0;
+    place = 0;
+    for (int d = 1; d <= 4; d++) begin
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        // T is tile (4k, r) and U is tile (4k + 2, r), the two halves of one bank word
+        tx = 32 * (place % 14) + 2;
+        ty = 8 * (2 * (place / 14) + 4) + 2;
+        ux = tx + 16;
+        filler = new_label();
+        add_filler(ep, 470, 470, key, 160, at, filler);
+        label = new_label();
+        case (pattern)
+          0: begin
+            forward_hit(ep, tx, ty, 60, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx + 1, ty, 70, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx + 1, ty + 1, 300, key, at, label);
+          end
+          1: begin
+            forward_hit(ep, tx, ty, 60, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, ux, ty, 65, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx + 1, ty, 300, key, at, label);
+            add_filler(ep, 470, 470, key, 1, at, filler);
+            forward_hit(ep, ux + 1, ty, 310, key, at, label);
+          end
+          2: begin
+            forward_hit(ep, ux, ty, 60, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx, ty, 65, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, ux + 1, ty, 300, key, at, label);
+            add_filler(ep, 470, 470, key, 1, at, filler);
+            forward_hit(ep, tx + 1, ty, 310, key, at, label);
+          end
+          3: begin
+            // into the next tile through the neighbour entry
+            forward_hit(ep, tx + 5, ty, 60, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx + 6, ty, 65, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx + 7, ty, 300, key, at, label);
+          end
+          default: begin
+            forward_hit(ep, tx, ty, 60, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, ux, ty, 65, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx + 1, ty + 1, 70, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, ux + 1, ty + 1, 75, key, at, label);
+            add_filler(ep, 470, 470, key, d - 1, at, filler);
+            forward_hit(ep, tx + 2, ty + 1, 300, key, at, label);
+          end
+        endcase
+        add_filler(ep, 470, 470, key, 20, at, filler);
+        key = key + 300;
+        at = at + 300.0;
+        place++;
+      end
+    end
+    epochs.push_back(ep);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    launch_epoch(ep);
+  endtask
+
+  function automatic void forward_hit(tb_epoch ep, int column, int row, int tot, ref longint key, ref real at, input int label);
+    key++;
+    void'(ep.add(column, row, tot, key, int'(key % 2), at, label));
+    at = at + 5.0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Back-pressure: a full output FIFO stalls the ingest past FLUSH_CYCLES
+
+  task automatic test_backpressure();
+    tb_epoch full;
+    tb_epoch toggling;
+    tb_rate_source source;
+    tb_track t;
+    real phases[$];
+    int duty[$];
+    int count;
+    int column;
+    int row;
+    longint key;
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    bit [31:0] status;
+
+    identify();
+    set_flush_cycles(256);
+
+    full = new("full output");
+    full.window = 40;
+    count = 256 + num_engines + 64;
+    key = 64'h0000_3000;
+    for (int k = 0; k < count; k++) begin
+      grid_spot(k, column, row);
+      t = new();
+      t.label = new_label();
+      for (int i = 0; i < 4; i++) t.add(column + i, row + (i / 2), 30 + 20 * i, 10 * i);
+      for (int i = 0; i < 4; i++) begin
+        void'(full.add(t.columns[i], t.rows[i], t.tots[i], key + 20 * k + t.offsets[i], (k + i) % 2,
+                       real'(20 * k + t.offsets[i]) * 3.33, t.label));
+      end
+    end
+    epochs.push_back(full);
+
+    toggling = new("random ready");
+    toggling.window = 256;
+    source = new(rng, 64'h0010_0000);
+    phases = '{20000.0};
+    duty = '{60};
+    source.fill(toggling, 0.0, phases, duty);
+    epochs.push_back(toggling);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+
+    ready_mode = READY_LOW;
+    launch_epoch(full);
+    wait_lanes_sent();
+    #(2000.0);
+    read_register(REG_HITS, hits_before);
+    #(real'(4 * flush_cycles_value) * period_ns);
+    read_register(REG_HITS, hits_after);
+    read_register(REG_STATUS, status);
+    note($sformatf("output full: %0d of %0d hits taken, STATUS 0x%08h, %0d events out", hits_after, full.hits.size(), status, received.size()));
+    if (hits_after != hits_before) fail("the ingest kept taking hits with the output full");
+    if (hits_after >= full.hits.size()) fail("the ingest never stalled on the full output");
+    if (status[11:8] + status[19:16] != num_engines) fail($sformatf("STATUS 0x%08h in the stall: an engine is free", status));
+    if (received.size() != 0) fail("events left with ev_ready low");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    settle();
+
+    ready_percent = 50;
+    launch_epoch(toggling);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Control port
+
+  task automatic check_field(bit [15:0] address, bit [31:0] mask, bit [31:0] reset_value, string name);
+    int response;
+    write_register(address, 32'hFFFF_FFFF);
+    expect_register(address, mask, 32'hFFFF_FFFF, {name, " all ones"});
+    write_register(address, 32'h0);
+    expect_register(address, 32'h0, 32'hFFFF_FFFF, {name, " zero"});
+    write_register(address, 32'h1122_3344);
+    axi_write(address, 32'hAABB_CCDD, 4'b0101, response);
+    if (response != RESP_OKAY) fail({name, " strobed write response"});
+    expect_register(address, 32'h11BB_33DD & mask, 32'hFFFF_FFFF, {name, " strobes 0101"});
+    axi_write(address, 32'h5566_7788, 4'b1010, response);
+    expect_register(address, 32'h55BB_77DD & mask, 32'hFFFF_FFFF, {name, " strobes 1010"});
+    write_register(address, reset_value);
+  endtask
+
+  // a write and a read presented on the same edge: the write goes first
+  task automatic write_and_read(bit [15:0] address, bit [31:0] data, output bit [31:0] read_data);
+    bit write_done;
+    bit read_done;
+    bit address_done;
+    bit data_done;
+    bit read_address_done;
+    bit address_now;
+    bit data_now;
+    bit read_address_now;
+    bit write_now;
+    bit read_now;
+    axi_lock();
+    axi_align();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_address_done = 1'b0;
+    for (int waited = 0; waited < 2000 && !(write_done && read_done); waited++) begin
+      #(0.01);
+      address_now = !address_done && s_axi_awready === 1'b1;
+      data_now = !data_done && s_axi_wready === 1'b1;
+      read_address_now = !read_address_done && s_axi_arready === 1'b1;
+      write_now = !write_done && address_done && data_done && s_axi_bvalid === 1'b1;
+      read_now = !read_done && read_address_done && s_axi_rvalid === 1'b1;
+      if (read_now) read_data = s_axi_rdata;
+      @(negedge aclk);
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_address_now) begin
+        read_address_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (write_now) begin
+        write_done = 1'b1;
+        s_axi_bready = 1'b0;
+      end
+      if (read_now) begin
+        read_done = 1'b1;
+        s_axi_rready = 1'b0;
+      end
+    end
+    if (!(write_done && read_done)) fatal("write and read together did not both finish");
+    axi_unlock();
+  endtask
+
+  task automatic test_control();
+    tb_epoch busy;
+    tb_epoch flushed;
+    tb_epoch thresholds;
+    tb_rate_source source;
+    tb_track t;
+    tb_track held[$];
+    real phases[$];
+    int duty[$];
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [15:0] missing[$];
+    int response;
+    longint key;
+    real at;
+    int column;
+    int row;
+    int word;
+    real handshake_ns;
+
+    // the map clear runs right after the core reset
+    read_register(REG_STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("STATUS 0x%08h right after reset: map clear not running", status));
+    identify();
+
+    // reset values
+    expect_register(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reset");
+    expect_register(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS idle");
+    expect_register(REG_WINDOW, 256, 32'hFFFF_FFFF, "WINDOW reset");
+    expect_register(REG_MERGE_HOLD, 32, 32'hFFFF_FFFF, "MERGE_HOLD reset");
+    expect_register(REG_FLUSH_CYCLES, 4096, 32'hFFFF_FFFF, "FLUSH_CYCLES reset");
+    expect_register(REG_BIN_TH0, 64, 32'hFFFF_FFFF, "BIN_TH0 reset");
+    expect_register(REG_BIN_TH1, 256, 32'hFFFF_FFFF, "BIN_TH1 reset");
+    expect_register(REG_BIN_TH2, 1024, 32'hFFFF_FFFF, "BIN_TH2 reset");
+    expect_register(REG_LANE0_DROPS, 0, 32'hFFFF_FFFF, "LANE0_DROPS reset");
+    expect_register(REG_LANE1_DROPS, 0, 32'hFFFF_FFFF, "LANE1_DROPS reset");
+    expect_register(REG_HITS, 0, 32'hFFFF_FFFF, "HITS reset");
+    expect_register(REG_EVENTS, 0, 32'hFFFF_FFFF, "EVENTS reset");
+
+    // read and write, with byte strobes
+    check_field(REG_WINDOW, 32'hFFFF_FFFF, 256, "WINDOW");
+    check_field(REG_MERGE_HOLD, 32'h0000_00FF, 32, "MERGE_HOLD");
+    check_field(REG_FLUSH_CYCLES, 32'h0000_FFFF, 4096, "FLUSH_CYCLES");
+    check_field(REG_BIN_TH0, 32'h000F_FFFF, 64, "BIN_TH0");
+    check_field(REG_BIN_TH1, 32'h000F_FFFF, 256, "BIN_TH1");
+    check_field(REG_BIN_TH2, 32'h000F_FFFF, 1024, "BIN_TH2");
+
+    // read-only registers keep their values, CONTROL reads 0
+    axi_write(REG_ID, 32'h0, 4'hF, response);
+    expect_register(REG_ID, {24'h7EE001, 8'(num_engines)}, 32'hFFFF_FFFF, "ID after a write");
+    for (int i = 0; i < 5; i++) begin
+      bit [15:0] address;
+      address = i == 0 ? REG_STATUS : i == 1 ? REG_LANE0_DROPS : i == 2 ? REG_LANE1_DROPS : i == 3 ? REG_HITS : REG_EVENTS;
+      axi_write(address, 32'hFFFF_FFFF, 4'hF, response);
+      expect_register(address, 0, 32'hFFFF_FFFF, "read-only register after a write");
+    end
+    write_register(REG_CONTROL, 32'h0);
+    expect_register(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL reads 0");
+
+    // unlisted addresses
+    missing = '{16'h000C, 16'h0028, 16'h002C, 16'h0040, 16'h0044, 16'h0100, 16'h4000, 16'h7FFC, 16'hA000, 16'hC000, 16'hFFFC};
+    foreach (missing[i]) begin
+      axi_read(missing[i], value, response);
+      if (response != RESP_DECERR || value != 0) fail($sformatf("read of 0x%04h: response %0d data 0x%08h, expected DECERR and 0", missing[i], response, value));
+      axi_write(missing[i], 32'hDEAD_BEEF, 4'hF, response);
+      if (response != RESP_DECERR) fail($sformatf("write to 0x%04h: response %0d, expected DECERR", missing[i], response));
+    end
+    note("register map checked");
+    set_flush_cycles(2048);
+
+    write_and_read(REG_WINDOW, 32'h0000_0123, value);
+    if (value != 32'h0000_0123) fail($sformatf("write and read together: read 0x%08h, the write goes first", value));
+    set_window(256);
+
+    // traffic while the table is read back and rewritten
+    busy = new("table traffic");
+    source = new(rng, 64'h0001_0000);
+    phases = '{30000.0};
+    duty = '{40};
+    source.fill(busy, 0.0, phases, duty);
+    epochs.push_back(busy);
+
+    // FLUSH closes the open tracks, so that later hits inside their window start new tracks
+    flushed = new("flush command");
+    key = 64'h0100_0000;
+    at = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      grid_spot(k, column, row);
+      t = line_track(column, row, 1, 0, 3, 40);
+      held.push_back(t);
+      at = add_track(flushed, t, key + 3 * k, k % 2, at, 20.0);
+    end
+    flushed.mark(MARK_FLUSH, at + 2000.0, 0.0);
+    at = at + 4000.0;
+    foreach (held[k]) begin
+      t = line_track(held[k].columns[2] + 1, held[k].rows[2], 1, 0, 2, 70);
+      at = add_track(flushed, t, key + 40 + 3 * k, k % 2, at, 20.0);
+    end
+    epochs.push_back(flushed);
+
+    // energy bins at their thresholds, and saturated deposits
+    thresholds = new("thresholds");
+    thresholds.bin_th[0] = 100;
+    thresholds.bin_th[1] = 300;
+    thresholds.bin_th[2] = 1048575;
+    key = 64'h0200_0000;
+    at = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      int tot;
+      tot = i == 0 ? 99 : i == 1 ? 100 : i == 2 ? 299 : 300;
+      t = one_pixel(100 + 40 * i, 100, tot);
+      at = add_track(thresholds, t, key, i % 2, at, 20.0);
+      key = key + 300;
+    end
+    t = new();
+    t.label = new_label();
+    for (int p = 0; p < 20; p++) for (int r = 0; r < 4; r++) t.add(200 + p, 300, 16383, 4 * p + r);
+    at = add_track(thresholds, t, key, 2, at, 10.0);
+    key = key + 400;
+    t = new();
+    t.label = new_label();
+    t.add(300, 400, 16000, 0);
+    t.add(301, 400, 14000, 1);
+    t.add(302, 400, 100, 2);
+    t.add(303, 400, 100, 3);
+    t.add(304, 400, 16383, 4);
+    for (int r = 0; r < 4; r++) t.add(304, 400, 16383, 5 + r);
+    t.add(300, 400, 14000, 9);
+    t.add(300, 400, 14000, 10);
+    at = add_track(thresholds, t, key, 2, at, 10.0);
+    epochs.push_back(thresholds);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b1);
+    check_lut(0, 1023, "table after the load");
+
+    launch_epoch(busy);
+    check_lut(1024, 2047, "table during traffic");
+    for (int k = 0; k < 200; k++) begin
+      word = rng.below(2048);
+      load_lut_word(word);
+      check_lut(word, word, "table rewrite in traffic");
+    end
+    settle();
+
+    launch_epoch(flushed);
+    wait_until(flushed.base_ns + flushed.marks[0].at_ns - 800.0);
+    read_register(REG_STATUS, status);
+    if (status[11:8] != flushed.marks[0].open_before) fail($sformatf("STATUS 0x%08h before FLUSH: expected %0d open engines", status, flushed.marks[0].open_before));
+    settle();
+
+    launch_epoch(thresholds);
+    settle();
+    set_flush_cycles(4096);
+    write_register(REG_BIN_TH0, 64);
+    write_register(REG_BIN_TH1, 256);
+    write_register(REG_BIN_TH2, 1024);
+    compare_events();
+    final_checks();
+    received.delete();
+    received_ns.delete();
+    model.events.delete();
+    received_at_core_reset = 0;
+    hits_exact = 1'b0;
+
+    // a table write waits for the end of a core reset, and then lands
+    set_window(300);
+    word = rng.below(2048);
+    fork
+      begin
+        #(0.37);
+        pulse_core_reset(60.0 * period_ns);
+      end
+    join_none
+    #(10.0 * period_ns);
+    model.set_lut(word >> 1, (word & 1) * 2, 16'h5A3C);
+    model.set_lut(word >> 1, (word & 1) * 2 + 1, 16'hC3A5);
+    axi_write(LUT_BASE + 16'(word * 4), lut_pair(word), 4'hF, response);
+    handshake_ns = $realtime;
+    if (response != RESP_OKAY) fail($sformatf("table write across a core reset: response %0d", response));
+    if (handshake_ns < last_core_reset_end_ns) fail("table write finished inside the core reset");
+    lut_word[word] = lut_pair(word);
+    lut_loaded[word] = 1'b1;
+    check_lut(word, word, "table write across a core reset");
+    expect_register(REG_WINDOW, 256, 32'hFFFF_FFFF, "WINDOW after a core reset");
+    expect_register(REG_HITS, 0, 32'hFFFF_FFFF, "HITS after a core reset");
+
+    // an access outstanding when the core reset falls ends with SLVERR, or finished before it
+    fork
+      begin
+        #(3.0 * period_ns + 0.41);
+        pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns);
+      end
+    join_none
+    axi_read(LUT_BASE + 16'(word * 4), value, response);
+    if (!(response == RESP_SLVERR || (response == RESP_OKAY && value == lut_word[word])))
+      fail($sformatf("read across a core reset: response %0d data 0x%08h", response, value));
+    note($sformatf("read across a core reset: response %0d", response));
+
+    // a write right behind it, still inside the core reset, must not be lost
+    if (!core_rst_n) begin
+      word = (word + 7) % 2048;
+      model.set_lut(word >> 1, (word & 1) * 2, 16'h0F1E);
+      model.set_lut(word >> 1, (word & 1) * 2 + 1, 16'h2D3C);
+      axi_write(LUT_BASE + 16'(word * 4), lut_pair(word), 4'hF, response);
+      note($sformatf("table write behind it: response %0d, core reset %s", response, core_rst_n ? "over" : "still low"));
+      wait (core_rst_n === 1'b1);
+      if (response == RESP_OKAY) begin
+        lut_word[word] = lut_pair(word);
+        lut_loaded[word] = 1'b1;
+        check_lut(word, word, "table write with OKAY inside a core reset");
+      end else if (response == RESP_SLVERR) begin
+        load_lut_word(word);
+      end else fail($sformatf("table write inside a core reset: response %0d", response));
+    end
+    wait (core_rst_n === 1'b1);
+
+    // a table write that meets the start of a core reset either lands with OKAY or ends with SLVERR
+    for (int phase = 0; phase < 10; phase++) begin
+      word = rng.below(2048);
+      model.set_lut(word >> 1, (word & 1) * 2, 16'(phase * 4099 + 1));
+      model.set_lut(word >> 1, (word & 1) * 2 + 1, 16'(phase * 7919 + 3));
+      // the write is presented on the third falling aclk edge, six core cycles after the fork
+      @(negedge aclk);
+      fork
+        begin
+          #(real'(phase) * 6.3 + 0.7);
+          pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns);
+        end
+      join_none
+      #(40.0);
+      axi_write(LUT_BASE + 16'(word * 4), lut_pair(word), 4'hF, response);
+      wait (core_rst_n === 1'b1);
+      if (response == RESP_OKAY) begin
+        lut_word[word] = lut_pair(word);
+        lut_loaded[word] = 1'b1;
+        check_lut(word, word, $sformatf("table write with OKAY at a core reset, phase %0d", phase));
+      end else if (response == RESP_SLVERR) begin
+        load_lut_word(word);
+      end else fail($sformatf("table write at a core reset, phase %0d: response %0d", phase, response));
+      note($sformatf("table write with the core reset %0.1f ns after it was presented: response %0d", real'(phase) * 6.3 + 0.7 - 6.0 * period_ns, response));
+    end
+
+    // table accesses in the first aclk cycle after a core reset
+    fork
+      begin
+        #(0.53);
+        pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns + 3.1);
+      end
+    join_none
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    axi_read(LUT_BASE + 16'(word * 4), value, response);
+    if (response != RESP_OKAY || value != lut_word[word]) fail($sformatf("table read in the first cycle after a core reset: response %0d data 0x%08h", response, value));
+    fork
+      begin
+        #(0.71);
+        pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns + 5.3);
+      end
+    join_none
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    word = (word + 1) % 2048;
+    axi_write(LUT_BASE + 16'(word * 4), 32'h1234_5678, 4'hF, response);
+    if (response != RESP_OKAY) fail($sformatf("table write in the first cycle after a core reset: response %0d", response));
+    lut_word[word] = 32'h1234_5678;
+    lut_loaded[word] = 1'b1;
+    check_lut(word, word, "table write in the first cycle after a core reset");
+    wait_map_clear();
+    set_flush_cycles(256);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  // steady low-rate traffic on spots that never share a neighbourhood, toa from time
+  function automatic void add_reset_traffic(tb_epoch ep, real until_ns, longint first_key);
+    tb_track t;
+    int pixels;
+    int direction;
+    int column;
+    int row;
+    longint key;
+    real at;
+    at = 0.0;
+    for (int k = 0; at < until_ns; k++) begin
+      grid_spot(k, column, row);
+      pixels = rng.range(3, 5);
+      direction = rng.below(8);
+      t = random_walk(rng, pixels, column, row, direction, new_label());
+      key = first_key + longint'(at / 0.25);
+      for (int i = 0; i < t.size(); i++) begin
+        void'(ep.add(t.columns[i], t.rows[i], t.tots[i], key + t.offsets[i], (k + i) % 2, at + 10.0 * real'(i), t.label));
+      end
+      at = at + 150.0;
+    end
+  endfunction
+
+  // hits on the reset lanes in the middle of a reset, which must be dropped, and in the first rx cycle after it
+  function automatic void add_first_cycle_hits(tb_epoch ep, tb_mark mark, longint first_key, int index);
+    real release_ns;
+    longint key;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (mark.kind == MARK_RX0_RESET && lane == 1) continue;
+      if (mark.kind == MARK_RX1_RESET && lane == 0) continue;
+      release_ns = mark.at_ns + mark.length_ns / 2.0 - 10.0;
+      key = first_key + longint'(release_ns / 0.25);
+      void'(ep.add(10 + 24 * (index % 20), 488 + 6 * lane, 66, key, lane, release_ns, new_label()));
+      release_ns = mark.at_ns + mark.length_ns + 0.5;
+      key = first_key + longint'(release_ns / 0.25);
+      void'(ep.add(10 + 24 * (index % 20), 500 + 6 * lane, 77, key, lane, release_ns, new_label()));
+    end
+  endfunction
+
+  // register and table reads beside the traffic, across every kind of reset
+  task automatic control_traffic(bit [15:0] table_words[$]);
+    bit [31:0] value;
+    int response;
+    int resets_seen;
+    int word;
+    int turn;
+    turn = 0;
+    while (control_running) begin
+      resets_seen = core_resets;
+      if (turn % 2 == 0) begin
+        axi_read(REG_WINDOW, value, response, 1'b1);
+        if (response != RESP_ABORTED && resets_seen == core_resets && core_rst_n) begin
+          if (response != RESP_OKAY || value != window_value) fail($sformatf("WINDOW read in traffic: response %0d data %0d, expected %0d", response, value, window_value));
+        end
+      end else if (turn % 4 == 1) begin
+        word = table_words[turn % table_words.size()];
+        axi_read(LUT_BASE + 16'(word * 4), value, response, 1'b1);
+        if (response != RESP_ABORTED && !(response == RESP_SLVERR && resets_seen != core_resets)) begin
+          if (response != RESP_OKAY || value != lut_word[word]) fail($sformatf("table word %0d read in traffic: response %0d data 0x%08h", word, response, value));
+        end
+      end else begin
+        // rewrite a word with its own value, so that a write lost in a reset changes nothing
+        word = table_words[turn % table_words.size()];
+        axi_write(LUT_BASE + 16'(word * 4), lut_word[word], 4'hF, response, 1'b1);
+        if (response != RESP_ABORTED && !(response == RESP_SLVERR && resets_seen != core_resets) && response != RESP_OKAY)
+          fail($sformatf("table word %0d written in traffic: response %0d", word, response));
+      end
+      if (resets_seen != core_resets && core_rst_n) begin
+        write_register(REG_FLUSH_CYCLES, 512);
+        flush_cycles_value = 512;
+      end
+      turn++;
+    end
+  endtask
+
+  task automatic check_reset_counts(tb_epoch ep);
+    real after_ns;
+    longint certain;
+    longint uncertain;
+    int forbidden[2];
+    int doubtful[2];
+    bit [31:0] value;
+    after_ns = -1.0;
+    foreach (ep.marks[m]) begin
+      if (ep.marks[m].kind == MARK_CORE_RESET && ep.marks[m].at_ns + ep.marks[m].length_ns > after_ns) after_ns = ep.marks[m].at_ns + ep.marks[m].length_ns;
+    end
+    certain = 0;
+    uncertain = 0;
+    forbidden = '{0, 0};
+    doubtful = '{0, 0};
+    foreach (ep.hits[i]) begin
+      if (ep.hits[i].release_ns < after_ns) continue;
+      if (ep.hits[i].forbidden) forbidden[ep.hits[i].lane]++;
+      else if (ep.hits[i].uncertain) begin
+        uncertain++;
+        doubtful[ep.hits[i].lane]++;
+      end else certain++;
+    end
+    read_register(REG_HITS, value);
+    note($sformatf("HITS %0d after the last core reset: %0d certain, %0d uncertain", value, certain, uncertain));
+    if (value < certain || value > certain + uncertain) fail($sformatf("HITS reads %0d, expected %0d to %0d", value, certain, certain + uncertain));
+    read_register(REG_LANE0_DROPS, value);
+    note($sformatf("LANE0_DROPS %0d: %0d hits sent in lane 0 resets", value, forbidden[0]));
+    if (value[15:0] < forbidden[0] || value[15:0] > forbidden[0] + doubtful[0] + 8) fail($sformatf("LANE0_DROPS reads %0d, %0d hits were sent in reset", value, forbidden[0]));
+    read_register(REG_LANE1_DROPS, value);
+    note($sformatf("LANE1_DROPS %0d: %0d hits sent in lane 1 resets", value, forbidden[1]));
+    if (value[15:0] < forbidden[1] || value[15:0] > forbidden[1] + doubtful[1] + 8) fail($sformatf("LANE1_DROPS reads %0d, %0d hits were sent in reset", value, forbidden[1]));
+  endtask
+
+  task automatic test_resets();
+    tb_epoch ep;
+    tb_mark mark;
+    bit [15:0] table_words[$];
+    longint first_key;
+
+    identify();
+    drops_allowed = 1'b1;
+    hits_exact = 1'b0;
+    ep = new("resets");
+    ep.window = 200;
+    first_key = 64'h0001_0000;
+    add_reset_traffic(ep, 96000.0, first_key);
+
+    // each reset alone at its minimum length, its assertion swept over the other clocks' cycles
+    for (int j = 0; j < 6; j++) begin
+      mark = ep.mark(MARK_CORE_RESET, 5000.0 + 10000.0 * j + 0.13 + 2.71 * j, real'(CORE_RESET_CYCLES) * period_ns);
+      add_first_cycle_hits(ep, mark, first_key, j);
+    end
+    for (int j = 0; j < 6; j++) begin
+      void'(ep.mark(MARK_ARESET, 62000.0 + 5000.0 * j + 0.77 + 2.93 * j, real'(2 * ARESET_CYCLES) * period_ns));
+      mark = ep.mark(MARK_RX0_RESET, 63500.0 + 5000.0 * j + 0.41 + 1.73 * j, real'(RX_RESET_CYCLES) * RX_PERIOD[0]);
+      add_first_cycle_hits(ep, mark, first_key, 6 + j);
+      mark = ep.mark(MARK_RX1_RESET, 65000.0 + 5000.0 * j + 2.2 + 1.71 * j, real'(RX_RESET_CYCLES) * RX_PERIOD[1]);
+      add_first_cycle_hits(ep, mark, first_key, 12 + j);
+    end
+    epochs.push_back(ep);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b1);
+    set_flush_cycles(512);
+    for (int k = 0; k < 16; k++) table_words.push_back(16'(rng.below(2048)));
+
+    launch_epoch(ep);
+    control_running = 1'b1;
+    fork
+      control_traffic(table_words);
+    join_none
+    wait_until(ep.base_ns + ep.last_release_ns + 500.0);
+    control_running = 1'b0;
+    settle();
+    check_reset_counts(ep);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets from a random start, at their minimum lengths
+
+  task automatic test_reset_start();
+    tb_epoch ep;
+    tb_mark mark;
+    longint first_key;
+    real core_length;
+    real control_length;
+
+    // no reset yet: random hits and a random ready, so that the start state is not the reset state
+    random_start = 1'b1;
+    power_on_random();
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    #(1500.29);
+
+    // every reset together, each at its minimum length
+    core_length = real'(CORE_RESET_CYCLES) * period_ns;
+    control_length = real'(2 * ARESET_CYCLES) * period_ns;
+    random_start = 1'b0;
+    fork
+      pulse_core_reset(core_length);
+      begin
+        #(0.37);
+        pulse_areset(control_length);
+      end
+      begin
+        #(1.1);
+        pulse_rx_reset(0, real'(RX_RESET_CYCLES) * RX_PERIOD[0]);
+      end
+      begin
+        #(2.3);
+        pulse_rx_reset(1, real'(RX_RESET_CYCLES) * RX_PERIOD[1]);
+      end
+    join
+    ready_mode = READY_HIGH;
+    note("every reset applied together at its minimum length");
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+    lane_last[0] = lane_edge[0];
+    lane_last[1] = lane_edge[1];
+
+    identify();
+    drops_allowed = 1'b1;
+    hits_exact = 1'b0;
+    ep = new("single resets");
+    first_key = 64'h0001_0000;
+    add_reset_traffic(ep, 36000.0, first_key);
+    mark = ep.mark(MARK_CORE_RESET, 5000.0 + 0.31, core_length);
+    add_first_cycle_hits(ep, mark, first_key, 0);
+    void'(ep.mark(MARK_ARESET, 13000.0 + 0.53, control_length));
+    mark = ep.mark(MARK_RX0_RESET, 17000.0 + 0.29, real'(RX_RESET_CYCLES) * RX_PERIOD[0]);
+    add_first_cycle_hits(ep, mark, first_key, 1);
+    mark = ep.mark(MARK_RX1_RESET, 21000.0 + 0.83, real'(RX_RESET_CYCLES) * RX_PERIOD[1]);
+    add_first_cycle_hits(ep, mark, first_key, 2);
+    mark = ep.mark(MARK_CORE_RESET, 25000.0 + 0.19, core_length);
+    add_first_cycle_hits(ep, mark, first_key, 3);
+    void'(ep.mark(MARK_ARESET, 25000.0 + 0.61, control_length));
+    void'(ep.mark(MARK_RX0_RESET, 25000.0 + 1.37, real'(RX_RESET_CYCLES) * RX_PERIOD[0]));
+    void'(ep.mark(MARK_RX1_RESET, 25000.0 + 2.11, real'(RX_RESET_CYCLES) * RX_PERIOD[1]));
+    epochs.push_back(ep);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b1);
+    launch_epoch(ep);
+    fork
+      begin
+        bit [15:0] table_words[$];
+        for (int k = 0; k < 8; k++) table_words.push_back(16'(rng.below(2048)));
+        control_running = 1'b1;
+        control_traffic(table_words);
+      end
+    join_none
+    wait_until(ep.base_ns + ep.last_release_ns + 500.0);
+    control_running = 1'b0;
+    settle();
+    check_reset_counts(ep);
+  endtask
+
+  task automatic power_on_random();
+    lane_slot_t slot;
+    core_rst_n = 1'b1;
+    aresetn = 1'b1;
+    rx0_rst_n = 1'b1;
+    rx1_rst_n = 1'b1;
+    wait (lane_edge[0] >= 0 && lane_edge[1] >= 0);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = 0; n < 140; n++) begin
+        if (rng.chance(60)) begin
+          slot.edge_index = lane_edge[lane] + 2 + n;
+          slot.data = idle_word();
+          lane_queue[lane].push_back(slot);
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sensor edges and corners
+
+  task automatic test_edges();
+    tb_epoch ep;
+    tb_track t;
+    longint key;
+    real at;
+    int corner_column[4];
+    int corner_row[4];
+    int step;
+    int column;
+    int row;
+    bit [3:0] dx;
+    bit [3:0] dy;
+    bit [31:0] value;
+    int pixels;
+    int direction;
+
+    identify();
+    set_flush_cycles(512);
+    ep = new("edges");
+    key = 64'h0000_5000;
+    at = 0.0;
+    corner_column = '{0, 511, 0, 511};
+    corner_row = '{0, 0, 511, 511};
+
+    // tracks from each corner inward, and single pixels on the corners
+    for (int c = 0; c < 4; c++) begin
+      t = line_track(corner_column[c], corner_row[c], corner_column[c] == 0 ? 1 : -1, corner_row[c] == 0 ? 1 : -1, 4, 30);
+      at = add_track(ep, t, key, c % 2, at, 20.0);
+      key = key + 300;
+      t = line_track(corner_column[c], corner_row[c], corner_column[c] == 0 ? 1 : -1, 0, 3, 30);
+      at = add_track(ep, t, key, (c + 1) % 2, at, 20.0);
+      key = key + 300;
+      t = one_pixel(corner_column[c], corner_row[c], 200);
+      at = add_track(ep, t, key, c % 2, at, 20.0);
+      key = key + 300;
+    end
+
+    // tracks along each edge
+    t = line_track(200, 0, 1, 0, 6, 25);
+    at = add_track(ep, t, key, 0, at, 20.0);
+    key = key + 300;
+    t = line_track(200, 511, 1, 0, 6, 25);
+    at = add_track(ep, t, key, 1, at, 20.0);
+    key = key + 300;
+    t = line_track(0, 300, 0, 1, 6, 25);
+    at = add_track(ep, t, key, 0, at, 20.0);
+    key = key + 300;
+    t = line_track(511, 300, 0, 1, 6, 25);
+    at = add_track(ep, t, key, 1, at, 20.0);
+    key = key + 300;
+
+    // open tracks on one edge, then tracks on the opposite edge that a wrapped neighbour would join
+    for (int bait = 0; bait < 5; bait++) begin
+      case (bait)
+        0: begin
+          t = line_track(508, 100, 1, 0, 4, 30);
+          at = add_track(ep, t, key, 0, at, 20.0);
+          t = line_track(0, 100, 1, 0, 4, 40);
+        end
+        1: begin
+          t = line_track(0, 200, 1, 0, 4, 30);
+          at = add_track(ep, t, key, 1, at, 20.0);
+          t = line_track(511, 200, -1, 0, 4, 40);
+        end
+        2: begin
+          t = line_track(300, 508, 0, 1, 4, 30);
+          at = add_track(ep, t, key, 0, at, 20.0);
+          t = line_track(300, 0, 0, 1, 4, 40);
+        end
+        3: begin
+          t = line_track(400, 0, 0, 1, 4, 30);
+          at = add_track(ep, t, key, 1, at, 20.0);
+          t = line_track(400, 511, 0, -1, 4, 40);
+        end
+        default: begin
+          t = line_track(508, 508, 1, 1, 4, 30);
+          at = add_track(ep, t, key, 0, at, 20.0);
+          t = line_track(0, 0, 1, 1, 4, 40);
+        end
+      endcase
+      at = add_track(ep, t, key + 20, 1, at, 20.0);
+      key = key + 300;
+    end
+
+    // random walks that start on an edge
+    for (int k = 0; k < 24; k++) begin
+      step = rng.below(4);
+      column = step == 0 ? 0 : step == 1 ? 511 : rng.range(0, 511);
+      row = step == 2 ? 0 : step == 3 ? 511 : rng.range(0, 511);
+      pixels = rng.range(3, 14);
+      direction = rng.below(8);
+      t = random_walk(rng, pixels, column, row, direction, new_label());
+      at = add_track(ep, t, key, 2, at, 10.0);
+      key = key + 300;
+    end
+    epochs.push_back(ep);
+
+    // extreme offsets, so that every entry pixel on an edge is clamped
+    for (int code = 0; code < 1024; code++) begin
+      for (int bin = 0; bin < 4; bin++) begin
+        dx = rng.chance(50) ? 4'h8 : 4'h7;
+        dy = rng.chance(50) ? 4'h8 : 4'h7;
+        value = rng.word();
+        model.set_lut(code, bin, {dx, dy, value[7:0]});
+      end
+    end
+    run_model();
+    load_lut(1'b0);
+    launch_epoch(ep);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Top sequence
+
+  initial begin
+    errors = 0;
+    core_resets = 0;
+    control_running = 1'b0;
+    cycle = 0;
+    label_count = 0;
+    axi_busy = 1'b0;
+    drops_allowed = 1'b0;
+    hits_exact = 1'b1;
+    random_start = 1'b0;
+    received_at_core_reset = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    ev_ready = 1'b1;
+    held_valid = 1'b0;
+    core_low_edges = 0;
+    aclk_core_low_edges = 0;
+    aclk_areset_low_edges = 0;
+    lane_sent[0] = 0;
+    lane_sent[1] = 0;
+    lane_last[0] = -1;
+    lane_last[1] = -1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    s_axi_awaddr = '0;
+    s_axi_awprot = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arprot = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    core_rst_n = 1'b1;
+    aresetn = 1'b1;
+    rx0_rst_n = 1'b1;
+    rx1_rst_n = 1'b1;
+    foreach (lut_loaded[i]) lut_loaded[i] = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.843;
+    rng = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
+    noise = new(64'(seed) + 64'd31);
+    limit_ns = 3.0e6;
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns));
+
+    if (test_name != "reset_start") power_on();
+
+    case (test_name)
+      "workload": test_workload();
+      "sustained": test_sustained();
+      "engines": test_engines();
+      "tiles": test_tiles();
+      "merge": test_merge();
+      "forward": test_forward();
+      "backpressure": test_backpressure();
+      "control": test_control();
+      "resets": test_resets();
+      "reset_start": test_reset_start();
+      "edges": test_edges();
+      "stress": test_stress();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #(1.0);
+    wait (limit_ns > 0.0);
+    #(limit_ns);
+    fatal($sformatf("watchdog: run %s still going at %0.1f us", test_name, $realtime / 1000.0));
+  end
+
+endmodule
