@@ -392,7 +392,9 @@ module tb_wuppertal_tee;
     waited = 0;
     response = RESP_ABORTED;
     forever begin
-      #(0.01);
+      // Sample the handshake just before the rising edge, because a core reset can
+      // drop the ready signals at any time.
+      #(period_ns - 0.01);
       if (!aresetn) break;
       address_now = !address_done && s_axi_awready === 1'b1;
       data_now = !data_done && s_axi_wready === 1'b1;
@@ -435,7 +437,9 @@ module tb_wuppertal_tee;
     response = RESP_ABORTED;
     data = '0;
     forever begin
-      #(0.01);
+      // Sample the handshake just before the rising edge, because a core reset can
+      // drop the ready signals at any time.
+      #(period_ns - 0.01);
       if (!aresetn) break;
       address_now = !address_done && s_axi_arready === 1'b1;
       response_now = address_done && s_axi_rvalid === 1'b1;
@@ -1838,7 +1842,9 @@ module tb_wuppertal_tee;
     data_done = 1'b0;
     read_address_done = 1'b0;
     for (int waited = 0; waited < 2000 && !(write_done && read_done); waited++) begin
-      #(0.01);
+      // Sample the handshake just before the rising edge, because a core reset can
+      // drop the ready signals at any time.
+      #(period_ns - 0.01);
       address_now = !address_done && s_axi_awready === 1'b1;
       data_now = !data_done && s_axi_wready === 1'b1;
       read_address_now = !read_address_done && s_axi_arready === 1'b1;
