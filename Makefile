@@ -185,3 +185,21 @@ gated_share:
 idle_power:
 	@WORKLOAD_SIM="$(WORKLOAD_SIM)" WORKLOAD_ACTIVITY="$(WORKLOAD_ACTIVITY)" IDLE_ACTIVITY="$(IDLE_ACTIVITY)" \
 	  OWN_LAYOUT="$(OWN_LAYOUT)" tests/power/idle_power.sh
+
+# Routed flow gate
+# Fails on overflow, router violations, unconstrained endpoints, constraints that match
+# nothing, and negative slack that signoff/pending does not list.
+.PHONY: check_flow signoff
+
+check_flow:
+	python3 flow/check_flow.py $(BUILD) signoff/pending
+
+# Sign-off
+# The sign-off command judges the routed design; the own checks and the clock report
+# cover the targets that it does not measure.
+signoff:
+	$(MAKE) -k all; built=$$?; \
+	  signoff run signoff/wuppertal_tee.toml; judged=$$?; \
+	  $(MAKE) -k own_checks FINAL_STAGE=final FINAL_SPEF=$(abspath $(VIEWS))/$(TOP).spef; own=$$?; \
+	  echo "make signoff: flow $$built, sign-off $$judged, own checks $$own"; \
+	  [ $$built -eq 0 ] && [ $$judged -eq 0 ] && [ $$own -eq 0 ]

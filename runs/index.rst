@@ -14,4 +14,6 @@ Run                                    Engines Stage      WNS (ns)  TNS (ns)  Ho
 :doc:`r01_trial_synthesis` gated, 8    8       placement  +0.119    0         -0.667    0        n/a   94,013      1.81 mm2
 :doc:`r01_trial_synthesis` gated, 9    9       placement  +0.036    0         -0.578    0        n/a   107,851     2.04 mm2
 :doc:`r02_nine_engines`                9       placement  -0.068    -0.068    -0.602    0        n/a   106,457     2.02 mm2
+:doc:`r03_first_signoff` flow          9       routed     -1.72     -802      +0.046    0        0     113,442     2.07 mm2
+:doc:`r03_first_signoff` sign-off      9       routed     -2.66     -1465     -0.034    0        n/a   113,442     2.07 mm2
 ====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# Routed flow gate
+import re
+import sys
+from pathlib import Path
+
+build = Path(sys.argv[1] if len(sys.argv) > 1 else "build/wuppertal_tee")
+pending_file = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
+failures = []
+
+
+def pending_keys():
+    keys = []
+    if pending_file.exists():
+        for line in pending_file.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def listed(key):
+    for pattern in pending_keys():
+        regex = "^" + re.escape(pattern).replace(r"\*", ".*") + "$"
+        if re.match(regex, key) or re.match(regex, key.rsplit(":", 1)[0]):
+            return True
+    return False
+
+
+def read(name):
+    path = build / "reports" / name
+    if not path.exists():
+        failures.append(f"{path} is missing")
+        return ""
+    return path.read_text()
+
+
+# Read the routing summary
+print(f"Checking the routed flow in {build}")
+route = read("route.txt")
+
+# Check overflow and router violations
+match = re.search(r"^global route: (\d+) overflowing gcells", route, re.M)
+if not match:
+    failures.append("no global-route overflow figure in route.txt")
+elif int(match.group(1)) != 0:
+    failures.append(f"global route overflows in {match.group(1)} gcells")
+else:
+    print("global route: no overflow")
+
+match = re.search(r"^detailed route: (\d+) router violations", route, re.M)
+if not match:
+    failures.append("no router violation count in route.txt")
+elif int(match.group(1)) != 0 and not listed("wuppertal_tee:routing"):
+    failures.append(f"{match.group(1)} router violations")
+else:
+    print(f"detailed route: {match.group(1)} router violations")
+
+# Check slack against the pending list
+checks = [
+    ("setup", "slow", "wuppertal_tee:slack:setup/func/slow_1p08V_125C"),
+    ("setup", "fast", "wuppertal_tee:slack:setup/func/fast_1p32V_m40C"),
+    ("hold", "slow", "wuppertal_tee:slack:hold/func/slow_1p08V_125C"),
+    ("hold", "fast", "wuppertal_tee:slack:hold/func/fast_1p32V_m40C"),
+]
+for kind, corner, key in checks:
+    match = re.search(rf"^detailed route: worst {kind} slack at {corner} (-?[\d.]+) ns", route, re.M)
+    if not match:
+        failures.append(f"no {kind} slack at {corner} after detailed routing")
+        continue
+    slack = float(match.group(1))
+    if slack < 0 and not listed(key):
+        failures.append(f"{kind} slack at {corner} is {slack} ns and {key} is not pending")
+    else:
+        print(f"{kind} slack at {corner}: {slack} ns" + (" (pending)" if slack < 0 else ""))
+
+# Check for unconstrained endpoints
+setup_check = read("place_check_setup.txt")
+if re.search(r"unconstrained", setup_check, re.I):
+    failures.append("check_setup reports unconstrained endpoints")
+else:
+    print("no unconstrained endpoint")
+
+# Check the logs for constraints that match nothing
+for log in sorted((build / "logs").glob("*.log")):
+    for line in log.read_text(errors="replace").splitlines():
+        if re.search(r"(matches nothing|no (ports|pins|cells|nets|clocks) (matched|found))", line, re.I):
+            failures.append(f"{log.name}: {line.strip()}")
+
+for failure in failures:
+    print(f"FAIL {failure}")
+if failures:
+    print(f"FAIL routed flow: {len(failures)} problems")
+    sys.exit(1)
+print("PASS routed flow")
