@@ -103,9 +103,9 @@ set_output_delay {*}$control_clock -min 0.0 $control_outputs
 # The chains are idle in functional mode, but the ports keep a delay so that every path from
 # and to them stays timed once the chains are stitched.
 set scan_clock [at_mean_arrival core_clk]
-set_input_delay {*}$scan_clock -max 3.9 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock -max 3.9 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # Derates

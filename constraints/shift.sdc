@@ -34,6 +34,17 @@ set reset_ports [get_ports {core_rst_n aresetn rx0_rst_n rx1_rst_n}]
 set_max_delay 7.843 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# Lane crossings
+# The lanes' Gray pointers, drop counters and open handshake cross between core_clk and the
+# lane clocks on functional inputs, which shift does not use. No scan chain joins core_clk
+# and a lane clock, so the crossings keep the functional bound and lose only hold.
+foreach lane_clock {rx0_clk rx1_clk} {
+  set_max_delay 7.843 -ignore_clock_latency -from [get_clocks $lane_clock] -to [get_clocks core_clk]
+  set_max_delay 7.843 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane_clock]
+  set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $lane_clock]
+}
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 

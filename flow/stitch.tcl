@@ -127,11 +127,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $ordered $chain]
 
   # Find the scan input net behind its port buffer
-  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach iterm [$in_net getITerms] {
+  set port_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set in_net ""
+  foreach iterm [$port_in_net getITerms] {
     if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       set in_net [[[$iterm getInst] findITerm X] getNet]
     }
+  }
+
+  # Buffer a scan input that had no load before stitching
+  if {$in_net eq ""} {
+    set in_net [odb::dbNet_create $block scan_in_net_$chain]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    [$buffer findITerm A] connect $port_in_net
+    [$buffer findITerm X] connect $in_net
+    lassign [[$block findInst [lindex $members 0 3]] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 
   set previous_net $in_net
