@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow at full size. WNS and TNS are setup at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainties,
 and hold is the worst hold slack, all on ``core_clk`` unless noted. Placement
-figures use ideal clocks and estimated wires. The record of each run that
+figures use ideal clocks and estimated wires. Cells are counted at placement;
+cell area is at placement for flow rows and after routing for sign-off rows. The record of each run that
 decided something is linked in the first column.
 
 ====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
@@ -16,4 +17,6 @@ Run                                    Engines Stage      WNS (ns)  TNS (ns)  Ho
 :doc:`r02_nine_engines`                9       placement  -0.068    -0.068    -0.602    0        n/a   106,457     2.02 mm2
 :doc:`r03_first_signoff` flow          9       routed     -1.72     -802      +0.046    0        0     113,442     2.07 mm2
 :doc:`r03_first_signoff` sign-off      9       routed     -2.66     -1465     -0.034    0        n/a   113,442     2.07 mm2
+:doc:`r04_second_signoff` flow         9       routed     -1.32     -591      +0.100    0        0     113,442     2.07 mm2
+:doc:`r04_second_signoff` sign-off     9       routed     -2.37     -1274     -0.0004   0        0     113,442     2.25 mm2
 ====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
