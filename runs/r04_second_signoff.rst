@@ -72,3 +72,24 @@ in this run.
 The scan_out[15] miss in shift comes from the bound that the previous record
 put on the lane crossings in shift: its -to clock also catches the scan output
 port, which is timed against core_clk.
+
+The project's own checks on the same routed design (``make own_checks
+FINAL_STAGE=final``, with the extracted SPEF of the views):
+
+::
+
+  PASS scan shift: 16 chains, 16978 flops
+  PASS X check: every control output known after reset
+  PASS gated flop share: 95.4% (target 90%)
+  FAIL idle power: 24.2% of full load, above 15%
+
+=========== ========== =========== ========== ================
+Activity    Sequential Combinational Clock    Standard cells
+=========== ========== =========== ========== ================
+Full load   18.00 mW   8.18 mW     25.90 mW   52.08 mW
+Idle        3.24 mW    0.07 mW     9.30 mW    12.58 mW
+=========== ========== =========== ========== ================
+
+Before the clock tree, idle power was 14.9% of full load. The tree's own power
+now dominates idle: the trunk, the taps, the 13 regional gates and the 3,550
+local gates stay clocked with no hits, and 9.3 mW is the clock's share.
