@@ -91,5 +91,6 @@ Idle        3.24 mW    0.07 mW     9.30 mW    12.58 mW
 =========== ========== =========== ========== ================
 
 Before the clock tree, idle power was 14.9% of full load. The tree's own power
-now dominates idle: the trunk, the taps, the 13 regional gates and the 3,550
-local gates stay clocked with no hits, and 9.3 mW is the clock's share.
+now dominates idle: the trunk, the taps, the 13 regional gates and the local
+gates on ungated taps stay clocked with no hits, and 9.3 mW is the clock's
+share.
