@@ -20,3 +20,7 @@ Run                                    Engines Stage      WNS (ns)  TNS (ns)  Ho
 :doc:`r04_second_signoff` flow         9       routed     -1.32     -591      +0.100    0        0     113,442     2.07 mm2
 :doc:`r04_second_signoff` sign-off     9       routed     -2.37     -1274     -0.0004   0        0     113,442     2.25 mm2
 ====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
+
+``signoff.csv`` holds the main figures of the routed design as the sign-off
+command recorded them with ``--record``, so that later runs are compared with
+them.
