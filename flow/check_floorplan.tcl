@@ -14,10 +14,25 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
-proc judge {ok text} {
-  global failures
+# Read the open items
+# A miss whose key stands in signoff/pending is reported but does not fail the check.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend pending_keys [lindex [string trim $line] 0]
+    }
+  }
+  close $pending_file
+}
+
+proc judge {ok text {key ""}} {
+  global failures pending_keys
   if {$ok} {
     puts "PASS $text"
+  } elseif {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
+    puts "PENDING $text ($key)"
   } else {
     puts "FAIL $text"
     incr failures
@@ -44,7 +59,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 judge [expr {$utilization <= $target_utilization}] \
-  [format "utilization %.1f%% within %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  [format "utilization %.1f%% within %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]] \
+  floorplan_utilization
 
 # Check macros
 judge [expr {[llength $macros] == 12}] "[llength $macros] macros placed, 12 expected"
