@@ -73,7 +73,8 @@ S3  high     Tiles claimed by hits that a full engine drops   The dispatcher kee
 S4  medium   The idle flush fired during back-pressure and    The flush counts only cycles in which the lane   ``backpressure``: ``ev_ready`` low
              split tracks whose hits were waiting.            FIFOs and S0 to S3 hold no hit.                  past ``FLUSH_CYCLES`` with hits
                                                                                                                waiting
-S5  medium   An asynchronous core reset changed the lookup    The registers that drive the table macros and    ``control``: the table read back after
-             macros' inputs inside their setup window and     the table's gate enable assert reset             a core reset in mid-traffic
-             could damage stored words.                       synchronously. The table survives a core reset.
+S5  medium   An asynchronous core reset changed the lookup    The registers that drive the table macros assert ``control``: the table read back after
+             macros' inputs inside their setup window and     reset synchronously. The table's gate passes no  a core reset in mid-traffic
+             could damage stored words.                       short pulse, because its enable goes through the
+                                                              gate's latch. The table survives a core reset.
 === ======== ================================================ ================================================ =====================================
