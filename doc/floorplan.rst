@@ -47,8 +47,8 @@ Lane 1 FIFO    (1500, 1990),          R0 above, MX     120 um, opening east to t
                (1500, 1650)           below
 Tile map       (680, 1230),           R0 above, MX     160 um for the dispatcher, with a
                (1425, 1230),          below            gap between the two macros of a
-               (680, 850), (1425, 850)                 row for the hit from the north and
-                                                       the dispatch bus to the south
+               (680, 850),                             row for the hit from the north and
+               (1425, 850)                             the dispatch bus to the south
 Lookup table   (1150, 289),           R0 (pins down)   the packer and arbiter channel
                (1994, 289)                             above the output FIFO
 Output FIFO    (1200, 23), (2076, 23) MX (pins up)     opens onto the east edge
@@ -93,7 +93,8 @@ Ports                      Edge             Place (um from the lower left corner
 ``ev_*``                   east             140 to 480
 ``s_axi_*``                east             1600 to 2150
 ``core_clk``, ``aclk``     south            40 and 80, at the southwest corner
-``core_rst_n``, ``aresetn`` south           60 and 100
+``core_rst_n``              south            60
+``aresetn``                south            100
 ``scan_*``                 south            200 to 1100
 ========================== ================ ======================================
 

@@ -25,8 +25,8 @@ Port                       Dir   Width  Clock      Function
 ``ev_valid``               out   1      core_clk   entry event valid
 ``ev_ready``               in    1      core_clk   entry event ready
 ``ev_data``                out   64     core_clk   entry event
-``s_axi_*``                            aclk       AXI4-Lite slave, 16-bit address,
-                                                  32-bit data
+``s_axi_*``                             aclk       AXI4-Lite slave, 16-bit address,
+                                                   32-bit data
 ``scan_en``                in    1                 scan shift enable
 ``scan_mode``              in    1                 scan mode
 ``scan_in``                in    16                scan chain inputs
@@ -92,7 +92,7 @@ DECERR, with read data 0.
 ====== =============== ===== ========== ==========================================
 Offset Name            Type  Reset      Function
 ====== =============== ===== ========== ==========================================
-0x0000 ID              RO    0x7EE0_01NN NN is ``NUM_ENGINES``
+0x0000 ID              RO    0x7EE001NN NN is ``NUM_ENGINES``
 0x0004 CONTROL         WO    0          bit 0 FLUSH: writing 1 closes every open
                                         track; reads 0
 0x0008 STATUS          RO               bit 0 map clear running; bits 11:8 open

@@ -29,19 +29,19 @@ reduces the shape to a 10-bit code, and looks up the entry offset in the
 lookup table. The event then goes through the output packer and FIFO to the
 ``ev_*`` port.
 
-============== ======================== ============= =========================
-Unit           Instance                 Clock         Memories
-============== ======================== ============= =========================
-Lane FIFO      ``u_lane0``, ``u_lane1``  rx, core      2 x 2P 512x32 each
-Merge          ``u_merge``               core
-Tile map       ``u_tile_map``            core, 2 gates 4 x 2P 512x32
-Dispatcher     ``u_dispatch``            core
+============== ========================== ================= ==================
+Unit           Instance                   Clock             Memories
+============== ========================== ================= ==================
+Lane FIFO      ``u_lane0``, ``u_lane1``   rx, core          2 x 2P 512x32 each
+Merge          ``u_merge``                core
+Tile map       ``u_tile_map``             core, 2 gates     4 x 2P 512x32
+Dispatcher     ``u_dispatch``             core
 Track engine   ``gen_engine[i].u_engine`` core, 1 gate each
-Lookup table   ``u_lut``                 core, 1 gate  2 x 1P 512x64
-Output packer  ``u_packer``              core, 1 gate
-Output FIFO    ``u_out_fifo``            core, 1 gate  2 x 2P 256x32
-Control        ``u_axi``                 aclk, core
-============== ======================== ============= =========================
+Lookup table   ``u_lut``                  core, 1 gate      2 x 1P 512x64
+Output packer  ``u_packer``               core, 1 gate
+Output FIFO    ``u_out_fifo``             core, 1 gate      2 x 2P 256x32
+Control        ``u_axi``                  aclk, core
+============== ========================== ================= ==================
 
 ``NUM_ENGINES`` is the number of track engines. The architecture accepts 4 to
 10. It is set from the trial synthesis (see :doc:`floorplan`).

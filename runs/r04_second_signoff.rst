@@ -83,12 +83,12 @@ FINAL_STAGE=final``, with the extracted SPEF of the views):
   PASS gated flop share: 95.4% (target 90%)
   FAIL idle power: 24.2% of full load, above 15%
 
-=========== ========== =========== ========== ================
-Activity    Sequential Combinational Clock    Standard cells
-=========== ========== =========== ========== ================
-Full load   18.00 mW   8.18 mW     25.90 mW   52.08 mW
-Idle        3.24 mW    0.07 mW     9.30 mW    12.58 mW
-=========== ========== =========== ========== ================
+=========== ========== ============= ========== ================
+Activity    Sequential Combinational Clock      Standard cells
+=========== ========== ============= ========== ================
+Full load   18.00 mW   8.18 mW       25.90 mW   52.08 mW
+Idle        3.24 mW    0.07 mW       9.30 mW    12.58 mW
+=========== ========== ============= ========== ================
 
 Before the clock tree, idle power was 14.9% of full load. The tree's own power
 now dominates idle: the trunk, the taps, the 13 regional gates and the local
