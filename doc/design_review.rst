@@ -25,7 +25,7 @@ R2  high     Tile entries were never cleared and liveness     Exclusive ownershi
 R3  high     A lane idle past the merge wait stopped holding  A lone head waits ``MERGE_HOLD`` cycles unless   ``merge``: near-simultaneous hits
              the other back, so a hit one count older popped  the other lane's last popped hit proves it       after an idle lane, and a ``toa``
              after a younger one and expired every track.     older. Time differences are signed 32-bit.       wrap inside a track
-R4  medium   Forwarding matched 16-bit tiles, but a read and  Whole-word forwarding on bank and word from the   ``forward``: back-to-back hits on one
+R4  medium   Forwarding matched 16-bit tiles, but a read and  Whole-word forwarding on bank and word from the  ``forward``: back-to-back hits on one
              a write of one word on one edge corrupt the      three latest writes, hit writes carry the whole  tile and on the two tiles of one word
              whole word.                                      word, clears never land on a read edge.          at distances of 1 to 4 cycles
 R5  medium   The throughput goal accepted one lost cycle in   The goal is 126 M hits/s on the full-rate        ``workload`` (``FIGURE
