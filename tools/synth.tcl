@@ -6,21 +6,15 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out
 
 # Read libraries and wire data
-# The cell library comes first because it sets the time unit. The platform's views come
-# before the kit's, as in the layout.
+# The cell library comes first because it sets the time unit. The SRAM views are the
+# kit's, as in the layout.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
-  set lib $platform_dir/lib/${macro}_slow_1p08V_125C.lib
-  set lef $platform_dir/lef/$macro.lef
-  if {![file exists $lef]} {
-    set lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    set lef $kit/sg13g2_sram/lef/$macro.lef
-  }
-  read_liberty $lib
-  read_lef $lef
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 source $platform_dir/setRC.tcl
 
