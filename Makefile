@@ -9,7 +9,7 @@ REPORTS := $(BUILD)/reports
 
 RTL := rtl/tee_pkg.sv $(sort $(filter-out rtl/tee_pkg.sv,$(wildcard rtl/*.sv)))
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -18,6 +18,9 @@ export FUNC_SDC = $(abspath constraints/func.sdc)
 export SHIFT_SDC = $(abspath constraints/shift.sdc)
 
 include tools/tools.mk
+
+# Routed timing reads OpenROAD's extraction, which is sign-off's
+export EXTRACTOR = $(OPEN_LAYOUT)
 
 # GDS merge in KLayout
 GDS_MERGE = klayout -zz -r
@@ -28,7 +31,7 @@ HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
   $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
-  trunk cts route final gds views clock_report route_picture clean
+  trunk cts route eco final gds views clock_report route_picture clean
 
 all: stitch picture check_floorplan gds views route_picture clock_report
 
@@ -98,10 +101,16 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(ROUTE_SETTINGS) constraints/func.sdc
 	$(LAYOUT) -log $(LOGS)/route.log flow/route.tcl
 
+# Repair on the routed wires
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(ROUTE_SETTINGS) constraints/func.sdc
+	$(LAYOUT) -log $(LOGS)/eco.log flow/eco.tcl
+
 # Fill, final database and GDS
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl $(FLOW_SETTINGS)
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl $(FLOW_SETTINGS)
 	$(LAYOUT) -log $(LOGS)/final.log flow/final.tcl
 
 gds: $(BUILD)/final.gds
@@ -119,8 +128,9 @@ $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl
 $(VIEWS)/$(TOP).v: $(BUILD)/final.odb flow/views.tcl
 	VIEW=netlist $(LAYOUT) -log $(LOGS)/views_netlist.log flow/views.tcl
 
-$(VIEWS)/$(TOP).spef: $(BUILD)/final.odb flow/views.tcl
-	VIEW=parasitics $(LAYOUT) -log $(LOGS)/views_parasitics.log flow/views.tcl
+$(VIEWS)/$(TOP).spef: $(BUILD)/final.odb flow/extract.tcl
+	mkdir -p $(VIEWS)
+	EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_SPEF=$(abspath $@) $(OPEN_LAYOUT) -log $(LOGS)/views_parasitics.log flow/extract.tcl
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef flow/views.tcl constraints/func.sdc
 	VIEW=liberty CORNER=$* $(LAYOUT) -log $(LOGS)/views_liberty_$*.log flow/views.tcl

@@ -57,11 +57,20 @@ foreach lane {0 1} {
 }
 
 # Scan ports
+# The chains pass the domains in the order core_clk, aclk, rx0_clk, rx1_clk, so every
+# chain starts in core_clk and the last one ends in rx1_clk. Each output is strobed on the
+# clock of its last flop, which keeps it clear of the lane crossing bound above.
 set scan_clock [at_mean_arrival core_clk]
+set last_clock [at_mean_arrival rx1_clk]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14]}]
 set_input_delay {*}$scan_clock -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -max 10.0 $core_outputs
+set_output_delay {*}$scan_clock -min 0.0 $core_outputs
+set_output_delay {*}$last_clock -max 10.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$last_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # Entry events
 set_input_delay {*}$scan_clock -max 3.1 [get_ports ev_ready]

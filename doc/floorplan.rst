@@ -132,7 +132,17 @@ tile-map banks, one for the lookup table and one for the output, 13 in all at
 nine engines. Each gate sits at the centre of its region, with its enable flop
 beside it on the ungated clock. The tree builder then works only below the tap
 nets. The lane read sides, the merge, the dispatcher and the control crossing
-hang on ungated taps of the trunk.
+hang on ungated taps of the trunk. The first trunk buffer stands at the port,
+and the trunk wires are three tracks wide with double spacing on Metal4 and
+Metal5.
+
+Synthesis gives every group of four or five registers with one enable a local
+clock gate. A local gate drives its flops directly, with no tree of its own, so
+that they are clocked one gate delay after the flops beside them. Before the
+trees are built, every local gate whose flops are more than six or lie more than
+40 um apart (width and height added) is copied until each copy drives a close
+group, and each gate is placed at the centre of its group. The tree builder
+then sees the gates' clock pins as sinks like any flop.
 
 The latency budget at the slow corner is 1.6 ns for the trunk, 0.3 ns for the
 gate and 1.0 ns for the local tree, within the 3.0 ns allowed. The aclk trunk

@@ -38,6 +38,7 @@ def read(name):
 # Read the routing summary
 print(f"Checking the routed flow in {build}")
 route = read("route.txt")
+eco = read("eco.txt")
 
 # Check overflow and router violations
 match = re.search(r"^global route: (\d+) overflowing gcells", route, re.M)
@@ -48,13 +49,13 @@ elif int(match.group(1)) != 0:
 else:
     print("global route: no overflow")
 
-match = re.search(r"^detailed route: (\d+) router violations", route, re.M)
+match = re.search(r"^routed repair: (\d+) router violations", eco, re.M)
 if not match:
-    failures.append("no router violation count in route.txt")
+    failures.append("no router violation count in eco.txt")
 elif int(match.group(1)) != 0 and not listed("wuppertal_tee:routing"):
     failures.append(f"{match.group(1)} router violations")
 else:
-    print(f"detailed route: {match.group(1)} router violations")
+    print(f"routed repair: {match.group(1)} router violations")
 
 # Check slack against the pending list
 checks = [
@@ -64,9 +65,9 @@ checks = [
     ("hold", "fast", "wuppertal_tee:slack:hold/func/fast_1p32V_m40C"),
 ]
 for kind, corner, key in checks:
-    match = re.search(rf"^detailed route: worst {kind} slack at {corner} (-?[\d.]+) ns", route, re.M)
+    match = re.search(rf"^routed repair: worst {kind} slack at {corner} (-?[\d.]+) ns", eco, re.M)
     if not match:
-        failures.append(f"no {kind} slack at {corner} after detailed routing")
+        failures.append(f"no {kind} slack at {corner} after the routed repair")
         continue
     slack = float(match.group(1))
     if slack < 0 and not listed(key):

@@ -19,6 +19,7 @@ proc load_stage {stage} {
   read_sdc $func_sdc
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  run_hook repair_options
   puts "Loaded stage $stage"
 }
 
@@ -78,4 +79,17 @@ proc gating_share {} {
     }
   }
   return [list $flops $gated]
+}
+
+# Tool hooks
+# A stage may hand a step to the layout tool's own commands. The hooks lie in the folder
+# that LAYOUT_HOOKS names, and a stage without that folder runs on without them.
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    return
+  }
+  set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
 }

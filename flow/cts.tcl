@@ -54,10 +54,27 @@ proc mean_arrival {pins} {
 }
 
 # Collect the nets below the trunk
-# The tree builder works only on the listed nets, so every tap, every lane clock and the
-# output of every clock gate is named. A local gate left out drove its flops over long
-# wires without a buffer, which spread them by a nanosecond. Trunk nets stay as the trunk
-# script built them.
+# The tree builder works only on the listed nets: every tap, every lane clock, the output
+# of every regional gate and that of any other gate that drives more than its own small
+# group. The trunk stage split the local gates so that each drives a few flops close by,
+# and those keep no tree. Trunk nets stay as the trunk script built them.
+proc local_gate_sinks {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {!([is_flop $master] || [string match sg13g2_dl* $master])} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
 set tree_nets {}
 set regional_gates {}
 set taps {}
@@ -74,7 +91,9 @@ foreach inst [$block getInsts] {
     set gated [output_net $inst]
     if {$gated eq "NULL"} continue
     set regional [string match $regional_gate_pattern [string map {\\ ""} $name]]
-    if {[llength [$gated getITerms]] > 1} {
+    set alone [expr {!$regional && [llength [local_gate_sinks $inst]] > 0
+                      && [llength [local_gate_sinks $inst]] <= $local_gate_fanout}]
+    if {[llength [$gated getITerms]] > 1 && !$alone} {
       lappend tree_nets [$gated getName]
     }
     if {$regional} {
@@ -88,8 +107,10 @@ foreach port {rx0_clk rx1_clk} {
 puts "Tree nets: [llength $tree_nets], taps: [llength $taps], gate leaves: [llength $gate_leaves]"
 
 # Build the trees
+set cts_tool_options {}
+run_hook cts_options
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
-  -buf_list $cts_buffers -max_skew $cts_max_skew -apply_ndr none
+  -buf_list $cts_buffers -apply_ndr none {*}$cts_tool_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -185,7 +206,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   set target [tcl::mathfunc::max {*}$outputs]
   set spread [expr {$target - [tcl::mathfunc::min {*}$outputs]}]
   puts [format "Gate trim round %d: output spread %.3f ns" $round $spread]
-  if {$spread <= $gate_spread_target / 2} break
+  if {$spread <= $gate_spread_target * $gate_spread_aim} break
   set changed 0
   foreach gate $regional_gates arrival $outputs {
     set deficit [expr {$target - $arrival}]
@@ -209,6 +230,37 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     incr changed
   }
   if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Balance the regional trees
+# The builder gives each regional gate a tree of its own depth, from three levels under the
+# tile-map gates to five under the output gate. Pads behind the gates of the shallow trees
+# bring their mean sink arrival to that of the deepest, and the gate outputs stay as trimmed.
+set subtree_pads 0
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set means {}
+  foreach gate $regional_gates {
+    lappend means [mean_arrival [clock_sinks [output_net $gate]]]
+  }
+  set target [tcl::mathfunc::max {*}$means]
+  set added 0
+  foreach gate $regional_gates mean $means {
+    set deficit [expr {$target - $mean}]
+    if {$deficit < $tap_balance_target} continue
+    set count [expr {int(round($deficit / $pad_delay))}]
+    lassign [$gate getLocation] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set name clock_subtree_pad_[incr subtree_pads]
+      insert_buffer -buffer_cell $pad_cell -net [get_nets [[output_net $gate] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr added
+    }
+  }
+  puts [format "Subtree balance round %d: deepest mean %.3f ns, %d pads added" $round $target $added]
+  if {!$added} break
   detailed_placement
   estimate_parasitics -placement
 }

@@ -6,11 +6,14 @@ source [file dirname [info script]]/common.tcl
 load_stage pdn
 
 # Place globally
+set place_options [list -density $place_density]
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density
-} else {
-  global_placement -density $place_density
+  lappend place_options -timing_driven
 }
+if {$place_routability_driven} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # Release the engine regions
 # The legalizer treats a region as a fence for every other cell, and repair buffers join no

@@ -27,13 +27,46 @@ proc timing_summary {stage} {
   note "$stage: hold TNS [sta::time_sta_ui [sta::total_negative_slack_cmd min]] ns"
 }
 
+# Counts the overflowing gcells of a congestion report, less those that a macro blocks.
+# The router gives a gcell that touches a macro no capacity, and after repair it reported
+# a few of them with one wire each, where nets reach the SRAM pins at the macro edge.
+# Those are counted apart and left to the detailed router, whose violations are counted.
 proc count_overflow {file} {
+  global macro_overflow
+  set macro_overflow 0
   if {![file exists $file]} {
     return 0
   }
   set stream [open $file]
-  set count [regexp -all {violation type} [read $stream]]
+  set text [read $stream]
   close $stream
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set pattern {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)}
+  set count 0
+  foreach {match capacity usage x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+    set blocked 0
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$capacity == 0 && $x1 * $dbu < $bx2 && $x2 * $dbu > $bx1 && $y1 * $dbu < $by2 && $y2 * $dbu > $by1} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      incr macro_overflow
+    } else {
+      incr count
+    }
+  }
+  if {$count + $macro_overflow != [regexp -all {violation type} $text]} {
+    error "unparsed lines in $file"
+  }
   return $count
 }
 
@@ -52,6 +85,7 @@ file delete -force $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
 set overflow [count_overflow $congestion_file]
 note "global route: $overflow overflowing gcells"
+note "global route: $macro_overflow overflowing gcells that macros block"
 if {$overflow} {
   close $summary
   error "global route overflows in $overflow gcells, see $congestion_file"
@@ -67,9 +101,20 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 set overflow [count_overflow $congestion_file]
+
+# Route globally again from scratch where the incremental route left overflow
+# The incremental route keeps the old routes, and in one run it left one gcell at a macro
+# pin overflowing after repair.
+if {$overflow} {
+  note "global route repaired: $overflow overflowing gcells after the incremental route"
+  file delete -force $congestion_file
+  global_route -allow_congestion -congestion_report_file $congestion_file
+  set overflow [count_overflow $congestion_file]
+}
 estimate_parasitics -global_routing
 timing_summary "global route repaired"
 note "global route repaired: $overflow overflowing gcells"
+note "global route repaired: $macro_overflow overflowing gcells that macros block"
 if {$overflow} {
   close $summary
   error "global route overflows in $overflow gcells after repair, see $congestion_file"
@@ -99,7 +144,7 @@ if {$antennas > 0} {
 # Long nets that the repair on global routes left to small drivers read much slower once
 # extracted, so they are mended here and the touched nets routed again.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  extract_routed route_repair
   timing_summary "detailed route, before repair $round"
   global_route -start_incremental
   repair_design
@@ -125,7 +170,7 @@ note "detailed route: $violations router violations"
 save_stage route
 
 # Time the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_routed route
 timing_summary "detailed route"
 report_clock_skew >> $report_dir/route.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/route_setup_paths.txt

@@ -12,23 +12,20 @@ set macro_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
 }
+# The SRAM views come from the kit. The flow platform's Liberty of the lookup-table macro
+# gives its data outputs a capacitance limit of 6.4e-14 pF, where the kit's gives 0.064 pF.
 set macro_lefs {}
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
-  set lef $platform_dir/lef/$master.lef
-  set slow_lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
-  if {![file exists $lef]} {
-    set lef $kit_dir/sg13g2_sram/lef/$master.lef
-    set slow_lib $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  }
-  lappend macro_lefs $lef
-  lappend slow_libs $slow_lib
+  lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Design
 set top wuppertal_tee
 set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
 set func_sdc $::env(FUNC_SDC)
 
 # Floorplan: outline
@@ -98,6 +95,8 @@ set pin_places {
 }
 
 # Routing
+# The extraction rules are the kit's own, which sign-off reads too.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set highest_signal_layer Metal5
@@ -132,6 +131,9 @@ set lockup_latch sg13g2_dllrq_1
 # Placement
 set place_density 0.70
 set place_timing_driven 1
+# Routability-driven placement spreads the cells around the tile-map banks. Without it the
+# dispatcher's nets were routed up to five times their placed length around the banks.
+set place_routability_driven 1
 
 # Clock trunk
 # Places are in um at the planned die size, as for the floorplan. The trunk runs from the
@@ -146,8 +148,21 @@ set branch_spacing 900.0
 set regional_gate_pattern *.u_gate.u_cell
 set tap_grid {4 4}
 set trunk_layers Metal4-Metal5
+# Trunk wires are three tracks wide with double spacing, since their resistance set most
+# of the trunk's delay over the die.
+set trunk_width *3
+set trunk_spacing_rule *2
 set gate_spread_target 0.2
+# The trim stops at this share of the allowed spread, since every pad ahead of a gate adds
+# to the insertion delay of the whole block.
+set gate_spread_aim 0.75
 set pad_rounds 4
+
+# Local clock gates
+# Each local gate drives at most this many flops within this span (um, width and height
+# added) without a tree, which keeps its clock slew under 0.15 ns at the typical corner.
+set local_gate_fanout 6
+set local_gate_span 40.0
 
 # Clock trees
 set cts_cluster_size 8
@@ -155,7 +170,9 @@ set cts_max_skew 0.15
 # Flops on a tree with local gates are padded when the gated flops come this much later.
 set direct_pad_cell sg13g2_buf_1
 set direct_pad_threshold 0.12
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Only the larger buffers build the trees: with the smaller ones the builder made trees of
+# up to five levels under a regional gate, and setup slack after the tree was 0.17 ns worse.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tap_balance_target 0.1
 # An SRAM clock pin may be clocked up to this much ahead of its capture flops.
 set sram_clock_lead 0.3
@@ -164,11 +181,7 @@ set sram_clock_lead 0.3
 # The fast corner is loaded beside the slow one, so that hold is repaired at both.
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
-  set fast_lib $platform_dir/lib/${master}_fast_1p32V_m55C.lib
-  if {![file exists $fast_lib]} {
-    set fast_lib $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-  }
-  lappend fast_libs $fast_lib
+  lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 set setup_margin 0.05
 # The SRAM inputs need about 0.45 ns of hold delay at the slow corner, and the repair keeps
@@ -181,17 +194,21 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_repair_rounds 1
 
+# Routed repair
+# Limits are repaired with a margin, since each round's own routing adds some load.
+set eco_rounds 1
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
 # Fill and views
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set gds_tech $platform_dir/sg13g2.lyt
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set macro_gds {}
 foreach master $macro_masters {
-  set gds $platform_dir/gds/$master.gds
-  if {![file exists $gds]} {
-    set gds $kit_dir/sg13g2_sram/gds/$master.gds
-  }
-  lappend macro_gds $gds
+  lappend macro_gds $kit_dir/sg13g2_sram/gds/$master.gds
 }
 # The SRAM layouts hold empty placeholder cells of their bit-cell kit.
 set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

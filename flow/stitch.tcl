@@ -116,6 +116,17 @@ foreach chain $chains {
   lappend ordered $chain
 }
 
+# Check the domain at each chain's end
+# The shift constraints strobe the last chain's output on the last domain's clock and every
+# other output on core_clk.
+for {set index 0} {$index < [llength $ordered]} {incr index} {
+  set domain [lindex $ordered $index end 4]
+  set expected [lindex $domain_order [expr {$index == [llength $ordered] - 1 ? "end" : 0}]]
+  if {$domain ne $expected} {
+    error "chain $index ends in $domain, but the shift constraints strobe it on $expected"
+  }
+}
+
 # Make a tie for the lockup latch resets
 set tie_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster $lockup_latch]

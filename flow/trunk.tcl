@@ -171,6 +171,91 @@ foreach inst [$block getInsts] {
 }
 puts "Lockup latches moved beside their clock flops: $moved"
 
+# Split the local clock gates
+# A local gate drives its flops straight, without a tree, so that they are clocked one gate
+# delay after the flops beside them. A gate whose flops lie apart is copied until each copy
+# drives a small, close group, and every gate sits at the centre of its group.
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_sinks {sinks} {
+  global local_gate_fanout local_gate_span dbu
+  lassign [sink_span $sinks] span_x span_y
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $local_gate_fanout
+      && $span_x + $span_y <= $local_gate_span * $dbu)} {
+    return [list $sinks]
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed [lmap iterm $sinks {list [lindex [pin_centre $iterm] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set middle [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$middle - 1}]]] [split_sinks [lrange $sorted $middle end]]
+}
+
+proc local_gate_sinks {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {!([is_flop [$master getName]] || [string match sg13g2_dl* [$master getName]])} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+set split_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set name [$inst getName]
+  if {[string match $regional_gate_pattern [string map {\\ ""} $name]]} continue
+  set sinks [local_gate_sinks $inst]
+  if {![llength $sinks]} continue
+  set groups [split_sinks $sinks]
+  if {[llength $groups] > 1} {
+    incr split_gates
+  }
+  set copy 0
+  foreach group $groups {
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] ${name}_copy_$copy]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block ${name}_copy_${copy}_gclk]
+      $gated setSigType CLOCK
+      [$gate findITerm GCLK] connect $gated
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      incr gate_copies
+    }
+    lassign [inside_core {*}[centroid $group]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+}
+puts "Local clock gates split: $split_gates, copies added: $gate_copies"
+
 set core_net [[$block findBTerm core_clk] getNet]
 set aclk_net [[$block findBTerm aclk] getNet]
 
@@ -261,7 +346,9 @@ set trunk_path [list [port_point core_clk]]
 foreach waypoint $trunk_points {
   lappend trunk_path [plan_point $waypoint]
 }
-set net [chain $trunk_cell $trunk_path $core_net $trunk_spacing]
+# A buffer right at the port keeps the pad's driver off the first stretch of trunk wire.
+set net [new_buffer clock_port_buffer $trunk_cell [port_point core_clk] $core_net]
+set net [chain $trunk_cell $trunk_path $net $trunk_spacing]
 set root [lindex $trunk_path end]
 puts [format "Trunk root at (%.1f, %.1f) after %d buffers" [expr {[lindex $root 0] / double($dbu)}] \
   [expr {[lindex $root 1] / double($dbu)}] [llength $clock_buffers]]
@@ -273,7 +360,8 @@ grow $net $root $leaves
 # aclk leaves the pad with core_clk, so its trunk takes the same way and buffers to the
 # root and then turns to the control unit, which keeps the crossing paths in step.
 set aclk_path [lreplace $trunk_path 0 0 [port_point aclk]]
-set net [chain $trunk_cell $aclk_path $aclk_net $trunk_spacing]
+set net [new_buffer clock_port_buffer_aclk $trunk_cell [port_point aclk] $aclk_net]
+set net [chain $trunk_cell $aclk_path $net $trunk_spacing]
 set aclk_point [inside_core {*}[centroid $aclk_sinks]]
 set net [chain $branch_cell [list $root $aclk_point] $net $branch_spacing clock_tap_aclk]
 foreach iterm $aclk_sinks {
@@ -291,7 +379,11 @@ foreach name $clock_buffers {
     lappend trunk_nets [$output getName]
   }
 }
-set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing_rule
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+run_hook trunk_layers
 
 # Legalize
 global_connect

@@ -20,11 +20,6 @@ switch $view {
     write_verilog $views_dir/$top.v
     write_verilog -include_pwr_gnd $views_dir/${top}_power.v
   }
-  parasitics {
-    load_stage final
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $spef_file
-  }
   constraints {
     # Write one file for each mode as the timer reads it behind the tree
     read_libraries
