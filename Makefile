@@ -19,6 +19,25 @@ export SHIFT_SDC = $(abspath constraints/shift.sdc)
 
 include tools/tools.mk
 
+# Content stamps
+# Every stage depends on a stamp that holds the sha256 of its inputs. The stamp is
+# rewritten only when a hash changes, so a touched but unchanged file rebuilds nothing.
+# $(call stamp,NAME,INPUTS,SETTINGS) defines the rule of the stamp and gives its path,
+# where SETTINGS are make variables that the stamp holds as text.
+STAMPS := $(BUILD)/stamps
+
+define stamp_rule
+.PRECIOUS: $(STAMPS)/$(1).sha256
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new$(if $(3), && echo '$(3)' >> $$@.new)
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $$(basename $$(@F)) changed"; fi
+endef
+
+stamp = $(eval $(call stamp_rule,$(1),$(2),$(3)))$(STAMPS)/$(1).sha256
+
+.PHONY: FORCE
+
 # GDS merge in KLayout
 GDS_MERGE = klayout -zz -r
 
@@ -38,7 +57,7 @@ $(LOGS) $(REPORTS):
 # Synthesis
 synth: $(BUILD)/synth/synth.v
 
-$(BUILD)/synth/synth.v: $(RTL) constraints/func.sdc tools/synth.tcl | $(LOGS)
+$(BUILD)/synth/synth.v: $(call stamp,synth,$(RTL) constraints/func.sdc tools/synth.tcl,NUM_ENGINES=$(NUM_ENGINES)) | $(LOGS)
 	TOP=$(TOP) NUM_ENGINES=$(NUM_ENGINES) THREADS=$(THREADS) OUT_DIR=$(BUILD_DIR)/synth \
 	  MACROS="$(MACROS)" RTL_FILES="$(abspath $(RTL))" SDC=$(FUNC_SDC) \
 	  $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1
@@ -46,35 +65,35 @@ $(BUILD)/synth/synth.v: $(RTL) constraints/func.sdc tools/synth.tcl | $(LOGS)
 # Floorplan, scan flops and power grid
 floorplan: $(BUILD)/floorplan.odb
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) | $(LOGS) $(REPORTS)
+$(BUILD)/floorplan.odb: $(call stamp,floorplan,$(BUILD)/synth/synth.v flow/floorplan.tcl $(FLOW_SETTINGS)) | $(LOGS) $(REPORTS)
 	$(LAYOUT) -log $(LOGS)/floorplan.log flow/floorplan.tcl
 
 scan: $(BUILD)/scan.odb
 
-$(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+$(BUILD)/scan.odb: $(call stamp,scan,$(BUILD)/floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS))
 	$(LAYOUT) -log $(LOGS)/scan.log flow/scan_swap.tcl
 
 pdn: $(BUILD)/pdn.odb
 
-$(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+$(BUILD)/pdn.odb: $(call stamp,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(FLOW_SETTINGS))
 	$(LAYOUT) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 # Placement
 place: $(BUILD)/place.odb
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/report.tcl $(FLOW_SETTINGS) constraints/func.sdc
+$(BUILD)/place.odb: $(call stamp,place,$(BUILD)/pdn.odb flow/place.tcl flow/report.tcl $(FLOW_SETTINGS) constraints/func.sdc)
 	$(LAYOUT) -log $(LOGS)/place.log flow/place.tcl
 
 # Scan chains
 stitch: $(BUILD)/stitch.odb
 
-$(BUILD)/stitch.odb: $(BUILD)/place.odb flow/stitch.tcl $(FLOW_SETTINGS)
+$(BUILD)/stitch.odb: $(call stamp,stitch,$(BUILD)/place.odb flow/stitch.tcl $(FLOW_SETTINGS))
 	$(LAYOUT) -log $(LOGS)/stitch.log flow/stitch.tcl
 
 # Layout picture
 picture: $(BUILD)/stitch.png
 
-$(BUILD)/stitch.png: $(BUILD)/stitch.odb flow/picture.tcl
+$(BUILD)/stitch.png: $(call stamp,picture,$(BUILD)/stitch.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE=stitch $(OPEN_LAYOUT) -log $(LOGS)/picture.log flow/picture.tcl
 
 # Floorplan and scan targets
@@ -84,48 +103,48 @@ check_floorplan: $(BUILD)/stitch.odb flow/check_floorplan.tcl
 # Clock trunk and trees
 trunk: $(BUILD)/trunk.odb
 
-$(BUILD)/trunk.odb: $(BUILD)/stitch.odb flow/trunk.tcl $(FLOW_SETTINGS)
+$(BUILD)/trunk.odb: $(call stamp,trunk,$(BUILD)/stitch.odb flow/trunk.tcl $(FLOW_SETTINGS))
 	$(LAYOUT) -log $(LOGS)/trunk.log flow/trunk.tcl
 
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.odb: $(BUILD)/trunk.odb flow/cts.tcl $(ROUTE_SETTINGS) constraints/func.sdc
+$(BUILD)/cts.odb: $(call stamp,cts,$(BUILD)/trunk.odb flow/cts.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
 	$(LAYOUT) -log $(LOGS)/cts.log flow/cts.tcl
 
 # Routing
 route: $(BUILD)/route.odb
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(ROUTE_SETTINGS) constraints/func.sdc
+$(BUILD)/route.odb: $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
 	$(LAYOUT) -log $(LOGS)/route.log flow/route.tcl
 
 # Fill, final database and GDS
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl $(FLOW_SETTINGS)
+$(BUILD)/final.odb: $(call stamp,final,$(BUILD)/route.odb flow/final.tcl $(FLOW_SETTINGS))
 	$(LAYOUT) -log $(LOGS)/final.log flow/final.tcl
 
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+$(BUILD)/final.gds: $(call stamp,gds,$(BUILD)/final.odb flow/gds.py)
 	GDS_INPUTS=$(BUILD_DIR)/final_gds.txt $(GDS_MERGE) flow/gds.py > $(LOGS)/gds.log 2>&1
 
 # Hand-off views
 # Each view is written in a session of its own, and each corner's Liberty too.
 views: $(HANDOFF)
 
-$(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl
+$(VIEWS)/$(TOP).lef: $(call stamp,views_abstract,$(BUILD)/final.odb flow/views.tcl)
 	VIEW=abstract $(LAYOUT) -log $(LOGS)/views_abstract.log flow/views.tcl
 
-$(VIEWS)/$(TOP).v: $(BUILD)/final.odb flow/views.tcl
+$(VIEWS)/$(TOP).v: $(call stamp,views_netlist,$(BUILD)/final.odb flow/views.tcl)
 	VIEW=netlist $(LAYOUT) -log $(LOGS)/views_netlist.log flow/views.tcl
 
-$(VIEWS)/$(TOP).spef: $(BUILD)/final.odb flow/views.tcl
+$(VIEWS)/$(TOP).spef: $(call stamp,views_parasitics,$(BUILD)/final.odb flow/views.tcl)
 	VIEW=parasitics $(LAYOUT) -log $(LOGS)/views_parasitics.log flow/views.tcl
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef flow/views.tcl constraints/func.sdc
+$(VIEWS)/$(TOP)_%.lib: $(call stamp,views_liberty_%,$(VIEWS)/$(TOP).spef flow/views.tcl constraints/func.sdc)
 	VIEW=liberty CORNER=$* $(LAYOUT) -log $(LOGS)/views_liberty_$*.log flow/views.tcl
 
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.odb flow/views.tcl constraints/%.sdc
+$(VIEWS)/$(TOP)_%.sdc: $(call stamp,views_constraints_%,$(BUILD)/final.odb flow/views.tcl constraints/%.sdc)
 	VIEW=constraints MODE=$* $(LAYOUT) -log $(LOGS)/views_constraints_$*.log flow/views.tcl
 
 # Clock report
@@ -135,7 +154,7 @@ clock_report: $(VIEWS)/$(TOP).spef flow/clock_report.tcl
 # Routed picture
 route_picture: $(BUILD)/final.png
 
-$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+$(BUILD)/final.png: $(call stamp,route_picture,$(BUILD)/final.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE=final $(OPEN_LAYOUT) -log $(LOGS)/route_picture.log flow/picture.tcl
 
 clean:
@@ -189,10 +208,12 @@ idle_power:
 # Routed flow gate
 # Fails on overflow, router violations, unconstrained endpoints, constraints that match
 # nothing, and negative slack that signoff/pending does not list.
-.PHONY: check_flow signoff
+.PHONY: check_flow equiv signoff
 
 check_flow:
 	python3 flow/check_flow.py $(BUILD) signoff/pending
+
+include tools/equiv.mk
 
 # Sign-off
 # The sign-off command judges the routed design; the own checks and the clock report
