@@ -158,8 +158,9 @@ Two engines at the lookup table  Round-robin order, one a cycle.
 Two engines at the packer        Round-robin order, one a cycle.
 Read and write of one register   One access at a time; the write first when both
                                  wait.
-Full output FIFO                 The engines hold their events; the ingest
-                                 waits once no engine is free. No event is lost.
+Full output FIFO                 The packer and the engines hold their events;
+                                 the ingest waits once no engine is free. No
+                                 event is lost.
 Full lane FIFO                   The hit is dropped and counted.
 FLUSH during traffic             Every track that is open on the edge of the
                                  write closes; later hits start new tracks.

@@ -130,7 +130,9 @@ Track close and tile clears
 A track closes by window expiry (rule 1), by early close (rule 5), by the idle
 flush, or by a flush command. The engine then becomes closing. The dispatcher
 clears every tile that the track claimed, through port B of the tile-map banks
-that no hit writes in that cycle, at most one clear per bank per cycle. An
+that no hit writes in that cycle, at most one clear per bank per cycle. Each
+bank's next clear is chosen a cycle ahead from the clears that are due, so the
+first clear of a track is issued on the second cycle after its close. An
 engine becomes free when its clears have all landed and its event has been
 taken by the packer.
 
@@ -203,10 +205,13 @@ Output
 ------
 
 Each engine loads its event into its own output register. The packer drains the
-output registers round-robin into the 256-deep output FIFO, one event a cycle,
-and the FIFO drives ``ev_valid``, ``ev_data`` and ``ev_ready``. While the FIFO
-is full, the output registers hold their events, the engines that own them stay
-closing, and the ingest waits when it needs a free engine.
+output registers round-robin, one event a cycle, into a register of its own in
+front of the 256-deep output FIFO, and the FIFO drives ``ev_valid``,
+``ev_data`` and ``ev_ready``. The packer's register refills on the edge on
+which the FIFO takes its event, so it costs one cycle of latency and no
+throughput. While the FIFO is full, the packer and the output registers hold
+their events, the engines that own them stay closing, and the ingest waits when
+it needs a free engine.
 
 Ingest pipeline
 ---------------
@@ -216,8 +221,11 @@ Stage     Work
 ========= ==================================================================
 S0        The merge selects and pops a lane head.
 S1        The four tile addresses are computed and registered on the banks'
-          port A address pins.
+          port A address pins. The hit's ``toa`` differences to the tracks'
+          ``last_toa`` are registered.
 S2        The banks read. The read data is captured in flops at the macro pins.
+          The differences are tested against ``WINDOW``, and the hit's words
+          are matched against the port-B writes that S3 will forward.
 S3        Forwarding, liveness, window expiry, owner or free-engine choice,
           early close, the tile write data and the claim decision.
 S4        The tile write is on port B. The hit is on the dispatch bus.
@@ -235,15 +243,20 @@ Forwarding
   and the one about to land. The update applies each write's bit mask, oldest
   first. A hit write carries the whole word (its own entry and the other entry
   as S3 sees it). A clear writes one entry under a 16-bit mask, so it is
-  forwarded like any other write.
+  forwarded like any other write. The word matches that S3 uses are registered
+  one cycle ahead. The writes that landed on the read and capture edges are
+  matched at S2, one step earlier in the history, and the write about to land
+  is matched against every write that could be issued, which is selected once
+  the issue is decided.
 
 Clear timing
   A clear never lands on the edge that latches a read of the same word that a
   hit will use, because its mask covers only half the word. A clear that would
-  do so waits. While the hit at S3 waits, clears go on, so that the engine
-  that the hit waits for can become free. A clear that then meets the word of
-  the hit at S1 drops that bank's read, and the hit at S1 reads again on the
-  next edge.
+  do so waits, and it is offered again two cycles later at the earliest,
+  because the choice for the next cycle leaves out the clear on offer. While
+  the hit at S3 waits, clears go on, so that the engine that the hit waits for
+  can become free. A clear that then meets the word of the hit at S1 drops that
+  bank's read, and the hit at S1 reads again on the next edge.
   Because every held copy of a word is updated from every write that lands
   after its read, a hit's whole-word write never restores an entry that was
   cleared after the hit read it.
@@ -327,7 +340,8 @@ engine i                the engine is not free, or a hit goes to it next cycle
 tile-map banks 0 and 1  a hit is in S0 to S4, a clear is pending, or the map
                         is being cleared after reset (likewise banks 2 and 3)
 lookup table            a lookup or a control access to the table is pending
-output                  an output register or the output FIFO holds an event
+output                  an output register, the packer or the output FIFO
+                        holds an event
 ======================= ======================================================
 
 Resets

@@ -96,6 +96,38 @@ module tee_dispatch
     return info;
   endfunction
 
+  // whether a hit reads a word of a bank, from the word and its neighbours
+  // The hit's row and column in the bank differ from its own by at most one,
+  // so the compare is taken against the word's neighbours instead.
+  function automatic logic reads_word(input logic [HIT_W-1:0] hit, input logic [1:0] bank,
+                                      input logic [8:0] word, input logic [4:0] row_below,
+                                      input logic [4:0] row_above, input logic [3:0] col_below,
+                                      input logic [3:0] col_above);
+    logic [5:0] tile_col;
+    logic [5:0] tile_row;
+    logic       row_match;
+    logic       col_match;
+    logic       col_inside;
+    tile_col = hit[COL_MSB:COL_LSB+3];
+    tile_row = hit[ROW_MSB:ROW_LSB+3];
+    if (bank[1] == tile_row[0]) begin
+      row_match = tile_row[5:1] == word[8:4];
+    end else if (hit[ROW_LSB+2]) begin
+      row_match = bank[1] ? tile_row[5:1] == word[8:4] : tile_row[5:1] == row_below;
+    end else begin
+      row_match = bank[1] ? tile_row[5:1] == row_above : tile_row[5:1] == word[8:4];
+    end
+    col_inside = tile_col[5:2] == word[3:0];
+    if (bank[0] == tile_col[0]) begin
+      col_match = col_inside;
+    end else if (hit[COL_LSB+2]) begin
+      col_match = bank[0] ? col_inside : (col_inside && !tile_col[1]) || tile_col[5:1] == {col_below, 1'b1};
+    end else begin
+      col_match = bank[0] ? (col_inside && tile_col[1]) || tile_col[5:1] == {col_above, 1'b0} : col_inside;
+    end
+    return row_match && col_match;
+  endfunction
+
   // apply one landed or landing write to a held word
   function automatic logic [31:0] apply_write(input logic [31:0] word, input logic [8:0] addr,
                                               input map_write_t write);
@@ -107,12 +139,69 @@ module tee_dispatch
     return word;
   endfunction
 
-  // signed window test
-  function automatic logic expired(input logic [31:0] toa, input logic [31:0] last,
-                                   input logic [31:0] limit);
-    logic [31:0] diff;
-    diff = toa - last;
-    return $signed({diff[31], diff}) > $signed({1'b0, limit});
+  // unsigned a > b as a tree of 4-bit compares
+  // Synthesis maps a wide compare or subtraction as a ripple chain, which takes
+  // most of the cycle at 32 bits, so the time arithmetic is written out shallow.
+  function automatic logic greater(input logic [31:0] a, input logic [31:0] b);
+    logic [7:0] group_gt;
+    logic [7:0] group_eq;
+    logic [3:0] pair_gt;
+    logic [3:0] pair_eq;
+    logic [1:0] half_gt;
+    logic [1:0] half_eq;
+    for (int g = 0; g < 8; g++) begin
+      group_gt[g] = a[4*g +: 4] > b[4*g +: 4];
+      group_eq[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    for (int j = 0; j < 4; j++) begin
+      pair_gt[j] = group_gt[2*j+1] || (group_eq[2*j+1] && group_gt[2*j]);
+      pair_eq[j] = group_eq[2*j+1] && group_eq[2*j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      half_gt[j] = pair_gt[2*j+1] || (pair_eq[2*j+1] && pair_gt[2*j]);
+      half_eq[j] = pair_eq[2*j+1] && pair_eq[2*j];
+    end
+    return half_gt[1] || (half_eq[1] && half_gt[0]);
+  endfunction
+
+  // a - b as two halves, the upper half for both borrows
+  // The halves are registered and joined a stage later, because a 32-bit
+  // subtraction takes most of the cycle.
+  typedef struct packed {
+    logic        borrow;
+    logic [15:0] high;
+    logic [15:0] high_borrowed;
+    logic [15:0] low;
+  } split_difference_t;
+
+  function automatic split_difference_t split_difference(input logic [31:0] a, input logic [31:0] b);
+    split_difference_t result;
+    logic [16:0]       low;
+    low = {1'b0, a[15:0]} - {1'b0, b[15:0]};
+    result.borrow = low[16];
+    result.low = low[15:0];
+    result.high = a[31:16] - b[31:16];
+    result.high_borrowed = a[31:16] + ~b[31:16];
+    return result;
+  endfunction
+
+  function automatic logic [31:0] joined(input split_difference_t difference);
+    return {difference.borrow ? difference.high_borrowed : difference.high, difference.low};
+  endfunction
+
+  // sign bit of a - b without the subtraction
+  function automatic logic difference_sign(input logic [31:0] a, input logic [31:0] b);
+    return a[31] ^ b[31] ^ greater({1'b0, b[30:0]}, {1'b0, a[30:0]});
+  endfunction
+
+  // signed window test on a time difference
+  function automatic logic over_window(input logic [31:0] diff, input logic [31:0] limit);
+    return !diff[31] && !limit[31] && greater({1'b0, diff[30:0]}, {1'b0, limit[30:0]});
+  endfunction
+
+  // a neighbour time at least as late as another, in signed 11-bit steps
+  function automatic logic not_earlier(input logic [10:0] a, input logic [10:0] b);
+    return !(a[10] ^ b[10] ^ greater({22'd0, b[9:0]}, {22'd0, a[9:0]}));
   endfunction
 
   // ---------------------------------------------------------------------
@@ -126,8 +215,10 @@ module tee_dispatch
   logic [15:0]      idle_cycles;
 
   logic             skid_valid;
+  logic [HIT_W-1:0] skid_hit;
   hit_info_t        skid;
   logic             s1_valid;
+  logic [HIT_W-1:0] s1_hit;
   hit_info_t        s1;
   logic             s2_valid;
   hit_info_t        s2;
@@ -136,9 +227,6 @@ module tee_dispatch
   hit_info_t        s3;
   logic [1:0]       s3_from;
   logic             s3_waited;
-  logic [N-1:0]     s3_expired_old;
-  logic             s3_expired_new;
-  logic [N-1:0]     s3_updated;
 
   logic [3:0][31:0] skid_word;
   logic [3:0][31:0] hold_word;
@@ -151,9 +239,15 @@ module tee_dispatch
   logic [1:0]       close_age [N];
   logic [31:0]      last_toa [N];
   logic [N-1:0]     older [N];
+  logic [N-1:0]     order [N];
+  logic [N-1:0]     order_update;
+  logic [N-1:0]     order_behind;
+  logic [N-1:0]     order_ahead;
 
   logic [11:0]      claim_tile [N][CLAIMS];
   logic [CLAIMS-1:0] claim_pending [N];
+  logic [CLAIMS-1:0] pending_view [N];
+  logic [N-1:0][CLAIMS-1:0] issued_slot;
   logic [CLAIM_CNT_W-1:0] claim_count [N];
 
   // ---------------------------------------------------------------------
@@ -167,6 +261,11 @@ module tee_dispatch
   logic      s3_go;
 
   assign in_info = hit_info(in_data);
+
+  // Hold the raw hit in S1 and the skid register and take its addresses
+  // there, because the incoming hit arrives late in the cycle.
+  assign s1 = hit_info(s1_hit);
+  assign skid = hit_info(skid_hit);
   assign in_ready = !clearing && !skid_valid;
   assign take = in_valid && in_ready;
   assign map_ready = !clearing;
@@ -176,21 +275,83 @@ module tee_dispatch
   // S3 words with forwarding
   // ---------------------------------------------------------------------
 
-  logic [3:0][31:0] capture_s3;
+  // The address matches of the S3 words against the write history are
+  // registered one stage ahead, so that forwarding at S3 is a mux on flops.
+  logic [3:0] match_prev;
+  logic [3:0] match_last;
+  logic [3:0] match_now;
+
+  // An entry with the liveness and claim room of the engine that it names
+  typedef struct packed {
+    logic        live;
+    logic        room;
+    logic [15:0] entry;
+  } entry_view_t;
+
+  logic [15:0]      live_engine;
+  logic [15:0]      claim_room;
   logic [3:0][31:0] capture_s2;
-  logic [3:0][31:0] base_word;
   logic [3:0][31:0] view;
+  entry_view_t [3:0][1:0] half_view;
+
+  // look up an entry's engine in the early state vectors
+  function automatic entry_view_t look_up(input logic [15:0] entry, input logic [15:0] live,
+                                          input logic [15:0] room);
+    entry_view_t result;
+    result.entry = entry;
+    result.live = entry[15] && live[entry[14:11]];
+    result.room = room[entry[14:11]];
+    return result;
+  endfunction
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      capture_s3[b] = apply_write(apply_write(map_rd_data[b], s3.addr[b], write_prev[b]), s3.addr[b], write_last[b]);
       capture_s2[b] = apply_write(apply_write(map_rd_data[b], s2.addr[b], write_prev[b]), s2.addr[b], write_last[b]);
-      case (s3_from)
-        FROM_CAPTURE: base_word[b] = capture_s3[b];
-        FROM_SKID: base_word[b] = skid_word[b];
-        default: base_word[b] = hold_word[b];
-      endcase
-      view[b] = apply_write(base_word[b], s3.addr[b], write_now[b]);
+    end
+  end
+
+  // Select each half from its newest source. Every source is a register and
+  // every select comes from registers, so the selects are one-hot and the
+  // engine lookups run beside them instead of after them.
+  localparam int SOURCES = 6;
+
+  logic [3:0][1:0][SOURCES-1:0] source_select;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        logic from_now;
+        logic from_last;
+        logic from_prev;
+        from_now = match_now[b] && write_now[b].half_en[h];
+        from_last = match_last[b] && write_last[b].half_en[h];
+        from_prev = match_prev[b] && write_prev[b].half_en[h];
+        source_select[b][h][0] = !from_now && s3_from == FROM_CAPTURE && !from_last && !from_prev;
+        source_select[b][h][1] = !from_now && s3_from == FROM_CAPTURE && !from_last && from_prev;
+        source_select[b][h][2] = !from_now && s3_from == FROM_CAPTURE && from_last;
+        source_select[b][h][3] = !from_now && s3_from == FROM_SKID;
+        source_select[b][h][4] = !from_now && s3_from != FROM_CAPTURE && s3_from != FROM_SKID;
+        source_select[b][h][5] = from_now;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        entry_view_t source [SOURCES];
+        source[0] = look_up(map_rd_data[b][16*h +: 16], live_engine, claim_room);
+        source[1] = look_up(write_prev[b].data[16*h +: 16], live_engine, claim_room);
+        source[2] = look_up(write_last[b].data[16*h +: 16], live_engine, claim_room);
+        source[3] = look_up(skid_word[b][16*h +: 16], live_engine, claim_room);
+        source[4] = look_up(hold_word[b][16*h +: 16], live_engine, claim_room);
+        source[5] = look_up(write_now[b].data[16*h +: 16], live_engine, claim_room);
+        half_view[b][h] = '0;
+        for (int k = 0; k < SOURCES; k++) begin
+          half_view[b][h] = half_view[b][h] | ({$bits(entry_view_t){source_select[b][h][k]}} & source[k]);
+        end
+        view[b][16*h +: 16] = half_view[b][h].entry;
+      end
     end
   end
 
@@ -200,9 +361,10 @@ module tee_dispatch
 
   logic [N-1:0]      expire_now;
   logic [N-1:0]      closing_now;
-  logic [15:0]       live_engine;
   logic [3:0][15:0]  entry;
   logic [3:0]        entry_live;
+  logic [3:0]        entry_room;
+  logic [3:0][N-1:0] entry_engine;
   logic              later_hv;
   logic              later_hd;
   logic              later_vd;
@@ -220,8 +382,9 @@ module tee_dispatch
   logic [N-1:0]      oldest;
   logic [N-1:0]      early_now;
   logic [ENGINE_W-1:0] chosen;
+  logic [N-1:0]      chosen_engine;
+  logic              chosen_room;
   logic              first_hit;
-  logic [15:0]       claim_room;
   logic              hit_write;
   logic              new_claim;
   logic [15:0]       new_entry;
@@ -229,41 +392,66 @@ module tee_dispatch
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      expire_now[i] = s3_valid && (s3_updated[i] ? s3_expired_new : s3_expired_old[i]);
       closing_now[i] = engine_open[i] && (expire_now[i] || flush_pending || idle_fire);
     end
   end
 
   always_comb begin
     live_engine = '0;
+    claim_room = '0;
     for (int i = 0; i < N; i++) begin
       live_engine[i] = engine_open[i] && !closing_now[i];
+      claim_room[i] = claim_count[i] < CLAIM_CNT_W'(CLAIMS);
     end
   end
 
   // select the four entries by role (own, horizontal, vertical, diagonal)
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      logic [1:0]  bank;
-      bank = s3.own_bank ^ 2'(r);
-      entry[r] = s3.half[bank] ? view[bank][31:16] : view[bank][15:0];
-      entry_live[r] = entry[r][15] && live_engine[entry[r][14:11]];
+      entry_view_t selected;
+      selected = '0;
+      for (int b = 0; b < 4; b++) begin
+        for (int h = 0; h < 2; h++) begin
+          logic take_this;
+          take_this = s3.own_bank == 2'(b ^ r) && s3.half[b] == 1'(h);
+          selected = selected | ({$bits(entry_view_t){take_this}} & half_view[b][h]);
+        end
+      end
+      entry[r] = selected.entry;
+      entry_live[r] = selected.live;
+      entry_room[r] = selected.room;
       if (r > 0) begin
         entry_live[r] = entry_live[r] && s3.exists[r-1];
+      end
+      for (int i = 0; i < N; i++) begin
+        entry_engine[r][i] = entry[r][14:11] == ENGINE_W'(i);
       end
     end
   end
 
   // latest neighbour wins, ties to horizontal, then vertical
   always_comb begin
-    later_hv = !(11'(entry[1][10:0] - entry[2][10:0]) >= 11'h400);
-    later_hd = !(11'(entry[1][10:0] - entry[3][10:0]) >= 11'h400);
-    later_vd = !(11'(entry[2][10:0] - entry[3][10:0]) >= 11'h400);
+    later_hv = not_earlier(entry[1][10:0], entry[2][10:0]);
+    later_hd = not_earlier(entry[1][10:0], entry[3][10:0]);
+    later_vd = not_earlier(entry[2][10:0], entry[3][10:0]);
     pick_h = entry_live[1] && (!entry_live[2] || later_hv) && (!entry_live[3] || later_hd);
     pick_v = !pick_h && entry_live[2] && (!entry_live[3] || later_vd);
     pick_d = !pick_h && !pick_v && entry_live[3];
     own_live = entry_live[0];
-    any_live = |entry_live;
+  end
+
+  // Take any live entry straight from the banks, because every bank holds
+  // exactly one role. This keeps the wait decision, and so the pipeline
+  // enables, clear of the role selects.
+  always_comb begin
+    any_live = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] role;
+      logic       present;
+      role = s3.own_bank ^ 2'(b);
+      present = role == 2'd0 || s3.exists[role - 2'd1];
+      any_live = any_live || (half_view[b][s3.half[b]].live && present);
+    end
   end
 
   // lowest free engine
@@ -288,9 +476,9 @@ module tee_dispatch
       oldest[i] = 1'b1;
       for (int j = 0; j < N; j++) begin
         if (j < i) begin
-          oldest[i] = oldest[i] && older[i][j];
+          oldest[i] = oldest[i] && order[i][j];
         end else if (j > i) begin
-          oldest[i] = oldest[i] && !older[j][i];
+          oldest[i] = oldest[i] && !order[j][i];
         end
       end
     end
@@ -301,21 +489,19 @@ module tee_dispatch
 
   // owner and wait decision
   always_comb begin
-    claim_room = '0;
-    for (int i = 0; i < N; i++) begin
-      claim_room[i] = claim_count[i] < CLAIM_CNT_W'(CLAIMS);
+    logic [4:0] take_role;
+    take_role[0] = own_live;
+    take_role[1] = !own_live && pick_h;
+    take_role[2] = !own_live && pick_v;
+    take_role[3] = !own_live && pick_d;
+    take_role[4] = !any_live;
+    chosen = {ENGINE_W{take_role[4]}} & first_free_index;
+    chosen_engine = {N{take_role[4]}} & first_free;
+    for (int r = 0; r < 4; r++) begin
+      chosen = chosen | ({ENGINE_W{take_role[r]}} & entry[r][14:11]);
+      chosen_engine = chosen_engine | ({N{take_role[r]}} & entry_engine[r]);
     end
-    if (own_live) begin
-      chosen = entry[0][14:11];
-    end else if (pick_h) begin
-      chosen = entry[1][14:11];
-    end else if (pick_v) begin
-      chosen = entry[2][14:11];
-    end else if (pick_d) begin
-      chosen = entry[3][14:11];
-    end else begin
-      chosen = first_free_index;
-    end
+    chosen_room = (pick_h && entry_room[1]) || (pick_v && entry_room[2]) || (pick_d && entry_room[3]);
     first_hit = !any_live;
     need_wait = s3_valid && first_hit && !any_free;
     early_now = (need_wait && all_open) ? oldest : '0;
@@ -323,7 +509,7 @@ module tee_dispatch
 
   always_comb begin
     s3_go = s3_valid && advance;
-    hit_write = s3_go && (own_live || first_hit || claim_room[chosen]);
+    hit_write = s3_go && (own_live || first_hit || chosen_room);
     new_claim = hit_write && !own_live;
     new_entry = {1'b1, chosen, s3.hit[TOA_LSB+TILE_TIME_LSB+TILE_TIME_W-1:TOA_LSB+TILE_TIME_LSB]};
     hit_word = view[s3.own_bank];
@@ -335,15 +521,22 @@ module tee_dispatch
   end
 
   // clear write landing on the S1 read of its word
+  // The meeting is found when the clear is issued, against the hit that will
+  // be at S1, and registered, so that the pipeline enables start from a flop.
   logic [3:0] read_blocked;
+  logic [3:0] blocked_next;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      read_blocked[b] = write_now[b].valid && (write_now[b].half_en != 2'b11) && s1_valid
-                        && (write_now[b].addr == s1.addr[b]);
-    end
     collision = |read_blocked;
     advance = !collision && !need_wait;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_blocked <= '0;
+    end else begin
+      read_blocked <= blocked_next;
+    end
   end
 
   assign map_rd_en = {4{s1_valid}} & ~read_blocked;
@@ -360,8 +553,6 @@ module tee_dispatch
 
   logic [SLOT_COUNT-1:0] slot_due;
   logic [3:0][SLOT_COUNT-1:0] bank_due;
-  logic [3:0][SLOT_COUNT-1:0] bank_pick;
-  logic [3:0][11:0] clear_tile;
   logic [3:0] clear_ready;
   logic [3:0] clear_issue;
   logic [3:0] clear_guard;
@@ -370,7 +561,7 @@ module tee_dispatch
   always_comb begin
     for (int i = 0; i < N; i++) begin
       for (int k = 0; k < CLAIMS; k++) begin
-        slot_due[i * CLAIMS + k] = engine_closing[i] && claim_pending[i][k];
+        slot_due[i * CLAIMS + k] = engine_closing[i] && claim_pending[i][k] && !issued_slot[i][k];
       end
     end
     for (int b = 0; b < 4; b++) begin
@@ -385,26 +576,128 @@ module tee_dispatch
     pair_due[1] = |bank_due[2] || |bank_due[3];
   end
 
-  // Only the S3 hit that has waited lets a clear meet a possible S1 read,
-  // because the S1 hit then waits one more edge and reads again.
+  // Pick each bank's next clear a cycle ahead. The slot that is the candidate
+  // now is left out, because it may be issued on this edge.
+  logic [3:0]                  candidate_valid;
+  logic [3:0][ENGINE_W-1:0]    candidate_engine;
+  logic [3:0][CLAIM_IDX_W-1:0] candidate_claim;
+  logic [3:0][11:0]            candidate_tile;
+  logic [3:0][4:0]             candidate_row_below;
+  logic [3:0][4:0]             candidate_row_above;
+  logic [3:0][3:0]             candidate_col_below;
+  logic [3:0][3:0]             candidate_col_above;
+  logic [3:0][SLOT_COUNT-1:0]  candidate_slot;
+  logic [3:0][SLOT_COUNT-1:0]  pick_due;
+  logic [3:0][N-1:0]           engine_due;
+  logic [3:0][N-1:0]           engine_first;
+  logic [3:0][N-1:0][CLAIMS-1:0] claim_first;
+  logic [3:0]                  pick_valid;
+  logic [3:0][ENGINE_W-1:0]    pick_engine;
+  logic [3:0][CLAIM_IDX_W-1:0] pick_claim;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [8:0] word;
-      bank_pick[b] = '0;
-      clear_tile[b] = '0;
-      for (int j = SLOT_COUNT - 1; j >= 0; j--) begin
-        if (bank_due[b][j]) begin
-          bank_pick[b] = '0;
-          bank_pick[b][j] = 1'b1;
-          clear_tile[b] = claim_tile[j / CLAIMS][j % CLAIMS];
+      for (int i = 0; i < N; i++) begin
+        for (int k = 0; k < CLAIMS; k++) begin
+          candidate_slot[b][i * CLAIMS + k] = candidate_valid[b] && candidate_engine[b] == ENGINE_W'(i)
+                                              && candidate_claim[b] == CLAIM_IDX_W'(k);
         end
       end
-      word = {clear_tile[b][11:7], clear_tile[b][5:2]};
-      clear_guard[b] = !s3_waited && ((s1_valid && s1.addr[b] == word)
-                                      || (skid_valid && skid.addr[b] == word)
-                                      || (take && in_info.addr[b] == word));
-      clear_ready[b] = |bank_due[b] && !clear_guard[b];
+      pick_due[b] = bank_due[b] & ~candidate_slot[b];
+    end
+  end
+
+  // lowest engine first, then its lowest claim
+  // Each engine's own choice is made beside the choice of the engine, and
+  // both are reductions over masks, so that they map as trees.
+  logic [3:0][N-1:0][ENGINE_W-1:0]    local_engine;
+  logic [3:0][N-1:0][CLAIM_IDX_W-1:0] local_claim;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < N; i++) begin
+        logic [CLAIMS-1:0] due;
+        due = pick_due[b][i * CLAIMS +: CLAIMS];
+        engine_due[b][i] = |due;
+        for (int k = 0; k < CLAIMS; k++) begin
+          claim_first[b][i][k] = due[k] && !(|(due & CLAIMS'((1 << k) - 1)));
+        end
+        local_engine[b][i] = ENGINE_W'(i);
+        local_claim[b][i] = '0;
+        for (int k = 0; k < CLAIMS; k++) begin
+          local_claim[b][i] = local_claim[b][i] | ({CLAIM_IDX_W{claim_first[b][i][k]}} & CLAIM_IDX_W'(k));
+        end
+      end
+      for (int i = 0; i < N; i++) begin
+        engine_first[b][i] = engine_due[b][i] && !(|(engine_due[b] & N'((1 << i) - 1)));
+      end
+      pick_valid[b] = |engine_due[b];
+      pick_engine[b] = '0;
+      pick_claim[b] = '0;
+      for (int i = 0; i < N; i++) begin
+        pick_engine[b] = pick_engine[b] | ({ENGINE_W{engine_first[b][i]}} & local_engine[b][i]);
+        pick_claim[b] = pick_claim[b] | ({CLAIM_IDX_W{engine_first[b][i]}} & local_claim[b][i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= '0;
+    end else begin
+      candidate_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (pick_valid[b]) begin
+        candidate_engine[b] <= pick_engine[b];
+        candidate_claim[b] <= pick_claim[b];
+      end
+    end
+  end
+
+  // Only the S3 hit that has waited lets a clear meet a possible S1 read,
+  // because the S1 hit then waits one more edge and reads again.
+  logic [3:0][8:0] clear_word;
+  logic [3:0]      clear_half;
+  logic [3:0]      candidate_live;
+
+  // Read the candidate's tile and the neighbours of its word behind the
+  // register. They are ready long before the incoming hit, so the guard
+  // against it needs no address arithmetic.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      candidate_tile[b] = claim_tile[candidate_engine[b]][candidate_claim[b]];
+      candidate_row_below[b] = candidate_tile[b][11:7] - 5'd1;
+      candidate_row_above[b] = candidate_tile[b][11:7] + 5'd1;
+      candidate_col_below[b] = candidate_tile[b][5:2] - 4'd1;
+      candidate_col_above[b] = candidate_tile[b][5:2] + 4'd1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic s1_meets;
+      logic skid_meets;
+      logic incoming_meets;
+      candidate_live[b] = candidate_valid[b] && pending_view[candidate_engine[b]][candidate_claim[b]];
+      clear_word[b] = {candidate_tile[b][11:7], candidate_tile[b][5:2]};
+      clear_half[b] = candidate_tile[b][1];
+      s1_meets = s1_valid && s1.addr[b] == clear_word[b];
+      skid_meets = skid_valid && skid.addr[b] == clear_word[b];
+      incoming_meets = take && reads_word(in_data, 2'(b), clear_word[b], candidate_row_below[b],
+                                          candidate_row_above[b], candidate_col_below[b],
+                                          candidate_col_above[b]);
+      clear_guard[b] = !s3_waited && (s1_meets || skid_meets || incoming_meets);
+      clear_ready[b] = candidate_live[b] && !clear_guard[b];
       clear_issue[b] = clear_ready[b] && !(hit_write && s3.own_bank == 2'(b));
+      if (advance) begin
+        blocked_next[b] = clear_issue[b] && (skid_valid ? skid_meets : incoming_meets);
+      end else begin
+        blocked_next[b] = clear_issue[b] && s1_meets;
+      end
     end
   end
 
@@ -428,8 +721,50 @@ module tee_dispatch
         write_next[b].half_en = 2'b11;
       end else if (clear_ready[b]) begin
         write_next[b].valid = 1'b1;
-        write_next[b].addr = {clear_tile[b][11:7], clear_tile[b][5:2]};
-        write_next[b].half_en = clear_tile[b][1] ? 2'b10 : 2'b01;
+        write_next[b].addr = clear_word[b];
+        write_next[b].half_en = clear_half[b] ? 2'b10 : 2'b01;
+      end
+    end
+  end
+
+  // match the next S3 words against each candidate write and select late
+  logic       s3_load;
+  logic [3:0] match_now_next;
+
+  assign s3_load = advance && s2_valid;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [8:0] next_addr;
+      logic       hit_here;
+      next_addr = s3_load ? s2.addr[b] : s3.addr[b];
+      hit_here = hit_write && s3.own_bank == 2'(b);
+      if (clearing) begin
+        match_now_next[b] = clear_step >= 10'd2 && 9'(clear_step - 10'd2) == next_addr;
+      end else if (hit_here) begin
+        match_now_next[b] = s3_load ? s3.addr[b] == s2.addr[b] : 1'b1;
+      end else begin
+        match_now_next[b] = clear_ready[b] && (s3_load ? clear_word[b] == s2.addr[b]
+                                                        : clear_word[b] == s3.addr[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_now <= '0;
+    end else begin
+      match_now <= match_now_next;
+    end
+  end
+
+  // The history moves by one write each edge, so the S2 matches against the
+  // last and current writes are the S3 matches against the previous and last.
+  always_ff @(posedge clk) begin
+    if (s3_load) begin
+      for (int b = 0; b < 4; b++) begin
+        match_prev[b] <= write_last[b].valid && write_last[b].addr == s2.addr[b];
+        match_last[b] <= write_now[b].valid && write_now[b].addr == s2.addr[b];
       end
     end
   end
@@ -531,10 +866,10 @@ module tee_dispatch
   // load hit words on a move of a valid hit
   always_ff @(posedge clk) begin
     if (advance && (skid_valid || take)) begin
-      s1 <= skid_valid ? skid : in_info;
+      s1_hit <= skid_valid ? skid_hit : in_data;
     end
     if (!advance && take) begin
-      skid <= in_info;
+      skid_hit <= in_data;
     end
     if (advance && s1_valid) begin
       s2 <= s1;
@@ -558,24 +893,48 @@ module tee_dispatch
     end
   end
 
-  // expiry against the track times, forwarded from the S3 update
+  // Take the time differences at S1 and test them against the window at S2.
+  // The S3 hit of the S1 cycle updates its engine before the S1 hit is at S2,
+  // so the difference to that hit stands in for the updated engine.
+  logic [31:0]  s1_toa;
+  split_difference_t s2_diff_old [N];
+  split_difference_t s2_diff_s3;
+  split_difference_t s2_diff_new;
+  logic [N-1:0] s2_after_update;
   logic [N-1:0] s2_expired_old;
   logic         s2_expired_new;
   logic [N-1:0] update_engine;
 
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      s2_expired_old[i] = expired(s2.hit[TOA_MSB:TOA_LSB], last_toa[i], window);
-      update_engine[i] = s3_go && chosen == ENGINE_W'(i);
-    end
-    s2_expired_new = expired(s2.hit[TOA_MSB:TOA_LSB], s3.hit[TOA_MSB:TOA_LSB], window);
-  end
+  assign s1_toa = s1.hit[TOA_MSB:TOA_LSB];
 
   always_ff @(posedge clk) begin
-    if (advance && s2_valid) begin
-      s3_expired_old <= s2_expired_old;
-      s3_expired_new <= s2_expired_new;
-      s3_updated <= update_engine;
+    if (advance && s1_valid) begin
+      for (int i = 0; i < N; i++) begin
+        s2_diff_old[i] <= split_difference(s1_toa, last_toa[i]);
+      end
+      s2_diff_s3 <= split_difference(s1_toa, s3.hit[TOA_MSB:TOA_LSB]);
+      s2_diff_new <= split_difference(s1_toa, s2.hit[TOA_MSB:TOA_LSB]);
+      s2_after_update <= update_engine;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      s2_expired_old[i] = over_window(joined(s2_after_update[i] ? s2_diff_s3 : s2_diff_old[i]), window);
+      update_engine[i] = s3_go && chosen_engine[i];
+    end
+    s2_expired_new = over_window(joined(s2_diff_new), window);
+  end
+
+  // Register the expiry of the hit that will be at S3, so that liveness
+  // comes from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expire_now <= '0;
+    end else if (advance) begin
+      for (int i = 0; i < N; i++) begin
+        expire_now[i] <= s2_valid && (update_engine[i] ? s2_expired_new : s2_expired_old[i]);
+      end
     end
   end
 
@@ -589,7 +948,7 @@ module tee_dispatch
   always_comb begin
     for (int i = 0; i < N; i++) begin
       close_now[i] = closing_now[i] || early_now[i];
-      engine_free_next[i] = engine_closing[i] && claim_pending[i] == '0 && close_age[i] == 2'd3
+      engine_free_next[i] = engine_closing[i] && pending_view[i] == '0 && close_age[i] == 2'd3
                             && engine_idle[i];
     end
   end
@@ -614,7 +973,7 @@ module tee_dispatch
         close_age_next[i] = '0;
       end else if (engine_free_next[i]) begin
         engine_closing_next[i] = 1'b0;
-      end else if (update_engine[i] && first_hit) begin
+      end else if (s3_go && first_hit && first_free[i]) begin
         engine_open_next[i] = 1'b1;
       end
       if (engine_closing[i] && close_age[i] != 2'd3) begin
@@ -640,29 +999,51 @@ module tee_dispatch
   end
 
   // track times and their order
-  logic [31:0] s3_toa;
-  logic [31:0] toa_diff [N];
+  logic [31:0]  s3_toa;
+  logic [N-1:0] track_behind;
+  logic [N-1:0] track_ahead;
 
   assign s3_toa = s3.hit[TOA_MSB:TOA_LSB];
 
+  // order the S3 hit against every track
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      toa_diff[i] = s3_toa - last_toa[i];
+      logic sign;
+      logic half_range;
+      sign = difference_sign(s3_toa, last_toa[i]);
+      half_range = s3_toa[30:0] == last_toa[i][30:0] && s3_toa[31] != last_toa[i][31];
+      track_behind[i] = sign;
+      track_ahead[i] = s3_toa != last_toa[i] && (!sign || half_range);
     end
   end
 
-  logic [N-1:0] older_next [N];
+  // The order takes an update on the edge after it. The early close reads
+  // the order through the held update until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_update <= '0;
+    end else begin
+      order_update <= update_engine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      order_behind <= track_behind;
+      order_ahead <= track_ahead;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      older_next[i] = older[i];
+      order[i] = older[i];
     end
     for (int u = 0; u < N; u++) begin
-      if (update_engine[u]) begin
+      if (order_update[u]) begin
         for (int i = 0; i < N; i++) begin
           if (i != u) begin
-            older_next[u][i] = toa_diff[i][31];
-            older_next[i][u] = toa_diff[i] != '0 && (!toa_diff[i][31] || toa_diff[i] == 32'h8000_0000);
+            order[u][i] = order_behind[i];
+            order[i][u] = order_ahead[i];
           end
         end
       end
@@ -683,15 +1064,15 @@ module tee_dispatch
     end
   end
 
-  // Load the order on an S3 hit only
+  // Load the order after an update only
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
         older[i] <= '0;
       end
-    end else if (s3_valid) begin
+    end else if (order_update != '0) begin
       for (int i = 0; i < N; i++) begin
-        older[i] <= older_next[i];
+        older[i] <= order[i];
       end
     end
   end
@@ -701,56 +1082,101 @@ module tee_dispatch
   // ---------------------------------------------------------------------
 
   logic [N-1:0][CLAIMS-1:0] tile_match;
-  logic [N-1:0] cancel_engine;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       for (int k = 0; k < CLAIMS; k++) begin
         tile_match[i][k] = claim_tile[i][k] == s3.own_tile;
       end
-      cancel_engine[i] = new_claim && entry[0][15] && entry[0][14:11] == ENGINE_W'(i);
     end
   end
 
-  logic [CLAIMS-1:0] claim_pending_next [N];
+  // Every change of the pending claims lands on the edge after its decision.
+  // Until then the claims are read through the held changes, so that the late
+  // decisions at S3 load only a few flops.
+  logic [3:0]                  issued_valid;
+  logic [3:0][ENGINE_W-1:0]    issued_engine;
+  logic [3:0][CLAIM_IDX_W-1:0] issued_claim;
+  logic [N-1:0]                claim_set;
+  logic                        cancel_valid;
+  logic [ENGINE_W-1:0]         cancel_engine;
+  logic [N-1:0][CLAIMS-1:0]    cancel_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_valid <= '0;
+      claim_set <= '0;
+      cancel_valid <= 1'b0;
+    end else begin
+      issued_valid <= clear_issue;
+      claim_set <= new_claim ? update_engine : '0;
+      cancel_valid <= new_claim && entry[0][15];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (candidate_live[b]) begin
+        issued_engine[b] <= candidate_engine[b];
+        issued_claim[b] <= candidate_claim[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      cancel_engine <= entry[0][14:11];
+      cancel_match <= tile_match;
+    end
+  end
+
+  // apply the held changes, clears first
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      for (int k = 0; k < CLAIMS; k++) begin
+        issued_slot[i][k] = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          issued_slot[i][k] = issued_slot[i][k] || (issued_valid[b] && issued_engine[b] == ENGINE_W'(i)
+                                                    && issued_claim[b] == CLAIM_IDX_W'(k));
+        end
+        pending_view[i][k] = (claim_pending[i][k] && !issued_slot[i][k]
+                              && !(cancel_valid && cancel_engine == ENGINE_W'(i) && cancel_match[i][k]))
+                             || (claim_set[i] && claim_count[i] == CLAIM_CNT_W'(k + 1));
+      end
+    end
+  end
+
   logic [CLAIM_CNT_W-1:0] claim_count_next [N];
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      claim_pending_next[i] = claim_pending[i];
       claim_count_next[i] = claim_count[i];
-      for (int k = 0; k < CLAIMS; k++) begin
-        for (int b = 0; b < 4; b++) begin
-          if (clear_issue[b] && bank_pick[b][i * CLAIMS + k]) begin
-            claim_pending_next[i][k] = 1'b0;
-          end
-        end
-        if (cancel_engine[i] && tile_match[i][k]) begin
-          claim_pending_next[i][k] = 1'b0;
-        end
-      end
       if (new_claim && update_engine[i]) begin
-        if (first_hit) begin
-          claim_count_next[i] = CLAIM_CNT_W'(1);
-          claim_pending_next[i][0] = 1'b1;
-        end else begin
-          claim_count_next[i] = claim_count[i] + CLAIM_CNT_W'(1);
-          claim_pending_next[i][CLAIM_IDX_W'(claim_count[i])] = 1'b1;
-        end
+        claim_count_next[i] = first_hit ? CLAIM_CNT_W'(1) : claim_count[i] + CLAIM_CNT_W'(1);
       end
     end
   end
 
-  // Load the claims only with a hit at S3 or an engine closing
+  // Load the claims only while a change is held or due
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
         claim_pending[i] <= '0;
+      end
+    end else if (claim_set != '0 || cancel_valid || issued_valid != '0) begin
+      for (int i = 0; i < N; i++) begin
+        claim_pending[i] <= pending_view[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N; i++) begin
         claim_count[i] <= '0;
       end
-    end else if (s3_valid || engine_closing != '0) begin
+    end else if (s3_valid) begin
       for (int i = 0; i < N; i++) begin
-        claim_pending[i] <= claim_pending_next[i];
         claim_count[i] <= claim_count_next[i];
       end
     end
@@ -871,13 +1297,118 @@ module tee_dispatch
     free_wide = '0;
     owned_wide = '0;
     for (int i = 0; i < N; i++) begin
-      pending_of_free[i] = free_engine[i] && claim_pending[i] != '0;
+      pending_of_free[i] = free_engine[i] && pending_view[i] != '0;
     end
     for (int i = 0; i < N; i++) begin
       free_wide[i] = free_engine[i];
-      owned_wide[i] = tile_match[i] & claim_pending[i];
+      owned_wide[i] = tile_match[i] & pending_view[i];
     end
   end
+
+  // registered matches equal the direct address compares
+  logic [3:0] direct_prev;
+  logic [3:0] direct_last;
+  logic [3:0] direct_now;
+  logic [3:0] direct_live;
+  logic [3:0] direct_room;
+  logic [N-1:0] direct_expired;
+  logic [N-1:0] direct_difference;
+  logic [N-1:0] direct_order;
+  logic         direct_later;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      direct_prev[b] = write_prev[b].valid && write_prev[b].addr == s3.addr[b];
+      direct_last[b] = write_last[b].valid && write_last[b].addr == s3.addr[b];
+      direct_now[b] = write_now[b].valid && write_now[b].addr == s3.addr[b];
+    end
+    for (int r = 0; r < 4; r++) begin
+      direct_live[r] = entry[r][15] && live_engine[entry[r][14:11]] && (r == 0 || s3.exists[r-1]);
+      direct_room[r] = claim_room[entry[r][14:11]];
+    end
+    for (int i = 0; i < N; i++) begin
+      logic [31:0] diff;
+      diff = s2.hit[TOA_MSB:TOA_LSB] - last_toa[i];
+      direct_expired[i] = $signed({diff[31], diff}) > $signed({1'b0, window});
+      direct_difference[i] = joined(s2_after_update[i] ? s2_diff_s3 : s2_diff_old[i]) == diff;
+      direct_order[i] = track_behind[i] == 1'((s3_toa - last_toa[i]) >> 31);
+    end
+    direct_later = not_earlier(entry[1][10:0], entry[2][10:0]) == !(11'(entry[1][10:0] - entry[2][10:0]) >= 11'h400)
+                   && not_earlier(entry[1][10:0], entry[3][10:0]) == !(11'(entry[1][10:0] - entry[3][10:0]) >= 11'h400)
+                   && not_earlier(entry[2][10:0], entry[3][10:0]) == !(11'(entry[2][10:0] - entry[3][10:0]) >= 11'h400);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !s2_valid || direct_difference == '1)
+    else $error("time difference from S1 differs from the subtraction");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !s3_valid || (direct_order == '1 && direct_later))
+    else $error("time order differs from the sign of the subtraction");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(s3_valid && s3_from == FROM_CAPTURE) || (match_prev == direct_prev && match_last == direct_last))
+    else $error("registered history match differs from the address compare");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !s3_valid || match_now == direct_now)
+    else $error("registered write match differs from the address compare");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !s3_valid || (entry_live == direct_live && entry_room == direct_room))
+    else $error("entry lookup differs from the engine state");
+
+  // registered meetings and expiries equal their direct forms
+  logic [3:0]   direct_blocked;
+  logic [N-1:0] direct_expiry;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic [31:0] diff;
+      diff = s3_toa - last_toa[i];
+      direct_expiry[i] = $signed({diff[31], diff}) > $signed({1'b0, window});
+    end
+    for (int b = 0; b < 4; b++) begin
+      direct_blocked[b] = write_now[b].valid && write_now[b].half_en != 2'b11 && s1_valid
+                          && write_now[b].addr == s1.addr[b];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) read_blocked == direct_blocked)
+    else $error("registered read block differs from the address compare");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(s3_valid && s3_from == FROM_CAPTURE && $stable(window)) || expire_now == direct_expiry)
+    else $error("registered expiry differs from the window test at S3");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !s3_valid || any_live == |entry_live)
+    else $error("live entry from the banks differs from the roles");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !s3_go || chosen_engine == N'(1) << chosen)
+    else $error("chosen engine decode differs from its index");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !s2_valid || s2_expired_old == direct_expired)
+    else $error("window test from S1 differs from the direct test");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(s2_valid && s3_valid) || s2_expired_new == over_window(32'(s2.hit[TOA_MSB:TOA_LSB] - s3_toa), window))
+    else $error("window test against the S3 hit differs from the direct test");
+
+  // the guard against the incoming hit equals the address compare
+  logic [3:0] direct_read;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      direct_read[b] = reads_word(in_data, 2'(b), clear_word[b], candidate_row_below[b], candidate_row_above[b],
+                                  candidate_col_below[b], candidate_col_above[b]) == (in_info.addr[b] == clear_word[b]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || (direct_read | ~candidate_valid) == 4'hf)
+    else $error("guard against the incoming hit differs from the address compare");
+
+  // a live clear candidate belongs to a closing engine
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (candidate_live & ~{engine_closing[candidate_engine[3]], engine_closing[candidate_engine[2]],
+                        engine_closing[candidate_engine[1]], engine_closing[candidate_engine[0]]}) == '0)
+    else $error("clear candidate of an engine that is not closing");
 
   // engine states are exclusive
   assert property (@(posedge clk) disable iff (!rst_n) (engine_open & engine_closing) == '0);

@@ -27,6 +27,22 @@ module tee_out_fifo
   assign wr_ready = !stored[8];
   assign push = wr_valid && wr_ready;
 
+  // Count with both neighbours ready, so that the late read decision only selects
+  logic [8:0] stored_up;
+  logic [8:0] stored_down;
+  logic [8:0] stored_next;
+
+  assign stored_up = stored + 9'd1;
+  assign stored_down = stored - 9'd1;
+
+  always_comb begin
+    case ({push, issue})
+      2'b10: stored_next = stored_up;
+      2'b01: stored_next = stored_down;
+      default: stored_next = stored;
+    endcase
+  end
+
   // Move the read pipeline
   // A read word stays on the macro outputs until the next read, so the fetch
   // stage holds without a register of its own.
@@ -51,7 +67,7 @@ module tee_out_fifo
       if (issue) begin
         read_addr <= read_addr + 1'b1;
       end
-      stored <= stored + 9'(push) - 9'(issue);
+      stored <= stored_next;
     end
   end
 

@@ -420,11 +420,12 @@ module wuppertal_tee
   logic [63:0] out_wr_data;
   logic        out_wr_ready;
   logic        out_empty;
+  logic        packer_busy;
 
   tee_region_gate u_out_gate (
     .clk     (core_clk),
     .rst_n   (out_rst_n),
-    .en_next ((|lut_active) | (|engine_ev_valid) | ~out_empty),
+    .en_next ((|lut_active) | (|engine_ev_valid) | packer_busy | ~out_empty),
     .test_en (scan_en),
     .gclk    (out_clk)
   );
@@ -440,7 +441,8 @@ module wuppertal_tee
     .wr_valid      (out_wr_valid),
     .wr_data       (out_wr_data),
     .wr_ready      (out_wr_ready),
-    .event_written (event_written)
+    .event_written (event_written),
+    .busy          (packer_busy)
   );
 
   tee_out_fifo u_out_fifo (
