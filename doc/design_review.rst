@@ -14,17 +14,20 @@ First review
 ID  Severity Failing case                                     Fix                                              Covered by
 === ======== ================================================ ================================================ =====================================
 R1  high     Nine tracks open in one window with eight        The open track with the oldest last ``toa``      ``engines``: ``NUM_ENGINES`` + 1
-             engines: the ninth track's first hit stalls S3   closes early and is flagged. The idle flush      tracks in one window, and one track
-             for ever, because windows expire only against    closes every open track after ``FLUSH_CYCLES``   followed by silence
-             the ``toa`` of hits at S3. The last tracks of a  idle cycles, and CONTROL.FLUSH does so at once.
-             stream never close.
+             engines: the ninth track's first hit stalls S3   closes early and is flagged. The idle flush      tracks in one window, each engine in
+             for ever, because windows expire only against    closes every open track after ``FLUSH_CYCLES``   turn the oldest below 2^31, above it
+             the ``toa`` of hits at S3. The last tracks of a  idle cycles, and CONTROL.FLUSH does so at once.  and across the wrap, and one track on
+             stream never close.                                                                               each lane followed by silence
 R2  high     Tile entries were never cleared and liveness     Exclusive ownership, clears of every claimed     ``tiles``: revisits after 8 and 2,048
              used a 3-bit tag, so one new track in eight      tile on close, engine freed only after its       tracks, overlapping neighbourhoods,
              joined an unrelated track far away, and a core   clears, and a full map clear after a core        traffic right after a core reset
              reset left stale entries.                        reset. Liveness is valid and engine open.
 R3  high     A lane idle past the merge wait stopped holding  A lone head waits ``MERGE_HOLD`` cycles unless   ``merge``: near-simultaneous hits
-             the other back, so a hit one count older popped  the other lane's last popped hit proves it       after an idle lane, and a ``toa``
-             after a younger one and expired every track.     older. Time differences are signed 32-bit.       wrap inside a track
+             the other back, so a hit one count older popped  the other lane's last popped hit proves it       after an idle lane, lone heads held
+             after a younger one and expired every track.     older. Time differences are signed 32-bit.       or let go against the other lane's
+                                                                                                               last ``toa``, and a ``toa`` wrap
+                                                                                                               inside a track; ``sustained``: each
+                                                                                                               lane alone at its full rate
 R4  medium   Forwarding matched 16-bit tiles, but a read and  Whole-word forwarding on bank and word from the  ``forward``: back-to-back hits on one
              a write of one word on one edge corrupt the      three latest writes, hit writes carry the whole  tile and on the two tiles of one word
              whole word.                                      word, clears never land on a read edge.          at distances of 1 to 4 cycles

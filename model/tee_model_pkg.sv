@@ -114,7 +114,7 @@ package tee_model_pkg;
     bit cut;
     bit trigger_uncertain;
     real close_ns;
-    int segment;
+    int epoch;
     tee_track track;
 
     function new();
@@ -126,7 +126,7 @@ package tee_model_pkg;
       cut = 1'b0;
       trigger_uncertain = 1'b0;
       close_ns = 0.0;
-      segment = 0;
+      epoch = 0;
     endfunction
   endclass
 
@@ -145,7 +145,7 @@ package tee_model_pkg;
     tee_hit forbidden_hits[$];
 
     int next_id;
-    int segment;
+    int epoch;
     longint hits_processed;
     longint hits_since_reset;
     longint uncertain_since_reset;
@@ -161,7 +161,7 @@ package tee_model_pkg;
       foreach (lut_needed[i]) lut_needed[i] = 1'b0;
       clear_map();
       next_id = 0;
-      segment = 0;
+      epoch = 0;
       hits_processed = 0;
       hits_since_reset = 0;
       uncertain_since_reset = 0;
@@ -460,7 +460,7 @@ package tee_model_pkg;
       e.reason = reason;
       e.close_ns = at_ns;
       e.trigger_uncertain = trigger_uncertain;
-      e.segment = segment;
+      e.epoch = epoch;
       e.cut = (reason == CLOSE_RESET);
       e.required = !t.tainted && !e.cut;
       if (t.tainted || e.cut) fragment_sources.push_back(t);
@@ -475,7 +475,7 @@ package tee_model_pkg;
     // core reset: open tracks are lost, recent events may be lost with the output FIFO
     function void core_reset(real at_ns, real output_margin_ns);
       foreach (events[i]) begin
-        if (events[i].segment == segment && events[i].required) begin
+        if (events[i].epoch == epoch && events[i].required) begin
           if (events[i].trigger_uncertain || events[i].close_ns > at_ns - output_margin_ns) begin
             events[i].required = 1'b0;
             fragment_sources.push_back(events[i].track);

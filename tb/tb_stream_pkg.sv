@@ -75,7 +75,8 @@ package tb_stream_pkg;
   endclass
 
   // connected random walk with a deposit that grows toward the far end
-  function automatic tb_track random_walk(tb_random rng, int pixels, int column, int row, int direction, int label);
+  function automatic tb_track random_walk(tb_random rng, int pixels, int column, int row, int direction, int label,
+                                         int repeat_percent = 10, bit flat_deposit = 1'b0);
     tb_track t;
     int offset;
     int turn;
@@ -89,7 +90,7 @@ package tb_stream_pkg;
     offset = 0;
     d = direction;
     for (int i = 0; i < pixels; i++) begin
-      t.add(column, row, 8 + 6 * i + rng.range(0, 24), offset);
+      t.add(column, row, flat_deposit ? rng.range(8, 400) : 8 + 6 * i + rng.range(0, 24), offset);
       offset = offset + rng.range(1, 2);
       tries = 0;
       do begin
@@ -108,12 +109,112 @@ package tb_stream_pkg;
     end
 
     // heavy far end, and now and then a second hit on a pixel
-    t.tots[t.size() - 1] = t.tots[t.size() - 1] + rng.range(120, 360);
-    if (t.size() > 2 && rng.chance(10)) begin
+    if (!flat_deposit) t.tots[t.size() - 1] = t.tots[t.size() - 1] + rng.range(120, 360);
+    while (t.size() > 2 && rng.chance(repeat_percent)) begin
       extra = rng.below(t.size());
-      t.add(t.columns[extra], t.rows[extra], rng.range(4, 40), offset);
+      t.add(t.columns[extra], t.rows[extra], rng.range(4, 300), offset);
+      offset = offset + 1;
     end
     return t;
+  endfunction
+
+  // Deposit style 0 is random, 1 grows with the pixel order and 2 gives every hit the same ToT, so that
+  // the far end and the walk fall to their tie rules.
+  function automatic int blob_tot(tb_random rng, int style, int index);
+    case (style)
+      1: return 10 + 9 * index + rng.range(0, 6);
+      2: return 40;
+      default: return rng.range(8, 400);
+    endcase
+  endfunction
+
+  // branching cluster inside one 8 x 8 tile, so that every hit finds the track on its own tile
+  function automatic tb_track tile_blob(tb_random rng, int tile_column, int tile_row, int pixels, int label,
+                                        int repeat_percent, int style);
+    tb_track t;
+    int from;
+    int d;
+    int column;
+    int row;
+    int tries;
+    int offset;
+    int extra;
+    t = new();
+    t.label = label;
+    column = 8 * tile_column + rng.below(8);
+    row = 8 * tile_row + rng.below(8);
+    offset = 0;
+    t.add(column, row, blob_tot(rng, style, 0), offset);
+    while (t.size() < pixels) begin
+      tries = 0;
+      do begin
+        from = rng.below(t.size());
+        d = rng.below(8);
+        column = t.columns[from] + STEP_DC[d];
+        row = t.rows[from] + STEP_DR[d];
+        tries++;
+      end while ((column / 8 != tile_column || row / 8 != tile_row || column < 0 || row < 0 ||
+                  t.holds(column, row)) && tries < 200);
+      if (tries >= 200) break;
+      offset = offset + rng.range(1, 2);
+      t.add(column, row, blob_tot(rng, style, t.size()), offset);
+    end
+    while (t.size() > 1 && rng.chance(repeat_percent)) begin
+      extra = rng.below(t.size());
+      offset = offset + 1;
+      t.add(t.columns[extra], t.rows[extra], style == 2 ? 40 : rng.range(4, 300), offset);
+    end
+    return t;
+  endfunction
+
+  // The pixels of a cluster again, each with a total deposit close to one common value and split over
+  // one to five hits, so that a wrong bit in a partial sum reorders the pixels. Some totals reach the
+  // 16-bit saturation.
+  function automatic tb_track close_totals(tb_random rng, tb_track cluster);
+    tb_track t;
+    int common;
+    int total;
+    int parts;
+    int left;
+    int part;
+    int offset;
+    t = new();
+    t.label = cluster.label;
+    common = rng.chance(15) ? rng.range(65300, 65535) : rng.range(1500, 40000);
+    offset = 0;
+    for (int i = 0; i < cluster.size(); i++) begin
+      if (t.holds(cluster.columns[i], cluster.rows[i])) continue;
+      total = common + rng.range(-60, 60);
+      parts = rng.range((total + 16382) / 16383, 5);
+      left = total;
+      for (int k = parts; k > 0; k--) begin
+        part = k == 1 ? left : rng.range(1, left - k + 1);
+        if (part > 16383) part = 16383;
+        if (left - part > 16383 * (k - 1)) part = left - 16383 * (k - 1);
+        t.add(cluster.columns[i], cluster.rows[i], part, offset);
+        offset = offset + rng.range(1, 2);
+        left = left - part;
+      end
+    end
+    return t;
+  endfunction
+
+  // deal the pixels of a track out in a random order, keeping its toa offsets
+  function automatic void shuffle_track(tb_random rng, tb_track t);
+    int other;
+    int swap;
+    for (int i = t.size() - 1; i > 0; i--) begin
+      other = rng.below(i + 1);
+      swap = t.columns[i];
+      t.columns[i] = t.columns[other];
+      t.columns[other] = swap;
+      swap = t.rows[i];
+      t.rows[i] = t.rows[other];
+      t.rows[other] = swap;
+      swap = t.tots[i];
+      t.tots[i] = t.tots[other];
+      t.tots[other] = swap;
+    end
   endfunction
 
   // hits of a group of tracks in toa order, keys strictly increasing

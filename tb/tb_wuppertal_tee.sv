@@ -176,7 +176,7 @@ module tb_wuppertal_tee;
 
   task automatic fail(string message);
     errors++;
-    if (errors <= 400) $display("[%0.3f us] ERROR %s", $realtime / 1000.0, message);
+    if (errors <= 40) $display("[%0.3f us] ERROR %s", $realtime / 1000.0, message);
   endtask
 
   task automatic note(string message);
@@ -257,8 +257,8 @@ module tb_wuppertal_tee;
   // ---------------------------------------------------------------------
   // Lane drivers
 
-  // A lane drives on the falling edge before the rising edge that takes the hit, and edge_index counts
-  // those rising edges.
+  // A lane drives 1 ns after a rising edge, inside the receivers' input delay, for the next rising edge
+  // to take, and edge_index counts those rising edges.
   function automatic bit [63:0] idle_word();
     return {noise.word(), noise.word()};
   endfunction
@@ -268,7 +268,8 @@ module tb_wuppertal_tee;
     rx0_hit_data = '0;
     lane_edge[0] = 0;
     forever begin
-      @(negedge rx0_clk);
+      @(posedge rx0_clk);
+      #(1.0);
       lane_edge[0]++;
       if (lane_queue[0].size() > 0 && lane_queue[0][0].edge_index < lane_edge[0]) fail("lane 0 schedule slipped");
       if (lane_queue[0].size() > 0 && lane_queue[0][0].edge_index == lane_edge[0]) begin
@@ -288,7 +289,8 @@ module tb_wuppertal_tee;
     rx1_hit_data = '0;
     lane_edge[1] = 0;
     forever begin
-      @(negedge rx1_clk);
+      @(posedge rx1_clk);
+      #(1.0);
       lane_edge[1]++;
       if (lane_queue[1].size() > 0 && lane_queue[1][0].edge_index < lane_edge[1]) fail($sformatf("lane 1 schedule slipped: %0d %0d", lane_queue[1][0].edge_index, lane_edge[1]));
       if (lane_queue[1].size() > 0 && lane_queue[1][0].edge_index == lane_edge[1]) begin
@@ -334,13 +336,13 @@ module tb_wuppertal_tee;
     held_data <= ev_data;
   end
 
-  // Check that no control channel is ready in reset. The core reset may take two aclk edges to reach
-  // the slave.
+  // Check that no control channel is ready in reset, from the first aclk edge after the one on which
+  // the reset is first seen low, so that a reset that falls on an edge is never judged.
   always @(posedge aclk) begin
     aclk_core_low_edges <= core_rst_n ? 0 : aclk_core_low_edges + 1;
     aclk_areset_low_edges <= aresetn ? 0 : aclk_areset_low_edges + 1;
     if (!random_start) begin
-      if ((aclk_areset_low_edges > 0 && !aresetn) || (aclk_core_low_edges >= 2 && !core_rst_n)) begin
+      if ((aclk_areset_low_edges > 0 && !aresetn) || (aclk_core_low_edges > 0 && !core_rst_n)) begin
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
           fail($sformatf("AXI channel ready in reset (aw %b w %b ar %b, core reset seen on %0d aclk edges, aresetn on %0d)", s_axi_awready, s_axi_wready, s_axi_arready, aclk_core_low_edges, aclk_areset_low_edges));
       end
@@ -368,8 +370,20 @@ module tb_wuppertal_tee;
     s_axi_rready = 1'b0;
   endtask
 
-  // The bench drives and samples the slave on falling aclk edges, so that it never races the slave's
-  // own update on the rising edge. A handshake is predicted from the values that the rising edge will see.
+  // The bench drives the slave on falling aclk edges, so that it never races the slave's own update on
+  // the rising edge. It samples the slave just before each rising edge, because a reset can drop a
+  // ready at any time, and predicts the handshake of that edge from the sample.
+  event aclk_sample;
+
+  initial begin
+    wait (period_ns > 0.0);
+    forever begin
+      @(negedge aclk);
+      #(period_ns - 0.01);
+      -> aclk_sample;
+    end
+  end
+
   task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe, output int response, input bit at_release = 1'b0);
     bit address_done;
     bit data_done;
@@ -392,9 +406,7 @@ module tb_wuppertal_tee;
     waited = 0;
     response = RESP_ABORTED;
     forever begin
-      // Sample the handshake just before the rising edge, because a core reset can
-      // drop the ready signals at any time.
-      #(period_ns - 0.01);
+      @(aclk_sample);
       if (!aresetn) break;
       address_now = !address_done && s_axi_awready === 1'b1;
       data_now = !data_done && s_axi_wready === 1'b1;
@@ -437,9 +449,7 @@ module tb_wuppertal_tee;
     response = RESP_ABORTED;
     data = '0;
     forever begin
-      // Sample the handshake just before the rising edge, because a core reset can
-      // drop the ready signals at any time.
-      #(period_ns - 0.01);
+      @(aclk_sample);
       if (!aresetn) break;
       address_now = !address_done && s_axi_arready === 1'b1;
       response_now = address_done && s_axi_rvalid === 1'b1;
@@ -639,7 +649,7 @@ module tb_wuppertal_tee;
       ep.sort_hits();
       ep.classify(UNCERTAIN_BEFORE_NS, UNCERTAIN_AFTER_NS);
       if (e > 0) model.flush(0.0);
-      model.segment = e;
+      model.epoch = e;
       if (ep.window >= 0) model.window = ep.window[31:0];
       for (int k = 0; k < 3; k++) if (ep.bin_th[k] >= 0) model.bin_th[k] = ep.bin_th[k];
       m = 0;
@@ -691,12 +701,14 @@ module tb_wuppertal_tee;
     return worst;
   endfunction
 
+  bit [31:0] last_toa_sent;
+  bit have_sent;
+
   task automatic launch_epoch(tb_epoch ep);
     real base;
     longint n;
     real skew;
     if (ep.window >= 0) set_window(int'(ep.window));
-    if (ep.flush_cycles >= 0) set_flush_cycles(ep.flush_cycles);
     if (ep.merge_hold >= 0) begin
       write_register(REG_MERGE_HOLD, ep.merge_hold);
       merge_hold_value = ep.merge_hold;
@@ -719,10 +731,19 @@ module tb_wuppertal_tee;
       slot.data = ep.hits[i].word();
       lane_queue[ep.hits[i].lane].push_back(slot);
     end
+    // Keep each lane's toa going forward from one epoch to the next, because the merge lets a lone head
+    // go at once when it is behind the other lane's last popped hit.
+    if (ep.hits.size() > 0) begin
+      bit [31:0] step;
+      step = ep.hits[0].toa - last_toa_sent;
+      if (have_sent && step[31]) fatal($sformatf("epoch %s starts at toa 0x%08h, behind the last hit sent (0x%08h)", ep.name, ep.hits[0].toa, last_toa_sent));
+      last_toa_sent = ep.hits[ep.hits.size() - 1].toa;
+      have_sent = 1'b1;
+    end
     skew = lane_skew(ep);
     note($sformatf("epoch %s: %0d hits over %0.1f us, lane skew %0.1f ns", ep.name, ep.hits.size(),
                    (ep.last_release_ns) / 1000.0, skew));
-    if (skew > 150.0) fatal($sformatf("epoch %s breaks the lane skew (%0.1f ns)", ep.name, skew));
+    if (skew > ep.max_skew_ns) fatal($sformatf("epoch %s breaks the lane skew (%0.1f ns)", ep.name, skew));
     foreach (ep.marks[m]) spawn_mark(ep.marks[m], base);
   endtask
 
@@ -839,13 +860,15 @@ module tb_wuppertal_tee;
     foreach (model.events[i]) begin
       key = model.events[i].data;
       if (model.events[i].required && required[key] > 0) begin
+        string origin;
+        origin = "";
+        if (model.events[i].track.after_early_close) origin = ", opened by the hit of an early close";
         required[key]--;
         missing++;
         fail($sformatf("missing event: %s (track %0d, %0d hits, %0d pixels, E %0d,%0d F %0d,%0d code 0x%03h, epoch %0d%s)",
                        describe(key), model.events[i].track.label, model.events[i].track.hits,
                        model.events[i].track.columns.size(), model.events[i].entry_column, model.events[i].entry_row,
-                       model.events[i].far_column, model.events[i].far_row, model.events[i].code, model.events[i].segment,
-                       model.events[i].track.after_early_close ? ", opened by the hit of an early close" : ""));
+                       model.events[i].far_column, model.events[i].far_row, model.events[i].code, model.events[i].epoch, origin));
       end
     end
     note($sformatf("events: %0d received, %0d of %0d required matched, %0d optional, %0d fragments, %0d unexpected, %0d missing",
@@ -883,8 +906,8 @@ module tb_wuppertal_tee;
       waited++;
     end
     #(2000.0);
-    compare_events();
     final_checks();
+    compare_events();
     note($sformatf("run %s done at %0.1f us, %0d core cycles", test_name, $realtime / 1000.0, cycle));
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -992,7 +1015,7 @@ module tb_wuppertal_tee;
     identify();
     set_flush_cycles(1024);
     ep = new("workload");
-    source = new(rng, 64'h0000_1000);
+    source = new(rng, 64'h7FFF_0000);
     phases = '{12000.0, 14000.0};
     duty = '{100, 40};
     source.fill(ep, 0.0, phases, duty);
@@ -1026,6 +1049,7 @@ module tb_wuppertal_tee;
 
   task automatic test_sustained();
     tb_epoch ep;
+    tb_epoch alone;
     tb_rate_source source;
     real phases[$];
     int duty[$];
@@ -1033,57 +1057,136 @@ module tb_wuppertal_tee;
     identify();
     set_flush_cycles(1024);
     ep = new("sustained");
-    source = new(rng, 64'h0100_0000);
+    source = new(rng, 64'h7FFE_F000);
     phases = '{5000.0, 20000.0, 5000.0, 20000.0};
     duty = '{100, 44, 100, 44};
     source.fill(ep, 0.0, phases, duty);
     epochs.push_back(ep);
+
+    // Each lane alone at its full rate while the other is idle, so that a lone head never waits
+    // MERGE_HOLD cycles for every hit. The toa runs ahead of every earlier hit, so that only the
+    // lane's own age marks release its heads.
+    alone = new("one lane at a time");
+    for (int lane = 0; lane < 2; lane++) begin
+      source = new(rng, 64'h9000_0000 + 64'h0010_0000 * lane);
+      source.only_lane = 1 - lane;
+      phases = '{8000.0};
+      duty = '{100};
+      source.fill(alone, 12000.0 * real'(lane), phases, duty);
+    end
+    epochs.push_back(alone);
+
     fill_lut_random();
     run_model();
     load_lut(1'b0);
     offered = real'(ep.hits.size()) / 50000.0 * 1000.0;
-    note($sformatf("sustained: %0d tracks, %0.1f M hits/s offered, 200 M hits/s bursts of 5 us", source.tracks_made, offered));
+    note($sformatf("sustained: %0.1f M hits/s offered, 200 M hits/s bursts of 5 us", offered));
     launch_epoch(ep);
-  endtask
-
-  // ---------------------------------------------------------------------
-  // Crowded sensor under a long window
-
-  // Tracks crowd one corner of the sensor and stay open for a long window, so that every engine is
-  // open most of the time: early closes, waits for closing engines, neighbour joins and tile claims
-  // all run under load, with a random ev_ready.
-  task automatic test_stress();
-    tb_epoch ep;
-    tb_rate_source source;
-    real phases[$];
-    int duty[$];
-    identify();
-    set_flush_cycles(1024);
-    ep = new("crowded");
-    ep.window = 4000;
-    source = new(rng, 64'h0000_4000);
-    source.region = 256;
-    source.min_pixels = 2;
-    source.max_pixels = 10;
-    phases = '{25000.0};
-    duty = '{50};
-    source.fill(ep, 0.0, phases, duty);
-    epochs.push_back(ep);
-    fill_lut_random();
-    run_model();
-    load_lut(1'b0);
-    note($sformatf("crowded: %0d tracks, %0d hits in a %0d-pixel square", source.tracks_made, ep.hits.size(), source.region));
-    if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
-    ready_mode = READY_RANDOM;
-    launch_epoch(ep);
+    settle();
+    launch_epoch(alone);
   endtask
 
   // ---------------------------------------------------------------------
   // Engines: early close, idle flush, closes in one cycle
 
+  // Every round gives each engine one cluster in a tile of its own, in a shuffled hit order with
+  // random, growing, equal or nearly equal pixel deposits, so that the grow step, the far end and the
+  // walk of every engine see every slot. The rounds step through every value of the top six toa bits.
+  function automatic void add_cluster_rounds(tb_epoch ep, int rounds, ref longint key, ref real at);
+    tb_track group[$];
+    longint bases[$];
+    tee_hit made[$];
+    tb_track t;
+    int tile_column;
+    int tile_row;
+    int pixels;
+    int style;
+    for (int round = 0; round < rounds; round++) begin
+      group.delete();
+      bases.delete();
+      made.delete();
+      for (int k = 0; k < num_engines; k++) begin
+        tile_column = 2 + 6 * k + round % 3;
+        tile_row = (5 * round + 11 * k) % 64;
+        if (round % 4 == 3) begin
+          tile_row = (k + round / 4) % 2 == 0 ? 0 : 63;
+          if (k == 0) tile_column = 0;
+          if (k == num_engines - 1) tile_column = 63;
+        end
+        pixels = rng.chance(25) ? rng.range(30, 40) : rng.range(1, 29);
+        style = rng.below(4);
+        if (style == 3) begin
+          t = tile_blob(rng, tile_column, tile_row, rng.range(2, 8), new_label(), 0, 0);
+          t = close_totals(rng, t);
+        end else begin
+          t = tile_blob(rng, tile_column, tile_row, pixels, new_label(), 40, style);
+        end
+        if (rng.chance(70)) shuffle_track(rng, t);
+        group.push_back(t);
+        bases.push_back(key + rng.range(0, 20));
+      end
+      interleave(group, bases, key, key, made);
+      foreach (made[i]) begin
+        made[i].lane = i % 2;
+        made[i].release_ns = at;
+        ep.hits.push_back(made[i]);
+        at = at + 5.0;
+      end
+      ep.last_release_ns = at;
+      key = key + 64'h0400_0000;
+      at = at + 800.0;
+    end
+  endfunction
+
+  // every engine open, then rounds in which each open track but one gets a hit and a new track closes
+  // that one early
+  function automatic void add_oldest(tb_epoch ep, longint start_key);
+    int slot_column[$];
+    int slot_row[$];
+    int target;
+    int slot;
+    longint key;
+    real at;
+    key = start_key;
+    at = 0.0;
+    for (int k = 0; k < num_engines; k++) begin
+      slot_column.push_back(24 + 48 * (k % 10));
+      slot_row.push_back(100 + 48 * (k / 10));
+      key++;
+      void'(ep.add(slot_column[k], slot_row[k], 40 + k, key, k % 2, at, new_label()));
+      at = at + 10.0;
+    end
+    for (int round = 0; round < num_engines + 3; round++) begin
+      target = (round * 3 + round / num_engines) % num_engines;
+      for (int j = 1; j < num_engines; j++) begin
+        slot = (target + j) % num_engines;
+        slot_column[slot] = slot_column[slot] + 1;
+        key++;
+        void'(ep.add(slot_column[slot], slot_row[slot], 30 + 5 * j, key, slot % 2, at, label_count));
+        at = at + 10.0;
+      end
+      slot_column[target] = 24 + 48 * (target % 10);
+      slot_row[target] = 260 + 16 * round + 48 * (target / 10);
+      key++;
+      void'(ep.add(slot_column[target], slot_row[target], 90, key, round % 2, at, new_label()));
+      at = at + 10.0;
+    end
+  endfunction
+
   task automatic test_engines();
+    tb_epoch clusters;
+    tb_epoch counted;
     tb_epoch burst;
-    tb_epoch single;
+    tb_epoch single[2];
+    tb_epoch full_engines;
+    tb_epoch oldest[3];
+    tb_epoch every_slot;
+    int heavy;
+    tb_track group[$];
+    longint bases[$];
+    tee_hit made[$];
+    int pixels;
+    int direction;
     tb_epoch together;
     tb_epoch backed_up;
     tb_track t;
@@ -1103,9 +1206,25 @@ module tb_wuppertal_tee;
     identify();
     set_flush_cycles(1024);
 
+    // one more open track every 2 us, each far from the others
+    counted = new("open engines counted");
+    key = 64'h0010_0000;
+    for (int k = 0; k < num_engines; k++) begin
+      grid_spot(3 * k + 1, column, row);
+      void'(counted.add(column, row, 60 + k, key, k % 2, 2000.0 * real'(k), new_label()));
+      key = key + 10;
+    end
+    epochs.push_back(counted);
+
+    clusters = new("clusters in every engine");
+    clusters.bin_th = '{300, 3000, 120000};
+    key = 64'h1_0000_1000;
+    at = 0.0;
+    add_cluster_rounds(clusters, 64, key, at);
+
     // twice NUM_ENGINES tracks inside one window: the (NUM_ENGINES + 1)th closes the oldest early
     burst = new("early close");
-    key = 64'h0000_2000;
+    key = 64'h0003_8000;
     at = 0.0;
     for (int k = 0; k < 2 * num_engines; k++) begin
       grid_spot(k, column, row);
@@ -1115,15 +1234,91 @@ module tb_wuppertal_tee;
     end
     epochs.push_back(burst);
 
-    // one track, then silence
-    single = new("idle flush");
-    t = line_track(300, 300, 1, 0, 5, 60);
-    void'(add_track(single, t, 64'h0001_0000, 0, 0.0, 20.0));
-    epochs.push_back(single);
+    // one track on each lane in turn, then silence
+    for (int lane = 0; lane < 2; lane++) begin
+      single[lane] = new($sformatf("idle flush on lane %0d", lane));
+      t = line_track(300, 300 + 20 * lane, 1, 0, 5, 60);
+      void'(add_track(single[lane], t, 64'h0004_0000 + 64'h1000 * lane, lane, 0.0, 20.0));
+      epochs.push_back(single[lane]);
+    end
+
+    // The largest deposit (1500) moves through every slot of every engine. Two repeated hits bring
+    // other pixels to 1501 and 1499 from a base that grows every round, so that a stale slot or a
+    // wrong sum moves the far end.
+    every_slot = new("largest deposit in every slot");
+    key = 64'h0006_0000;
+    at = 0.0;
+    for (int round = 0; round < 32; round++) begin
+      group.delete();
+      bases.delete();
+      made.delete();
+      for (int k = 0; k < num_engines; k++) begin
+        heavy = (round + 3 * k) % 32;
+        t = new();
+        t.label = new_label();
+        for (int i = 0; i < 32; i++) begin
+          t.add(16 + 56 * (k % 9) + i % 8, 20 + 90 * (k / 9) + 14 * (round % 6) + i / 8, i == heavy ? 1500 : 20 + 13 * round, i);
+        end
+        t.add(t.columns[(heavy + 7) % 32], t.rows[(heavy + 7) % 32], 1501 - (20 + 13 * round), 32);
+        t.add(t.columns[(heavy + 19) % 32], t.rows[(heavy + 19) % 32], 1499 - (20 + 13 * round), 33);
+        group.push_back(t);
+        bases.push_back(key);
+      end
+      interleave(group, bases, key, key, made);
+      foreach (made[i]) begin
+        made[i].lane = i % 2;
+        made[i].release_ns = at;
+        every_slot.hits.push_back(made[i]);
+        at = at + 10.0;
+      end
+      every_slot.last_release_ns = at;
+      key = key + 600;
+      at = at + 300.0;
+    end
+    epochs.push_back(every_slot);
+
+    // hits land on every open track but one, and the next new track closes that one early, at toa
+    // below 2^31, above it and across the wrap
+    oldest[0] = new("oldest track");
+    add_oldest(oldest[0], 64'h5000_0000);
+    oldest[1] = new("oldest track above 2^31");
+    add_oldest(oldest[1], 64'hC000_0000);
+    oldest[2] = new("oldest track across the wrap");
+    add_oldest(oldest[2], 64'hFFFF_FFC0);
+    for (int k = 0; k < 3; k++) epochs.push_back(oldest[k]);
+
+    // long random walks in every engine together, four rounds, with the largest deposit anywhere on the track
+    full_engines = new("long tracks in every engine");
+    key = 64'h0005_0000;
+    at = 0.0;
+    for (int round = 0; round < 4; round++) begin
+      group.delete();
+      bases.delete();
+      made.delete();
+      for (int k = 0; k < num_engines; k++) begin
+        column = 40 + 110 * (k % 4) + 10 * round;
+        row = 40 + 150 * (k / 4) + 10 * round;
+        pixels = rng.range(33, 44);
+        direction = rng.below(8);
+        group.push_back(random_walk(rng, pixels, column, row, direction, new_label(), 70, round % 2 == 0));
+        bases.push_back(key);
+      end
+      interleave(group, bases, key, key, made);
+      foreach (made[i]) begin
+        made[i].lane = i % 2;
+        made[i].release_ns = at;
+        full_engines.hits.push_back(made[i]);
+        at = at + 10.0;
+      end
+      full_engines.last_release_ns = at;
+      key = key + 600;
+      at = at + 500.0;
+    end
+    epochs.push_back(full_engines);
 
     // every engine holds a 1- or 2-pixel track, and one far hit closes them all
     together = new("closes together");
-    key = 64'h0002_0000;
+    key = 64'h0008_0000;
     at = 0.0;
     for (int round = 0; round < 2; round++) begin
       for (int k = 0; k < num_engines - round; k++) begin
@@ -1146,9 +1341,9 @@ module tb_wuppertal_tee;
     key = 64'h0003_0000;
     at = 0.0;
     for (int k = 0; k < num_engines - 1; k++) begin
-      t = line_track(40 + 40 * (k % 10), 60 + 20 * (k / 10), 1, 0, 2, 30 + k);
+      t = line_track(20 + 48 * (k % 10), 60 + 40 * (k / 10), 1, 1, 12, 30 + k);
       at = add_track(backed_up, t, key, k % 2, at, 10.0);
-      key = key + 3;
+      key = key + 13;
     end
     filler = new_label();
     add_filler(backed_up, 470, 470, key, 120, at, filler);
@@ -1173,6 +1368,9 @@ module tb_wuppertal_tee;
     add_filler(backed_up, 470, 470, key, 20, at, filler);
     epochs.push_back(backed_up);
 
+    // the clusters come last, because they change the energy thresholds
+    epochs.push_back(clusters);
+
     fill_lut_random();
     run_model();
     load_lut(1'b0);
@@ -1189,17 +1387,26 @@ module tb_wuppertal_tee;
     settle();
 
     // the idle flush comes FLUSH_CYCLES after the last hit, not before
-    launch_epoch(single);
-    settle();
-    last_pin = single.pins[single.pins.size() - 1];
-    count = received.size() - single.received_at_launch;
-    if (count != 1) fail($sformatf("idle flush: %0d events for one track", count));
-    else begin
-      delay_cycles = (received_ns[single.received_at_launch] - last_pin) / period_ns;
-      note($sformatf("idle flush: event %0.0f cycles after the last hit", delay_cycles));
-      if (delay_cycles < real'(flush_cycles_value) || delay_cycles > real'(flush_cycles_value + merge_hold_value + 200))
-        fail($sformatf("idle flush after %0.0f cycles, FLUSH_CYCLES is %0d", delay_cycles, flush_cycles_value));
+    for (int lane = 0; lane < 2; lane++) begin
+      launch_epoch(single[lane]);
+      settle();
+      last_pin = single[lane].pins[single[lane].pins.size() - 1];
+      count = received.size() - single[lane].received_at_launch;
+      if (count != 1) fail($sformatf("idle flush on lane %0d: %0d events for one track", lane, count));
+      else begin
+        delay_cycles = (received_ns[single[lane].received_at_launch] - last_pin) / period_ns;
+        note($sformatf("idle flush on lane %0d: event %0.0f cycles after the last hit", lane, delay_cycles));
+        if (delay_cycles < real'(flush_cycles_value) || delay_cycles > real'(flush_cycles_value + merge_hold_value + 200))
+          fail($sformatf("idle flush on lane %0d after %0.0f cycles, FLUSH_CYCLES is %0d", lane, delay_cycles, flush_cycles_value));
+      end
     end
+
+    // every engine holds a long track at once, past 32 pixels, so that every slot of every engine fills
+    launch_epoch(full_engines);
+    settle();
+
+    launch_epoch(every_slot);
+    settle();
 
     // each engine finishes within 2n + 12 cycles, so all events leave soon after the closing hit
     launch_epoch(together);
@@ -1215,6 +1422,24 @@ module tb_wuppertal_tee;
         fail($sformatf("closes together, round %0d: %0d of %0d events within %0d cycles of the closing hit", round, count, num_engines - round, bound));
       else note($sformatf("closes together, round %0d: %0d events within %0d cycles", round, count, bound));
     end
+
+    // STATUS follows the number of open engines through every value
+    launch_epoch(counted);
+    for (int k = 0; k < num_engines; k++) begin
+      wait_until(counted.base_ns + 2000.0 * real'(k) + 1200.0);
+      read_register(REG_STATUS, status);
+      if (status[11:8] != k + 1 || status[19:16] != 0)
+        fail($sformatf("STATUS 0x%08h with %0d tracks open: expected %0d open engines and none closing", status, k + 1, k + 1));
+    end
+    note($sformatf("STATUS counted 1 to %0d open engines", num_engines));
+    settle();
+
+    for (int k = 0; k < 3; k++) begin
+      launch_epoch(oldest[k]);
+      settle();
+    end
+
+    launch_epoch(clusters);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1424,6 +1649,7 @@ module tb_wuppertal_tee;
     tb_epoch neighbourhoods;
     tb_epoch closing;
     tb_epoch races;
+    tb_epoch waiting;
     tb_epoch overflow;
     tb_epoch after_reset;
     tb_track t;
@@ -1471,6 +1697,31 @@ module tb_wuppertal_tee;
     add_overflow(overflow, key, at);
     epochs.push_back(overflow);
 
+    // A hit waits for the engine of a track that expires at it. That track's clear of tile U lands in
+    // the wait, and the hit's whole-word write to T must carry it: a probe on U then starts its own track.
+    waiting = new("clear during a wait");
+    key = 64'h0480_0000;
+    at = 0.0;
+    for (int place = 0; place < 4; place++) begin
+      // U is tile (4k + 2, r) and T is tile (4k, r)
+      t = line_track(32 * (3 * place + 1) + 16 + 3, 8 * 40 + 3, 1, 0, 2, 40);
+      at = add_track(waiting, t, key, 0, at, 10.0);
+      key = key + 200;
+      for (int k = 0; k < num_engines - 1; k++) begin
+        t = line_track(30 + 50 * (k % 9), 440 + 20 * (k / 9), 1, 0, 1, 30 + k);
+        at = add_track(waiting, t, key, k % 2, at, 10.0);
+        key = key + 2;
+      end
+      key = key - 2 * (num_engines - 1) - 200 + 258;
+      t = one_pixel(32 * (3 * place + 1) + 3, 8 * 40 + 3, 120);
+      at = add_track(waiting, t, key, 1, at, 10.0);
+      key = key + 600;
+      at = at + 400.0;
+      add_probe(waiting, 32 * (3 * place + 1) + 16 + 5, 8 * 40 + 2, key, at, 400);
+      key = key + 600;
+    end
+    epochs.push_back(waiting);
+
     // open tracks at a core reset leave entries that the map clear must remove
     after_reset = new("traffic after a core reset");
     key = 64'h0500_0000;
@@ -1513,14 +1764,26 @@ module tb_wuppertal_tee;
   // ---------------------------------------------------------------------
   // Merge: an idle lane, equal toa, toa wrap
 
+  // Lone heads in turn: lane, toa offset and whether the head leaves before MERGE_HOLD. The first
+  // head sets the lane 0 toa that the second is measured against.
+  localparam int LONE_LANE[14] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 1, 0};
+  localparam longint LONE_OFFSET[14] = '{0, 0, 0, 0, 1, 0, 1025, 1024, 64'h10_0000, 64'h0F_FFFF, 64'h10_0000,
+                                         64'h4010_0000, 64'h10_0005, 64'h4010_0000};
+  localparam bit LONE_EARLY[14] = '{0, 0, 1, 0, 0, 1, 0, 1, 0, 1, 0, 0, 1, 0};
+
   task automatic test_merge();
+    tb_epoch lone_heads;
+    tee_hit release_hits[$];
+    longint base;
     tb_epoch idle;
+    tb_epoch held;
     tb_epoch step;
     tb_epoch wrap;
     tb_track t;
     longint key;
     real at;
     real skews[5];
+    longint gap;
     int busy;
     int quiet;
     int column;
@@ -1569,6 +1832,21 @@ module tb_wuppertal_tee;
         key = key + 600;
         at = at + 1600.0;
       end
+
+      // The younger head is later than the idle lane's last hit by gaps of every size, and it must still
+      // wait for the older hit that arrives behind it: popped first, it would close the open track X
+      // that the older hit joins.
+      for (int g = 0; g < 6; g++) begin
+        gap = g == 0 ? 300 : g == 1 ? 1500 : g == 2 ? 5000 : g == 3 ? 70000 : g == 4 ? 1048583 : 134217728;
+        x = 60 + 70 * g;
+        y = 200 + 100 * side;
+        label = new_label();
+        void'(idle.add(x, y, 60, key, busy, at, label));
+        void'(idle.add(400 - 50 * g, 40 + 200 * side, 90, key + 5 + gap, busy, at + 200.0, new_label()));
+        void'(idle.add(x + 1, y, 70, key + 5, quiet, at + 300.0, label));
+        key = key + gap + 600;
+        at = at + 1600.0;
+      end
     end
 
     // window edge: a gap of exactly WINDOW joins, one more count closes
@@ -1583,8 +1861,31 @@ module tb_wuppertal_tee;
     at = add_track(idle, t, key + 257, 0, at, 20.0);
     epochs.push_back(idle);
 
+    // a longer MERGE_HOLD covers a larger lane skew
+    held = new("long merge hold");
+    held.merge_hold = 80;
+    held.max_skew_ns = 80.0 * period_ns - 150.0;
+    key = key + 1000;
+    at = 0.0;
+    for (int side = 0; side < 2; side++) begin
+      busy = side;
+      quiet = 1 - side;
+      for (int s = 0; s < 3; s++) begin
+        x = 120 + 60 * s;
+        y = 300 + 60 * side;
+        label = new_label();
+        void'(held.add(x, y, 60, key, busy, at, label));
+        void'(held.add(400 - 50 * s, 100 + 200 * side, 90, key + 305, busy, at + 100.0, new_label()));
+        void'(held.add(x + 1, y, 70, key + 5, quiet, at + 100.0 + 150.0 * real'(s + 1), label));
+        key = key + 1000;
+        at = at + 2000.0;
+      end
+    end
+    epochs.push_back(held);
+
     // walk toa toward 2^32 in steps below 2^31, so that every step is forward
     step = new("toa steps");
+    step.merge_hold = 32;
     key = 64'h7000_0000;
     at = 0.0;
     for (int k = 0; k < 3; k++) begin
@@ -1608,6 +1909,14 @@ module tb_wuppertal_tee;
     key = 64'h1_0000_0000 - 100 + 64'h1_0000_0000;
     epochs.push_back(wrap);
 
+    // step both lanes on toward the next wrap, so that no lane's toa goes back
+    wrap = new("toa steps to the next wrap");
+    void'(wrap.add(60, 60, 40, 64'h1_6000_0000, 0, 0.0, new_label()));
+    void'(wrap.add(120, 60, 40, 64'h1_6000_0001, 1, 20.0, new_label()));
+    void'(wrap.add(60, 120, 40, 64'h1_C000_0000, 0, 600.0, new_label()));
+    void'(wrap.add(120, 120, 40, 64'h1_C000_0001, 1, 620.0, new_label()));
+    epochs.push_back(wrap);
+
     wrap = new("window edge across the wrap");
     key = 64'h1_FFFF_FF80;
     at = 0.0;
@@ -1621,13 +1930,44 @@ module tb_wuppertal_tee;
     at = add_track(wrap, t, 64'h2_0000_0301 + 256, 1, at, 20.0);
     epochs.push_back(wrap);
 
+    // Lone heads against the other lane's last popped toa, one every 2.2 us with a long MERGE_HOLD:
+    // lane 0 leaves at once when it is not later, lane 1 only when it is strictly earlier, and every
+    // other head waits out the hold. Differences run from 0 to 2^30 both ways.
+    lone_heads = new("lone head release");
+    lone_heads.merge_hold = 120;
+    lone_heads.max_skew_ns = 1.0e9;
+    base = 64'h3000_0000;
+    for (int i = 0; i < 14; i++) begin
+      grid_spot(i + 40, column, row);
+      release_hits.push_back(lone_heads.add(column, row, 50 + i, base + LONE_OFFSET[i], LONE_LANE[i], 2200.0 * real'(i),
+                                            new_label()));
+    end
+    epochs.push_back(lone_heads);
+
     fill_lut_random();
     run_model();
     load_lut(1'b0);
     foreach (epochs[e]) begin
+      if (epochs[e] == lone_heads) continue;
       launch_epoch(epochs[e]);
-      if (e < epochs.size() - 1) settle();
+      settle();
     end
+
+    launch_epoch(lone_heads);
+    foreach (release_hits[i]) begin
+      real pin;
+      bit [31:0] hits_before;
+      bit [31:0] hits_after;
+      foreach (lone_heads.hits[j]) if (lone_heads.hits[j] == release_hits[i]) pin = lone_heads.pins[j];
+      wait_until(pin - 300.0);
+      read_register(REG_HITS, hits_before);
+      wait_until(pin + 350.0);
+      read_register(REG_HITS, hits_after);
+      if (i > 0 && hits_after - hits_before != 32'(LONE_EARLY[i]))
+        fail($sformatf("lone head %0d on lane %0d (toa 0x%08h): %0d hits popped within 45 cycles, expected %0d", i,
+                       LONE_LANE[i], release_hits[i].toa, hits_after - hits_before, LONE_EARLY[i]));
+    end
+    note($sformatf("lone heads: %0d releases checked", release_hits.size() - 1));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1730,6 +2070,8 @@ module tb_wuppertal_tee;
 
   task automatic test_backpressure();
     tb_epoch full;
+    tb_epoch trickle;
+    tb_epoch crowded;
     tb_epoch toggling;
     tb_rate_source source;
     tb_track t;
@@ -1762,13 +2104,40 @@ module tb_wuppertal_tee;
     end
     epochs.push_back(full);
 
+    // Every engine holds its event in its output register while other engines finish lookups, because
+    // the output FIFO is full and ev_ready lets one event out now and then.
+    trickle = new("held events");
+    key = 64'h0040_0000;
+    for (int k = 0; k < 256 + 2 * num_engines + 180; k++) begin
+      void'(trickle.add(8 + 16 * (k % 31), 8 + 16 * ((k / 31) % 31), 20 + k % 300, key, k % 2, 10.0 * real'(k), new_label()));
+      key = key + 300;
+    end
+    epochs.push_back(trickle);
+
     toggling = new("random ready");
     toggling.window = 256;
-    source = new(rng, 64'h0010_0000);
+    source = new(rng, 64'h0050_0000);
     phases = '{20000.0};
     duty = '{60};
     source.fill(toggling, 0.0, phases, duty);
     epochs.push_back(toggling);
+
+    // Tracks crowd most of the sensor and stay open for a long window, so that every engine is open
+    // most of the time: early closes, waits for closing engines, neighbour joins and tile claims all
+    // run under load, with a random ev_ready. A new track then waits for a whole close, so the offered
+    // rate is kept low enough that the lane FIFOs never drop.
+    crowded = new("crowded");
+    crowded.window = 40000;
+    source = new(rng, 64'h7FFF_8000);
+    source.region = 448;
+    source.min_pixels = 2;
+    source.max_pixels = 18;
+    source.repeat_percent = 60;
+    source.flat_deposit = 1'b1;
+    phases = '{40000.0};
+    duty = '{10};
+    source.fill(crowded, 0.0, phases, duty);
+    epochs.push_back(crowded);
 
     fill_lut_random();
     run_model();
@@ -1791,8 +2160,24 @@ module tb_wuppertal_tee;
     ready_percent = 60;
     settle();
 
+    ready_mode = READY_LOW;
+    launch_epoch(trickle);
+    wait_lanes_sent();
+    #(3000.0);
+    read_register(REG_STATUS, status);
+    if (status[19:16] != num_engines) fail($sformatf("STATUS 0x%08h with the output full: expected every engine closing", status));
+    ready_percent = 4;
+    ready_mode = READY_RANDOM;
+    #(40000.0);
+    ready_percent = 60;
+    settle();
+
     ready_percent = 50;
     launch_epoch(toggling);
+    settle();
+
+    ready_percent = 70;
+    launch_epoch(crowded);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1842,9 +2227,7 @@ module tb_wuppertal_tee;
     data_done = 1'b0;
     read_address_done = 1'b0;
     for (int waited = 0; waited < 2000 && !(write_done && read_done); waited++) begin
-      // Sample the handshake just before the rising edge, because a core reset can
-      // drop the ready signals at any time.
-      #(period_ns - 0.01);
+      @(aclk_sample);
       address_now = !address_done && s_axi_awready === 1'b1;
       data_now = !data_done && s_axi_wready === 1'b1;
       read_address_now = !read_address_done && s_axi_arready === 1'b1;
@@ -1874,6 +2257,85 @@ module tb_wuppertal_tee;
       end
     end
     if (!(write_done && read_done)) fatal("write and read together did not both finish");
+    axi_unlock();
+  endtask
+
+  // a write whose address, data and response handshakes start some aclk cycles apart
+  task automatic axi_write_staggered(bit [15:0] address, bit [31:0] data, int address_delay, int data_delay,
+                                     int response_delay, output int response);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    axi_lock();
+    axi_align();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    response = RESP_ABORTED;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    for (int cycle_count = 0; cycle_count < 2000; cycle_count++) begin
+      if (cycle_count == address_delay) s_axi_awvalid = 1'b1;
+      if (cycle_count == data_delay) s_axi_wvalid = 1'b1;
+      if (cycle_count == response_delay) s_axi_bready = 1'b1;
+      @(aclk_sample);
+      address_now = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_now = s_axi_wvalid && s_axi_wready === 1'b1;
+      response_now = address_done && data_done && s_axi_bready && s_axi_bvalid === 1'b1;
+      if (response_now) response = int'(s_axi_bresp);
+      @(negedge aclk);
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (response_now) break;
+    end
+    if (response == RESP_ABORTED) fatal($sformatf("staggered write to 0x%04h did not finish", address));
+    axi_drop();
+    axi_unlock();
+  endtask
+
+  // a read whose data is taken some aclk cycles after it is offered
+  task automatic axi_read_late(bit [15:0] address, int ready_delay, output bit [31:0] data, output int response);
+    bit address_done;
+    bit address_now;
+    bit response_now;
+    int offered;
+    axi_lock();
+    axi_align();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    address_done = 1'b0;
+    offered = 0;
+    response = RESP_ABORTED;
+    for (int cycle_count = 0; cycle_count < 2000; cycle_count++) begin
+      @(aclk_sample);
+      address_now = s_axi_arvalid && s_axi_arready === 1'b1;
+      response_now = s_axi_rready && s_axi_rvalid === 1'b1;
+      if (response_now) begin
+        data = s_axi_rdata;
+        response = int'(s_axi_rresp);
+      end
+      @(negedge aclk);
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (response_now) break;
+      if (address_done && s_axi_rvalid === 1'b1) begin
+        offered++;
+        if (offered > ready_delay) s_axi_rready = 1'b1;
+      end
+    end
+    if (response == RESP_ABORTED) fatal($sformatf("late read of 0x%04h did not finish", address));
+    axi_drop();
     axi_unlock();
   endtask
 
@@ -1949,6 +2411,20 @@ module tb_wuppertal_tee;
 
     write_and_read(REG_WINDOW, 32'h0000_0123, value);
     if (value != 32'h0000_0123) fail($sformatf("write and read together: read 0x%08h, the write goes first", value));
+
+    // address before data, data before address, and slow response takers
+    for (int k = 0; k < 8; k++) begin
+      axi_write_staggered(REG_WINDOW, 32'(200 + k), k % 4, (k * 3) % 5, k, response);
+      if (response != RESP_OKAY) fail($sformatf("staggered write %0d: response %0d", k, response));
+      axi_read_late(REG_WINDOW, k, value, response);
+      if (response != RESP_OKAY || value != 32'(200 + k)) fail($sformatf("late read %0d: response %0d data %0d", k, response, value));
+      axi_write_staggered(LUT_BASE + 16'(8 * k), 32'hA5A5_0000 + 32'(k), (k * 3) % 5, k % 4, 2 * k, response);
+      if (response != RESP_OKAY) fail($sformatf("staggered table write %0d: response %0d", k, response));
+      axi_read_late(LUT_BASE + 16'(8 * k), 2 * k, value, response);
+      if (response != RESP_OKAY || value != 32'hA5A5_0000 + 32'(k)) fail($sformatf("late table read %0d: response %0d data 0x%08h", k, response, value));
+      axi_read_late(16'h0040 + 16'(4 * k), k, value, response);
+      if (response != RESP_DECERR || value != 0) fail($sformatf("late read of an unlisted address: response %0d data 0x%08h", response, value));
+    end
     set_window(256);
 
     // traffic while the table is read back and rewritten
@@ -2096,7 +2572,10 @@ module tb_wuppertal_tee;
     wait (core_rst_n === 1'b1);
 
     // a table write that meets the start of a core reset either lands with OKAY or ends with SLVERR
-    for (int phase = 0; phase < 10; phase++) begin
+    for (int phase = 0; phase < 50; phase++) begin
+      real delay;
+      // ten coarse steps over four aclk cycles, then forty fine ones over four core cycles
+      delay = phase < 10 ? real'(phase) * 6.3 + 0.7 : real'(phase - 10) * 0.79 + 40.3;
       word = rng.below(2048);
       model.set_lut(word >> 1, (word & 1) * 2, 16'(phase * 4099 + 1));
       model.set_lut(word >> 1, (word & 1) * 2 + 1, 16'(phase * 7919 + 3));
@@ -2104,7 +2583,7 @@ module tb_wuppertal_tee;
       @(negedge aclk);
       fork
         begin
-          #(real'(phase) * 6.3 + 0.7);
+          #(delay);
           pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns);
         end
       join_none
@@ -2118,7 +2597,7 @@ module tb_wuppertal_tee;
       end else if (response == RESP_SLVERR) begin
         load_lut_word(word);
       end else fail($sformatf("table write at a core reset, phase %0d: response %0d", phase, response));
-      note($sformatf("table write with the core reset %0.1f ns after it was presented: response %0d", real'(phase) * 6.3 + 0.7 - 6.0 * period_ns, response));
+      note($sformatf("table write with the core reset %0.2f ns after it was presented: response %0d", delay - 6.0 * period_ns, response));
     end
 
     // table accesses in the first aclk cycle after a core reset
@@ -2262,9 +2741,19 @@ module tb_wuppertal_tee;
     if (value[15:0] < forbidden[1] || value[15:0] > forbidden[1] + doubtful[1] + 8) fail($sformatf("LANE1_DROPS reads %0d, %0d hits were sent in reset", value, forbidden[1]));
   endtask
 
+  localparam real DROP_RESET_NS = 335000.0;
+
   task automatic test_resets();
     tb_epoch ep;
+    tb_epoch drops;
+    bit [15:0] drops_before[2];
+    bit [31:0] value;
+    int count;
     tb_mark mark;
+    real start;
+    real length;
+    int column;
+    int row;
     bit [15:0] table_words[$];
     longint first_key;
 
@@ -2288,6 +2777,21 @@ module tb_wuppertal_tee;
       mark = ep.mark(MARK_RX1_RESET, 65000.0 + 5000.0 * j + 2.2 + 1.71 * j, real'(RX_RESET_CYCLES) * RX_PERIOD[1]);
       add_first_cycle_hits(ep, mark, first_key, 12 + j);
     end
+
+    // long lane resets under full-rate hits, over 2,048 drops each, while the other lane carries tracks
+    for (int lane = 1; lane >= 0; lane--) begin
+      start = lane == 1 ? 100000.37 : 130000.53;
+      length = lane == 1 ? 25000.0 : 22000.0;
+      void'(ep.mark(lane == 1 ? MARK_RX1_RESET : MARK_RX0_RESET, start, length));
+      for (real t = start + 20.0; t < start + length - 60.0; t = t + RX_PERIOD[lane]) begin
+        void'(ep.add(500, 500, 3, first_key + longint'(t / 0.25), lane, t, 0));
+      end
+      for (int k = 0; 100.0 * real'(k) < length; k++) begin
+        grid_spot(k, column, row);
+        void'(ep.add(column, row, 50, first_key + longint'((start + 100.0 * real'(k)) / 0.25), 1 - lane,
+                     start + 100.0 * real'(k), new_label()));
+      end
+    end
     epochs.push_back(ep);
 
     fill_lut_random();
@@ -2305,6 +2809,43 @@ module tb_wuppertal_tee;
     control_running = 1'b0;
     settle();
     check_reset_counts(ep);
+
+    // Hold both lanes in reset under full-rate hits past 2^15 drops each, and read the drop counters
+    // every 10 us, so that each counter bit is seen both low and high.
+    read_register(REG_LANE0_DROPS, value);
+    drops_before[0] = value[15:0];
+    read_register(REG_LANE1_DROPS, value);
+    drops_before[1] = value[15:0];
+    drops = new("long lane resets");
+    for (int lane = 0; lane < 2; lane++) begin
+      void'(drops.mark(lane == 0 ? MARK_RX0_RESET : MARK_RX1_RESET, 0.37 + 1.1 * real'(lane), DROP_RESET_NS));
+      for (real t = 30.0; t < DROP_RESET_NS - 60.0; t = t + RX_PERIOD[lane]) begin
+        void'(drops.add(500, 500 - lane, 3, 64'h0200_0000 + longint'(t / 0.25), lane, t, 0));
+      end
+    end
+    drops.sort_hits();
+    drops.classify(UNCERTAIN_BEFORE_NS, UNCERTAIN_AFTER_NS);
+    foreach (drops.hits[i]) if (!drops.hits[i].forbidden) fatal("long lane resets: a hit outside the reset");
+    launch_epoch(drops);
+    for (real at = 10000.0; at < DROP_RESET_NS; at = at + 10000.0) begin
+      int low[2];
+      int high[2];
+      wait_until(drops.base_ns + at);
+      low = '{0, 0};
+      high = '{0, 0};
+      foreach (drops.hits[i]) begin
+        if (drops.pins[i] < $realtime - 100.0) low[drops.hits[i].lane]++;
+        if (drops.pins[i] < $realtime + 500.0) high[drops.hits[i].lane]++;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        read_register(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS, value);
+        count = int'(value[15:0] - drops_before[lane]);
+        if (count < low[lane] || count > high[lane] + 8)
+          fail($sformatf("LANE%0d_DROPS gained %0d after %0d to %0d drops", lane, count, low[lane], high[lane]));
+      end
+    end
+    note($sformatf("long lane resets: drop counters followed %0d drops on each lane", drops.hits.size() / 2));
+    settle();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2587,7 +3128,6 @@ module tb_wuppertal_tee;
       "resets": test_resets();
       "reset_start": test_reset_start();
       "edges": test_edges();
-      "stress": test_stress();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
