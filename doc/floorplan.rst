@@ -2,7 +2,7 @@ Floorplan and clocking
 ======================
 
 The block is a rectangle of 1.25:1 that holds twelve SRAM macros and about
-106,000 standard cells. The macros stand in pairs that face a horizontal
+110,000 standard cells. The macros stand in pairs that face a horizontal
 channel, so that every macro's pins face the logic that reads them. The lanes
 enter from the north, the events and the control port leave on the east edge,
 and the clocks and resets come in at the southwest corner, beside the chip's
@@ -17,20 +17,24 @@ Item                          Size                   Source
 2P 512x32 macro (8)           685.49 x 219.77 um     kit LEF
 1P 512x64 macro (2)           784.48 x 191.34 um     kit LEF
 2P 256x32 macro (2)           702.83 x 136.97 um     kit LEF
-Macros together               1.698 mm2              run :doc:`../runs/r02_nine_engines`
-Standard cells, placed        2.016 mm2, 106,457     run :doc:`../runs/r02_nine_engines`
-Die                           2800 x 2240 um         this page
-Core (20.16 um inset)         6.06 mm2               this page
-Utilization                   61.3%                  run :doc:`../runs/r02_nine_engines`
+Macros together               1,697,939 um2          kit LEF
+Cells and macros, stitched    3,798,000 um2          floorplan check, frozen RTL
+Die                           2808.96 x 2259.18 um   this page
+Core (20.16 um inset)         2768.64 x 2218.86 um   this page
 ============================= ====================== =================================
 
-The outline follows from the target of 62% utilization (cells and macros over
-the core). With 3.71 mm2 to place, the core needs 3.71 / 0.62 = 5.99 mm2. A
-rectangle of 1.25:1 with that area is 2736 x 2189 um, and the inset for the
-power ring brings the die to 2776 x 2229 um. The die is rounded up to
-2800 x 2240 um (6.27 mm2), within the 7 mm2 allowed. The outline stays at this
-size until the RTL is frozen and is then fixed from the frozen design's
-placed area.
+The outline is fixed from the frozen RTL (see :doc:`specification`, RTL freeze).
+On a first outline with a core of 2761.44 x 2211.30 um (6,106,333 um2) the
+floorplan check measured 62.2% utilization (cells and macros over the core)
+after scan stitching, or about 3,798,000 um2 to place. At 62% the core needs
+3,798,000 / 0.62 = 6,125,806 um2, and a 1.25:1 rectangle of that area is
+2767.2 x 2213.7 um. The core is rounded up to whole sites (0.48 um) and rows
+(3.78 um) with one more row and two more sites as margin for the spread of
+repeated placements, 2768.64 x 2218.86 um (6,143,225 um2), where the same
+design fills 61.8%. The 20.16 um inset for the power ring brings the die to
+2808.96 x 2259.18 um, or 6,345,946 um2, within the 7 mm2 allowed. The places
+below are given on the planned 2800 x 2240 um outline and are scaled to the die
+by the floorplan script.
 
 ``NUM_ENGINES`` is 9. Run :doc:`../runs/r01_trial_synthesis` gives the
 placed count for 8 and 9 engines, and 9 comes nearest the planned 105,000.
@@ -45,10 +49,11 @@ Lane 0 FIFO    (50, 1990), (50, 1650) R0 above, MX     120 um, opening east to t
                                       below
 Lane 1 FIFO    (1500, 1990),          R0 above, MX     120 um, opening east to the rx1 pins
                (1500, 1650)           below
-Tile map       (680, 1230),           R0 above, MX     160 um for the dispatcher, with a
-               (1425, 1230),          below            gap between the two macros of a
-               (680, 850),                             row for the hit from the north and
-               (1425, 850)                             the dispatch bus to the south
+Tile map       (589.5, 1230),         R0 above, MX     160 um for the dispatcher, with a
+               (1515, 1230),          below            240 um gap between the two macros
+               (589.5, 850),                           of a row for the hit from the
+               (1515, 850)                             north and the dispatch bus to the
+                                                       south
 Lookup table   (1150, 289),           R0 (pins down)   the packer and arbiter channel
                (1994, 289)                             above the output FIFO
 Output FIFO    (1200, 23), (2076, 23) MX (pins up)     opens onto the east edge
@@ -61,6 +66,15 @@ density cap, because the legalizer treats a partial blockage as a hard one and
 emptied them. The capture flops are pulled to the macro pins after global
 placement instead.
 
+No vertical routing layer crosses an SRAM, since the macros block Metal2 to
+Metal4 and TopMetal1 carries the grid. Every north-south net of the dispatcher
+must therefore pass between the tile-map banks or around them. With the planned
+60 um gap the dispatcher's nets were routed up to ten times their placed length
+around the banks, and the global route read -3.6 ns of setup slack. The gap is
+240 um wide, where the global route read -1.7 ns on the same RTL (run
+:doc:`../runs/r05_clock_and_floorplan_trials`). Placement is routability driven
+for the same reason.
+
 Engine regions
 --------------
 
@@ -71,13 +85,13 @@ a region as a fence for every other cell, which moved cells by up to 1.7 mm.
 ====== =================== ======== =========================================
 Engine Centre (um)         Aspect   Place
 ====== =================== ======== =========================================
-0      (350, 1420)         1.6      west band, under lane 0
-1      (350, 960)          1.6      west band
+0      (300, 1420)         1.4      west band, under lane 0
+1      (300, 960)          1.4      west band
 2      (350, 470)          1.6      west band
 3      (910, 480)          0.79     south centre
 4      (1700, 665)         2.25     south centre, above the lookup table
-5      (2450, 720)         1.7      east band
-6      (2450, 1250)        1.7      east band
+5      (2500, 720)         1.4      east band
+6      (2500, 1250)        1.4      east band
 7      (1120, 1640)        2.1      north strip, between the lanes
 8      (2490, 1900)        1.4      northeast corner
 ====== =================== ======== =========================================

@@ -390,3 +390,16 @@ Sixteen chains, balanced to within one flop, are stitched by location after
 the first global placement. Each chain is ordered by clock domain, and a
 lockup latch joins two domains. ``scan_out`` is tied low in the RTL and driven
 by the chains after stitching.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``57060ec``, the last change of ``rtl/``. A later
+change to the RTL needs a reason from a report, a review finding or a failing
+test, which its commit message gives.
+
+The outline was fixed on the frozen RTL. The die is 2808.96 x 2259.18 um
+(6,345,946 um2), a core of 2768.64 x 2218.86 um inside a 20.16 um inset. The
+core follows from about 3,798,000 um2 of stitched cells and macros at 62%
+utilization in a 1.25:1 rectangle, rounded up to whole sites and rows.
+:doc:`floorplan` gives the derivation.

@@ -29,24 +29,27 @@ set flow_dir [file dirname [file normalize [info script]]]
 set func_sdc $::env(FUNC_SDC)
 
 # Floorplan: outline
-# The outline stays at the planned 2.8 x 2.24 mm until it is fixed from the frozen design.
-# Every place below is given at that size and scaled with the die.
+# The outline is fixed from the frozen design (see the floorplan document). Every place
+# below is given at the planned 2.8 x 2.24 mm and scaled with the die.
 set plan_width 2800.0
 set plan_height 2240.0
-set die_width 2800.0
-set die_height 2240.0
+set die_width 2808.96
+set die_height 2259.18
 set core_margin 20.16
 set site CoreSite
 set target_utilization 0.62
 
 # Floorplan: macros
+# No vertical layer crosses an SRAM, so the tile-map banks stand 240 um apart: every
+# north-south net of the dispatcher passes between them. With a 60 um gap the global route
+# read -3.6 ns of setup slack, and -1.7 ns with this one.
 # Each group is found by instance path and master, sorted by name, and takes its slots in order.
 # A slot is the lower left corner in um and the orientation (R0 pins down, MX pins up).
 set macro_groups {
   {lane0 u_lane0.* RM_IHPSG13_2P_512x32_c2_bm_bist {{50.0 1990.23 R0} {50.0 1650.0 MX}}}
   {lane1 u_lane1.* RM_IHPSG13_2P_512x32_c2_bm_bist {{1500.0 1990.23 R0} {1500.0 1650.0 MX}}}
   {tile_map *u_tile_map.* RM_IHPSG13_2P_512x32_c2_bm_bist
-    {{680.0 1229.77 R0} {1425.49 1229.77 R0} {680.0 850.0 MX} {1425.49 850.0 MX}}}
+    {{589.5 1229.77 R0} {1515.0 1229.77 R0} {589.5 850.0 MX} {1515.0 850.0 MX}}}
   {lookup u_lut.* RM_IHPSG13_1P_512x64_c2_bm_bist {{1150.0 288.66 R0} {1994.4 288.66 R0}}}
   {output u_out_fifo.* RM_IHPSG13_2P_256x32_c2_bm_bist {{1200.0 22.68 MX} {2076.0 22.68 MX}}}
 }
@@ -63,13 +66,13 @@ set macro_halo 5.0
 # utilization, with its centre in um and its aspect (width over height).
 set engine_region_utilization 0.62
 set engine_regions {
-  {0 350.0 1420.0 1.6}
-  {1 350.0 960.0 1.6}
+  {0 300.0 1420.0 1.4}
+  {1 300.0 960.0 1.4}
   {2 350.0 470.0 1.6}
   {3 910.0 480.0 0.79}
   {4 1700.0 665.0 2.25}
-  {5 2450.0 720.0 1.7}
-  {6 2450.0 1250.0 1.7}
+  {5 2500.0 720.0 1.4}
+  {6 2500.0 1250.0 1.4}
   {7 1120.0 1640.0 2.1}
   {8 2490.0 1900.0 1.4}
 }
@@ -197,8 +200,10 @@ set route_repair_rounds 1
 # Routed repair
 # Limits are repaired with a margin, since each round's own routing adds some load.
 set eco_rounds 1
-set eco_slew_margin 10
-set eco_cap_margin 10
+# A margin of half the slew limit also strengthens weak drivers of long wires, which set
+# the worst routed paths.
+set eco_slew_margin 50
+set eco_cap_margin 20
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
