@@ -57,6 +57,14 @@ elif int(match.group(1)) != 0 and not listed("wuppertal_tee:routing"):
 else:
     print(f"routed repair: {match.group(1)} router violations")
 
+match = re.search(r"^routed repair: (\d+) antenna violations", eco, re.M)
+if not match:
+    failures.append("no antenna count in eco.txt")
+elif int(match.group(1)) != 0 and not listed("wuppertal_tee:antenna"):
+    failures.append(f"{match.group(1)} antenna violations")
+else:
+    print(f"routed repair: {match.group(1)} antenna violations")
+
 # Check slack against the pending list
 checks = [
     ("setup", "slow", "wuppertal_tee:slack:setup/func/slow_1p08V_125C"),

@@ -51,6 +51,64 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   timing_summary "routed, before round $round"
   set before [cell_state]
   global_route -start_incremental
+
+  # Even out the regional gate outputs on the extracted trunk
+  # The trunk's routed wires spread the gates' clock pins by about 0.1 ns more than the
+  # placement estimate that the tree stage trimmed on, so early gates get pads here. A pad
+  # that the tree stage put behind such a gate moves ahead of it, so that its flops keep
+  # their arrival; padding ahead alone raised the insertion delay from 2.95 to 3.22 ns.
+  set moved_nets {}
+  if {$round == 1} {
+    set gates {}
+    set outputs {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+      if {![string match $regional_gate_pattern [string map {\\ ""} [$inst getName]]]} continue
+      lappend gates $inst
+      lappend outputs [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}$outputs]
+    set trim_pads 0
+    set moved_pads 0
+    foreach gate $gates output $outputs {
+      set count [expr {int(round(($latest - $output) / $eco_pad_delay))}]
+      lassign [$gate getLocation] x y
+      for {set pad 0} {$pad < $count} {incr pad} {
+        set name clock_eco_pad_[incr trim_pads]
+        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$gate getName]/CLK] \
+          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+          -buffer_name $name -net_name ${name}_net
+        set gated [[$gate findITerm GCLK] getNet]
+        set behind ""
+        foreach iterm [$gated getITerms] {
+          if {![$iterm isOutputSignal] && [string match clock_subtree_pad_* [[$iterm getInst] getName]]} {
+            set behind [$iterm getInst]
+          }
+        }
+        if {$behind eq ""} continue
+        set output [[$behind findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        # The tree stage froze its clock cells, so these few are released for the move.
+        $behind setDoNotTouch 0
+        foreach iterm $loads {
+          [$iterm getInst] setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $gated
+        }
+        odb::dbInst_destroy $behind
+        odb::dbNet_destroy $output
+        lappend moved_nets $gated
+        incr moved_pads
+      }
+    }
+    note [format "round 1: regional gate outputs spread %.3f ns, %d trim pads, %d pads moved from behind the gates" \
+      [expr {$latest - [tcl::mathfunc::min {*}$outputs]}] $trim_pads $moved_pads]
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -74,6 +132,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       note "round $round removed $name"
     }
   }
+  foreach net $moved_nets {
+    dict set touched [$net getName] $net
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -85,11 +146,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
   note "round $round: $antennas antenna violations"
-  if {$antennas > 0} {
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    detailed_placement
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
+}
+
+# Repair what antennas are left and route again
+for {set pass 1} {$pass <= $antenna_passes && $antennas > 0} {incr pass} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_placement
+  check_placement
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  note "antenna pass $pass: $antennas antenna violations"
 }
 
 # Count router violations
@@ -100,6 +166,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   close $stream
 }
 note "routed repair: $violations router violations"
+note "routed repair: $antennas antenna violations"
 
 save_stage eco
 

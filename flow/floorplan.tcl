@@ -131,14 +131,16 @@ set edge_length(top) $die_width
 set edge_length(bottom) $die_width
 set edge_length(left) $die_height
 set edge_length(right) $die_height
+# Each place is scaled with the die and then put on the site grid, because a scaled place
+# left the pin's edges off the manufacturing grid.
 foreach entry $pin_places {
   lassign $entry port layer offset edge
   if {$edge eq "top" || $edge eq "bottom"} {
-    set x [expr {$offset * $scale_x}]
+    set x [expr {round($offset * $scale_x / $site_width) * $site_width}]
     set y [expr {$edge eq "top" ? $die_height : 0.0}]
   } else {
     set x [expr {$edge eq "right" ? $die_width : 0.0}]
-    set y [expr {$offset * $scale_y}]
+    set y [expr {round($offset * $scale_y / $row_height) * $row_height}]
   }
   place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.3 1.0}
 }

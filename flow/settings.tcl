@@ -199,13 +199,18 @@ set route_repair_rounds 1
 
 # Routed repair
 # Limits are repaired with a margin, since each round's own routing adds some load.
-set eco_rounds 1
+# A second round mends the few endpoints that the first round's routing leaves.
+set eco_rounds 2
 # A margin of half the slew limit also strengthens weak drivers of long wires, which set
 # the worst routed paths.
 set eco_slew_margin 50
 set eco_cap_margin 20
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+# Each antenna repair routes again and can leave a few new ones.
+set antenna_passes 3
+# Delay of one trim pad ahead of a regional gate on extracted wires (ns).
+set eco_pad_delay 0.1
 
 # Fill and views
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
