@@ -40,6 +40,7 @@ module tb_wuppertal_tee;
   localparam real UNCERTAIN_BEFORE_NS = 1000.0;
   localparam real UNCERTAIN_AFTER_NS = 300.0;
   localparam real OUTPUT_MARGIN_NS = 1000.0;
+  localparam int CLAIMS_PER_TRACK = 8;
 
   string test_name;
   int seed;
@@ -1569,6 +1570,88 @@ module tb_wuppertal_tee;
     key = key + 400;
   endfunction
 
+  // Two live neighbours whose times differ by a few units, with tile times near a carry of the
+  // time field, so that the latest-entry compare is tested on every group of its bits.
+  localparam int NEAR_CARRY[8] = '{12'h0FC, 12'h0FD, 12'h3FB, 12'h7FC, 12'h7FE, 12'h1F9, 12'h0F0, 12'h2A3};
+
+  function automatic void add_latest_neighbours(tb_epoch ep, int variants, ref longint key, ref real at);
+    tb_track t;
+    int x;
+    int y;
+    int roles[2];
+    int units[2];
+    int first;
+    longint base;
+    for (int v = 0; v < variants; v++) begin
+      x = 40 + 56 * (v % 8);
+      y = 376 + 40 * ((v / 8) % 3);
+      case (v % 3)
+        0: roles = '{0, 1};
+        1: roles = '{0, 2};
+        default: roles = '{1, 2};
+      endcase
+      units[0] = rng.range(0, 5);
+      units[1] = (v % 4 == 3) ? units[0] : rng.range(units[0] + 1, 6);
+      if ((v / 3) % 2 == 1) begin
+        first = units[0];
+        units[0] = units[1];
+        units[1] = first;
+      end
+      key = (key + 64'h1_0000) & ~64'hFFFF;
+      base = key + 64'(32 * (v < 8 ? NEAR_CARRY[v] : rng.range(0, 2047)));
+
+      // send the earlier track first, each on its own lane
+      first = units[0] <= units[1] ? 0 : 1;
+      for (int n = 0; n < 2; n++) begin
+        int role;
+        int which;
+        which = n == 0 ? first : 1 - first;
+        role = roles[which];
+        case (role)
+          0: t = line_track(x + 10, y + 2, 1, 0, 2, 40);
+          1: t = line_track(x + 2, y + 10, 0, 1, 2, 40);
+          default: t = line_track(x + 13, y + 13, 1, 0, 2, 40);
+        endcase
+        at = add_track(ep, t, base + 64'(32 * units[which] + 1 + 2 * n), n, at, 20.0);
+      end
+      t = one_pixel(x + 6, y + 6, 800);
+      at = add_track(ep, t, base + 32 * 7 + 20, v % 2, at, 20.0);
+      key = base + 32 * 7 + 400;
+    end
+  endfunction
+
+  // Every engine's track claims all its tiles along a row, one hit a tile, and one hit goes on
+  // past the last claim. New tracks then land on those tiles once the engines have been reused.
+  function automatic void add_full_claims(tb_epoch ep, ref longint key, ref real at);
+    tb_track t;
+    int x;
+    int y;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < num_engines; k++) begin
+        x = 8 * ((k + round) % 2) + 3;
+        y = 16 * k + 8 * round + 2 + 4 * (k % 2);
+        t = new();
+        t.label = new_label();
+        for (int p = 0; p <= CLAIMS_PER_TRACK; p++) t.add(x + 8 * p + (p == 0 ? 4 : 0), y, 30 + 5 * p, p);
+        at = add_track(ep, t, key, k % 2, at, 10.0);
+        key = key + 12;
+      end
+      key = key + 400;
+      at = at + 300.0;
+      for (int k = 0; k < num_engines; k++) begin
+        x = 8 * ((k + round) % 2) + 3;
+        y = 16 * k + 8 * round + 2 + 4 * (k % 2);
+        for (int p = 1; p <= CLAIMS_PER_TRACK; p += (p == 7 ? 1 : 3)) begin
+          t = line_track(x + 8 * p + 1, y + 1, 0, 1, 2, 90 + p);
+          at = add_track(ep, t, key, (k + p) % 2, at, 10.0);
+          key = key + 2;
+        end
+      end
+      key = key + 400;
+      at = at + 300.0;
+    end
+  endfunction
+
   // back-to-back hits of a new electron on a tile whose owner closes at the first of them
   function automatic void add_closing_owner(tb_epoch ep, ref longint key, ref real at);
     tb_track t;
@@ -1647,6 +1730,8 @@ module tb_wuppertal_tee;
     tb_epoch short_revisit;
     tb_epoch long_revisit;
     tb_epoch neighbourhoods;
+    tb_epoch latest;
+    tb_epoch claims;
     tb_epoch closing;
     tb_epoch races;
     tb_epoch waiting;
@@ -1678,6 +1763,18 @@ module tb_wuppertal_tee;
     at = 0.0;
     add_neighbourhoods(neighbourhoods, key, at);
     epochs.push_back(neighbourhoods);
+
+    latest = new("latest of two live neighbours");
+    key = 64'h0180_0000;
+    at = 0.0;
+    add_latest_neighbours(latest, 24, key, at);
+    epochs.push_back(latest);
+
+    claims = new("tracks with every claim used");
+    key = 64'h01C0_0000;
+    at = 0.0;
+    add_full_claims(claims, key, at);
+    epochs.push_back(claims);
 
     closing = new("new track on a closing owner's tile");
     key = 64'h0200_0000;
@@ -2499,10 +2596,18 @@ module tb_wuppertal_tee;
     end
     settle();
 
+    // Hold off the idle flush, so that only the command can close the tracks in time.
+    set_flush_cycles(60000);
     launch_epoch(flushed);
     wait_until(flushed.base_ns + flushed.marks[0].at_ns - 800.0);
     read_register(REG_STATUS, status);
     if (status[11:8] != flushed.marks[0].open_before) fail($sformatf("STATUS 0x%08h before FLUSH: expected %0d open engines", status, flushed.marks[0].open_before));
+    wait_until(flushed.base_ns + flushed.marks[0].at_ns + 1500.0);
+    if (received.size() - flushed.received_at_launch != flushed.marks[0].open_before)
+      fail($sformatf("FLUSH: %0d events within 1.5 us of the write, expected %0d", received.size() - flushed.received_at_launch,
+                     flushed.marks[0].open_before));
+    else note($sformatf("FLUSH: %0d events within 1.5 us of the write", flushed.marks[0].open_before));
+    set_flush_cycles(2048);
     settle();
 
     launch_epoch(thresholds);
