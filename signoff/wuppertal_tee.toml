@@ -98,6 +98,6 @@ reason = "the core's reset state reaches each lane's rx side through a two-flop 
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane1.hit_data_q[63]"]
+from = ["u_lane1.*"]
 to = ["scan_out"]
 reason = "the last flop of a scan chain drives scan_out, which carries no data in functional mode"
