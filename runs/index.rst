@@ -19,6 +19,8 @@ Run                                    Engines Stage      WNS (ns)  TNS (ns)  Ho
 :doc:`r03_first_signoff` sign-off      9       routed     -2.66     -1465     -0.034    0        n/a   113,442     2.07 mm2
 :doc:`r04_second_signoff` flow         9       routed     -1.32     -591      +0.100    0        0     113,442     2.07 mm2
 :doc:`r04_second_signoff` sign-off     9       routed     -2.37     -1274     -0.0004   0        0     113,442     2.25 mm2
+:doc:`r06_frozen_rtl_signoff` flow      9       routed     +0.018    0         +0.125    0        0     110,598     2.09 mm2
+:doc:`r06_frozen_rtl_signoff` sign-off  9       routed     -0.394    -11.66    +0.103    0        0     110,598     2.32 mm2
 ====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
 
 ``signoff.csv`` holds the main figures of the routed design as the sign-off
