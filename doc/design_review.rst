@@ -20,8 +20,10 @@ R1  high     Nine tracks open in one window with eight        The open track wit
              stream never close.                                                                               each lane followed by silence
 R2  high     Tile entries were never cleared and liveness     Exclusive ownership, clears of every claimed     ``tiles``: revisits after 8 and 2,048
              used a 3-bit tag, so one new track in eight      tile on close, engine freed only after its       tracks, overlapping neighbourhoods,
-             joined an unrelated track far away, and a core   clears, and a full map clear after a core        traffic right after a core reset
-             reset left stale entries.                        reset. Liveness is valid and engine open.
+             joined an unrelated track far away, and a core   clears, and a full map clear after a core        traffic right after a core reset, and
+             reset left stale entries.                        reset. Liveness is valid and engine open.        six clears of one track in each bank
+                                                                                                               in turn, with the track in each
+                                                                                                               engine, at the same cycles
 R3  high     A lane idle past the merge wait stopped holding  A lone head waits ``MERGE_HOLD`` cycles unless   ``merge``: near-simultaneous hits
              the other back, so a hit one count older popped  the other lane's last popped hit proves it       after an idle lane, lone heads held
              after a younger one and expired every track.     older. Time differences are signed 32-bit.       or let go against the other lane's
@@ -37,7 +39,10 @@ R5  medium   The throughput goal accepted one lost cycle in   The goal is 126 M 
                                                                                                                assertion
 R6  medium   A 1-pixel track closing with every other engine  One grant per requester at most, the address     ``engines``: every engine closing 1-
              waited about 20 cycles at the shared lookup      goes straight to the macro, and each engine has  and 2-pixel tracks together, with the
-             table and packer, against 14 allowed.            its own output register.                         cycle-bound assertion on
+             table and packer, against 14 allowed.            its own output register.                         cycle-bound assertion on; ``control``:
+                                                                                                               table reads against the lookups of
+                                                                                                               every engine, within ``NUM_ENGINES``
+                                                                                                               cycles of an idle read
 R7  medium   An asynchronous reset of one domain half-cleared Resets cross domains only through synchronizers. ``resets``: each reset alone in mid-
              words that a running domain was sampling.        Flops that feed a running domain reset           traffic, swept over the phases of
                                                               synchronously in their own clock.                the other clocks

@@ -41,6 +41,7 @@ module tb_wuppertal_tee;
   localparam real UNCERTAIN_AFTER_NS = 300.0;
   localparam real OUTPUT_MARGIN_NS = 1000.0;
   localparam int CLAIMS_PER_TRACK = 8;
+  localparam int LOOKUP_ROUNDS = 32;
 
   string test_name;
   int seed;
@@ -1726,6 +1727,95 @@ module tb_wuppertal_tee;
     add_probe(ep, 340, 301, key, at, 480);
   endfunction
 
+  // Six of a track's eight claims fall in one bank, the heavy bank, which shift moves through all four
+  // banks. Every other engine holds a 1-pixel track with a later hit, so the new hit at the end closes
+  // the heavy track early and waits for its clears.
+  localparam int HEAVY_TILE_COLUMN[8] = '{2, 1, 3, 1, 3, 4, 5, 5};
+  localparam int HEAVY_TILE_ROW[8] = '{2, 1, 1, 3, 3, 2, 1, 3};
+  localparam int HEAVY_PIXEL_COLUMN[8] = '{4, 5, 1, 5, 1, 1, 1, 1};
+  localparam int HEAVY_PIXEL_ROW[8] = '{4, 5, 5, 1, 1, 5, 5, 1};
+
+  function automatic void add_heavy_bank(tb_epoch ep, int engine, int shift, longint key);
+    real at;
+    int origin_column;
+    int origin_row;
+    int label;
+    int others[$];
+    at = 500.0;
+    origin_column = 6 + shift % 2;
+    origin_row = 6 + shift / 2;
+    for (int k = 0; k < num_engines; k++) begin
+      if (k == engine) begin
+        label = new_label();
+        for (int p = 0; p < CLAIMS_PER_TRACK; p++) begin
+          void'(ep.add(8 * (origin_column + HEAVY_TILE_COLUMN[p]) + HEAVY_PIXEL_COLUMN[p],
+                       8 * (origin_row + HEAVY_TILE_ROW[p]) + HEAVY_PIXEL_ROW[p], p == 0 ? 400 : 30 + 10 * p, key, 0, at, label));
+          key++;
+          at = at + 10.0;
+        end
+      end else begin
+        others.push_back(new_label());
+        void'(ep.add(200 + 40 * (k % 6), 300 + 40 * (k / 6), 50 + k, key, 0, at, others[others.size() - 1]));
+        key++;
+        at = at + 10.0;
+      end
+    end
+    for (int k = 0; k < num_engines - 1; k++) begin
+      int slot;
+      slot = k < engine ? k : k + 1;
+      void'(ep.add(200 + 40 * (slot % 6), 300 + 40 * (slot / 6), 20, key, 0, at, others[k]));
+      key++;
+      at = at + 10.0;
+    end
+    void'(ep.add(470, 470, 90, key, 0, at, new_label()));
+  endfunction
+
+  function automatic string cycle_list(int cycles[$]);
+    string text;
+    text = "";
+    foreach (cycles[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", cycles[i])};
+    return text;
+  endfunction
+
+  // Run each heavy-bank epoch from a core reset, so that its hits wait in lane 0 during the map
+  // clear and every later step is counted in core cycles from the release. The event cycles must not
+  // depend on the heavy bank.
+  task automatic run_heavy_banks(tb_epoch heavy[$]);
+    int offsets[4][$];
+    int shift;
+    int engine;
+    int first;
+    int count;
+    real release_edge;
+    for (int n = 0; n < heavy.size(); n++) begin
+      engine = n / 4;
+      shift = n % 4;
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      launch_epoch(heavy[n]);
+      wait_until(heavy[n].base_ns + heavy[n].marks[0].length_ns + 20.0);
+      set_flush_cycles(64);
+      settle();
+      release_edge = period_ns * ($ceil((last_core_reset_end_ns / period_ns) - 0.5) + 0.5);
+      offsets[shift].delete();
+      for (int i = heavy[n].received_at_launch; i < received.size(); i++)
+        if (received_ns[i] > release_edge) offsets[shift].push_back(int'((received_ns[i] - release_edge) / period_ns));
+      if (offsets[shift].size() != num_engines + 1)
+        fail($sformatf("engine %0d, shift %0d: %0d events after the release, expected %0d", engine, shift, offsets[shift].size(), num_engines + 1));
+      if (shift < 3) continue;
+      count = offsets[0].size();
+      first = count > 0 ? offsets[0][0] : -1;
+      for (int b = 1; b < 4; b++) begin
+        bit same;
+        same = offsets[b].size() == count;
+        if (same) foreach (offsets[b][i]) same = same && offsets[b][i] == offsets[0][i];
+        if (!same)
+          fail($sformatf("engine %0d: events at cycles %s with shift 0, at %s with shift %0d", engine, cycle_list(offsets[0]), cycle_list(offsets[b]), b));
+      end
+      note($sformatf("engine %0d: %0d events from cycle %0d after the release, the same for every heavy bank", engine, count, first));
+    end
+  endtask
+
   task automatic test_tiles();
     tb_epoch short_revisit;
     tb_epoch long_revisit;
@@ -1737,6 +1827,8 @@ module tb_wuppertal_tee;
     tb_epoch waiting;
     tb_epoch overflow;
     tb_epoch after_reset;
+    tb_epoch heavy[$];
+    int plain;
     tb_track t;
     longint key;
     real at;
@@ -1845,17 +1937,33 @@ module tb_wuppertal_tee;
     end
     epochs.push_back(after_reset);
 
+    // a track's clears in each bank in turn, with the track in each engine
+    plain = epochs.size();
+    key = 64'h0600_0000;
+    for (int engine = 0; engine < num_engines; engine++) begin
+      for (int shift = 0; shift < 4; shift++) begin
+        tb_epoch ep;
+        ep = new($sformatf("heavy bank, engine %0d, shift %0d", engine, shift));
+        ep.mark(MARK_CORE_RESET, 0.0, real'(CORE_RESET_CYCLES) * period_ns);
+        add_heavy_bank(ep, engine, shift, key);
+        key = key + 64'h1000;
+        epochs.push_back(ep);
+        heavy.push_back(ep);
+      end
+    end
+
     fill_lut_random();
     run_model();
     load_lut(1'b0);
-    foreach (epochs[e]) begin
+    for (int e = 0; e < plain; e++) begin
       launch_epoch(epochs[e]);
-      if (e == epochs.size() - 1) begin
+      if (e == plain - 1) begin
         wait_until(epochs[e].base_ns + epochs[e].marks[0].at_ns + epochs[e].marks[0].length_ns + 10.0);
         set_flush_cycles(512);
       end
-      if (e < epochs.size() - 1) settle();
+      settle();
     end
+    run_heavy_banks(heavy);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2436,8 +2544,25 @@ module tb_wuppertal_tee;
     axi_unlock();
   endtask
 
+  // one table read from a falling aclk edge, in aclk cycles to its response
+  task automatic table_read_cycles(int word, output int cycles, output bit [31:0] value);
+    int response;
+    real start;
+    @(negedge aclk);
+    start = $realtime;
+    axi_read(LUT_BASE + 16'(word * 4), value, response);
+    if (response != RESP_OKAY) fail($sformatf("table read of word %0d: response %0d", word, response));
+    cycles = int'(($realtime - start) / (2.0 * period_ns));
+  endtask
+
   task automatic test_control();
     tb_epoch busy;
+    tb_epoch contended;
+    tee_hit far_hits[$];
+    int idle_cycles;
+    int cycles;
+    int allowed;
+    int longest;
     tb_epoch flushed;
     tb_epoch thresholds;
     tb_rate_source source;
@@ -2532,6 +2657,27 @@ module tb_wuppertal_tee;
     source.fill(busy, 0.0, phases, duty);
     epochs.push_back(busy);
 
+    // Every engine closes at one far hit and asks for the table at once, while a table read comes in
+    // one core cycle later each round. The far hit's partner on lane 1 lets it leave the merge at once.
+    contended = new("table reads against lookups");
+    key = 64'h0080_0000;
+    at = 0.0;
+    t = one_pixel(470, 20, 80);
+    at = add_track(contended, t, key, 0, at, 10.0);
+    for (int round = 0; round < LOOKUP_ROUNDS; round++) begin
+      for (int k = 0; k < num_engines - 1; k++) begin
+        grid_spot(k + 20 * (round % 2), column, row);
+        t = one_pixel(column, row, 40 + 7 * k);
+        at = add_track(contended, t, key + 2 + k, k % 2, at, 10.0);
+      end
+      key = key + 64'h200;
+      at = at + 400.0;
+      far_hits.push_back(contended.add(470, 20 + 12 * (round % 40), 80, key, 0, at, new_label()));
+      void'(contended.add(470, 20 + 12 * (round % 40), 30, key + 1, 1, at, label_count));
+      at = at + 1200.0;
+    end
+    epochs.push_back(contended);
+
     // FLUSH closes the open tracks, so that later hits inside their window start new tracks
     flushed = new("flush command");
     key = 64'h0100_0000;
@@ -2594,6 +2740,31 @@ module tb_wuppertal_tee;
       load_lut_word(word);
       check_lut(word, word, "table rewrite in traffic");
     end
+    settle();
+
+    // A table read waits at most one grant for each engine, so under any lookups it takes at most
+    // NUM_ENGINES core cycles, rounded up to whole aclk cycles, longer than in an idle block.
+    table_read_cycles(5, idle_cycles, value);
+    for (int k = 0; k < 3; k++) begin
+      table_read_cycles(5, cycles, value);
+      if (cycles != idle_cycles) fail($sformatf("idle table reads took %0d and %0d aclk cycles", idle_cycles, cycles));
+    end
+    allowed = (num_engines + 1) / 2;
+    launch_epoch(contended);
+    longest = 0;
+    foreach (far_hits[round]) begin
+      real pin;
+      foreach (contended.hits[i]) if (contended.hits[i] == far_hits[round]) pin = contended.pins[i];
+      wait_until(pin + 40.0 + period_ns * real'(round));
+      word = 2 * (round % 1024) + 1;
+      table_read_cycles(word, cycles, value);
+      if (value !== lut_word[word]) fail($sformatf("table read %0d against lookups: 0x%08h, expected 0x%08h", round, value, lut_word[word]));
+      if (cycles - idle_cycles > allowed)
+        fail($sformatf("table read %0d against lookups took %0d aclk cycles, %0d more than idle, at most %0d allowed", round, cycles, cycles - idle_cycles, allowed));
+      if (cycles - idle_cycles > longest) longest = cycles - idle_cycles;
+    end
+    note($sformatf("table reads against lookups: at most %0d aclk cycles over the idle %0d, %0d allowed", longest, idle_cycles, allowed));
+    if (longest < allowed - 1) fail($sformatf("table reads against lookups waited at most %0d aclk cycles: the rounds missed the lookups", longest));
     settle();
 
     // Hold off the idle flush, so that only the command can close the tracks in time.
