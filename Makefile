@@ -46,7 +46,8 @@ GDS_MERGE = klayout -zz -r
 
 VIEWS := $(BUILD)/views
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/corners.tcl
-HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
+CORNER_SPEFS := $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef
+HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(CORNER_SPEFS) \
   $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
@@ -151,14 +152,18 @@ $(VIEWS)/$(TOP).spef: $(call stamp,views_parasitics,$(BUILD)/final.odb flow/extr
 	mkdir -p $(VIEWS)
 	EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_SPEF=$(abspath $@) $(OPEN_LAYOUT) -log $(LOGS)/views_parasitics.log flow/extract.tcl
 
-$(VIEWS)/$(TOP)_%.lib: $(call stamp,views_liberty_%,$(VIEWS)/$(TOP).spef flow/views.tcl constraints/func.sdc)
+# The extraction writes a copy for each corner with sign-off's capacitance unit
+$(CORNER_SPEFS): $(VIEWS)/$(TOP).spef
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(VIEWS)/$(TOP)_%.lib: $(call stamp,views_liberty_%,$(VIEWS)/$(TOP)_%.spef flow/views.tcl constraints/func.sdc)
 	VIEW=liberty CORNER=$* $(LAYOUT) -log $(LOGS)/views_liberty_$*.log flow/views.tcl
 
 $(VIEWS)/$(TOP)_%.sdc: $(call stamp,views_constraints_%,$(BUILD)/final.odb flow/views.tcl constraints/%.sdc)
 	VIEW=constraints MODE=$* $(LAYOUT) -log $(LOGS)/views_constraints_$*.log flow/views.tcl
 
 # Clock report
-clock_report: $(VIEWS)/$(TOP).spef flow/clock_report.tcl
+clock_report: $(CORNER_SPEFS) flow/clock_report.tcl
 	STAGE=final $(OPEN_LAYOUT) -log $(LOGS)/clock_report.log flow/clock_report.tcl
 
 # Routed picture
@@ -231,6 +236,6 @@ include tools/equiv.mk
 signoff:
 	$(MAKE) -k all; built=$$?; \
 	  signoff run signoff/wuppertal_tee.toml; judged=$$?; \
-	  $(MAKE) -k own_checks FINAL_STAGE=final FINAL_SPEF=$(abspath $(VIEWS))/$(TOP).spef; own=$$?; \
+	  $(MAKE) -k own_checks FINAL_STAGE=final FINAL_SPEF=$(abspath $(VIEWS))/$(TOP)_slow.spef; own=$$?; \
 	  echo "make signoff: flow $$built, sign-off $$judged, own checks $$own"; \
 	  [ $$built -eq 0 ] && [ $$judged -eq 0 ] && [ $$own -eq 0 ]

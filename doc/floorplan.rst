@@ -159,7 +159,20 @@ group, and each gate is placed at the centre of its group. The tree builder
 then sees the gates' clock pins as sinks like any flop.
 
 The latency budget at the slow corner is 1.6 ns for the trunk, 0.3 ns for the
-gate and 1.0 ns for the local tree, within the 3.0 ns allowed. The aclk trunk
+gate and 1.0 ns for the local tree, within the 3.0 ns allowed.
+
+The clock tree stage balances the gates and taps on estimated wires, and the
+routed trunk reaches the gates up to 0.6 ns later than that estimate, unevenly.
+The routed repair therefore trims the clock once more on the extracted wires at
+the slow corner, with the capacitance scaled as sign-off scales it. Each gate
+can lose the pads ahead of it, so the latest gate output that no pad removal can
+bring down sets the aim. Later gates lose pads down to the aim, and gates more
+than 0.08 ns ahead of it get pads, so the outputs end within about 0.13 ns. A tap
+whose sinks come later than the gated sinks, or a root whose latest sink comes
+after 2.95 ns (2.65 ns for aclk), loses pads too. Padding every gate up to the
+latest output instead had cost 0.3 ns of insertion delay. On run r07 this gave
+2.94 ns of core_clk insertion, 0.39 ns of skew and 0.124 ns between the gate
+outputs. The aclk trunk
 follows the core trunk to the control unit in the northeast, so that core_clk to
 aclk paths keep their skew within 0.6 ns. The rx clocks get local trees at their
 lanes, within 2.7 ns.

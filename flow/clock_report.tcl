@@ -71,8 +71,10 @@ if {$spef_file eq "placement"} {
   estimate_parasitics -placement
   say "Clock report of $def_file with estimated wires"
 } else {
-  read_spef -corner slow $spef_file
-  read_spef -corner fast $spef_file
+  # Each corner reads its own copy of the extraction, with sign-off's capacitance unit
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef_file]_$corner.spef
+  }
   say "Clock report of $def_file with $spef_file"
 }
 

@@ -30,9 +30,10 @@ proc load_corner_stage {stage} {
 
 # Extract the routed wires as sign-off does
 # The extraction runs in OpenROAD on a DEF of the layout at hand and reaches the timer
-# through a SPEF file. The layout tool's own extraction read the routed setup slack 1.05 ns
-# better than sign-off on one layout, and sign-off's SPEF read in its timer gave sign-off's
-# figure exactly.
+# through SPEF files, one for each corner with sign-off's capacitance unit. The layout
+# tool's own extraction read the routed setup slack 1.05 ns better than sign-off on one
+# layout; one SPEF with the unscaled unit read it 0.41 ns better on run r06, whose
+# sign-off SPEF, read in the flow's timer, gave sign-off's -0.395 ns.
 proc extract_routed {name} {
   global build_dir flow_dir
   set def $build_dir/$name.extract.def
@@ -41,5 +42,48 @@ proc extract_routed {name} {
   exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(EXTRACTOR) $flow_dir/extract.tcl \
     >@ stdout 2>@ stderr
   file delete $def
-  read_spef $spef
+  foreach {corner scale} $::wire_cap_scale {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
+# Clock tree walks
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Returns the register and macro clock pins below a clock net, through buffers and gates.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq $::clock_gate_cell} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock] || [is_flop $master] || [string match sg13g2_dl* $master]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / max(1, [llength $pins])}
 }

@@ -8,49 +8,9 @@ load_corner_stage trunk
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# Returns the register and macro clock pins below a clock net, through buffers and gates.
-proc clock_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq $::clock_gate_cell} {
-        set next [output_net $inst]
-        if {$next ne "NULL"} {
-          lappend nets $next
-        }
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock] || [is_flop $master] || [string match sg13g2_dl* $master]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  expr {$sum / max(1, [llength $pins])}
 }
 
 # Collect the nets below the trunk

@@ -38,6 +38,174 @@ proc cell_state {} {
   return $state
 }
 
+# Returns the pads on the clock path ahead of a root, nearest first
+# The walk goes back from the root's input through pads and the gate's leaf buffer, and
+# stops at the first trunk buffer.
+proc pads_ahead {root pin} {
+  set pads {}
+  set net [[$root findITerm $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set name [$driver getName]
+    if {[string match clock_*pad* $name] && [[$driver getMaster] getName] eq $::pad_cell} {
+      lappend pads $driver
+    } elseif {![string match clock_gate_leaf_* $name]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $pads
+}
+
+# Takes a pad out of a clock path and returns the name of the net that now drives its loads
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $inst setDoNotTouch $held
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+proc add_pad_ahead {root pin} {
+  global block eco_pads
+  lassign [$root getLocation] x y
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set name clock_eco_pad_[incr eco_pads]
+  insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins [$root getName]/$pin] \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name ${name}_net
+  return ${name}_net
+}
+
+# Even out the regional gate outputs and pull late taps in
+# The tree stage trimmed on estimated wires, and the extracted trunk reaches the gates up to
+# 0.6 ns later and unevenly. Each gate's pads are weighed here: the latest gate output that
+# no pad removal can bring down sets the aim, later gates lose pads down to it, and gates
+# more than the window ahead of it get pads. Padding every gate up to the latest output
+# instead cost run r06 0.3 ns of insertion delay. A pad that the tree stage put behind a
+# padded gate moves ahead of it, so that its sinks keep their arrival, and one behind a gate
+# whose sinks come after the insertion aim goes. A core_clk tap whose sinks come later than
+# the gated sinks or the aim loses pads ahead of it, and the aclk tap loses pads down to its
+# own aim.
+proc trim_clock_roots {round} {
+  global block regional_gate_pattern clock_gate_cell eco_pad_delay eco_gate_window eco_insertion_aim
+  global eco_aclk_insertion_aim
+  global gate_spread_target gate_spread_aim
+  set touched {}
+  set gates {}
+  set taps {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match $regional_gate_pattern $name]} {
+      lappend gates $inst
+    } elseif {[regexp {^clock_tap_(\d+_\d+|aclk)$} $name]} {
+      lappend taps $inst
+    }
+  }
+  set outputs [lmap gate $gates {get_property [get_pins [$gate getName]/GCLK] arrival_max_rise}]
+  set spread [expr {[tcl::mathfunc::max {*}$outputs] - [tcl::mathfunc::min {*}$outputs]}]
+  set floors [lmap gate $gates output $outputs {expr {$output - [llength [pads_ahead $gate CLK]] * $eco_pad_delay}}]
+  set aim [tcl::mathfunc::max {*}$floors]
+  set removed 0
+  set added 0
+  set moved 0
+  if {$spread > $gate_spread_target * $gate_spread_aim} {
+    foreach gate $gates output $outputs {
+      set pads [pads_ahead $gate CLK]
+      if {$output > $aim + 0.5 * $eco_pad_delay} {
+        set count [expr {min([llength $pads], int(ceil(($output - $aim - 0.5 * $eco_pad_delay) / $eco_pad_delay)))}]
+        foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+          lappend touched [remove_pad $pad]
+          incr removed
+        }
+      } elseif {$output < $aim - $eco_gate_window} {
+        set count [expr {int(ceil(($aim - $eco_gate_window - $output) / $eco_pad_delay))}]
+        for {set pad 0} {$pad < $count} {incr pad} {
+          lappend touched [add_pad_ahead $gate CLK]
+          incr added
+          set gated [[$gate findITerm GCLK] getNet]
+          foreach iterm [$gated getITerms] {
+            set behind [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [string match clock_subtree_pad_* [$behind getName]]} {
+              lappend touched [remove_pad $behind]
+              incr moved
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  note [format "round %d: regional gate outputs spread %.3f ns, aim %.3f ns, %d pads removed, %d added, %d moved from behind" \
+    $round $spread $aim $removed $added $moved]
+
+  # Take pads from behind gates whose latest sinks come after the insertion aim
+  set behind_pads 0
+  foreach gate $gates {
+    set pins [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {![llength $pins]} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    set excess [expr {$latest - $eco_insertion_aim}]
+    if {$excess <= 0} continue
+    set count [expr {int(ceil($excess / $eco_pad_delay))}]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set behind ""
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match clock_subtree_pad_* [[$iterm getInst] getName]]} {
+          set behind [$iterm getInst]
+        }
+      }
+      if {$behind eq ""} break
+      lappend touched [remove_pad $behind]
+      incr behind_pads
+    }
+  }
+  note [format "round %d: %d pads removed behind gates with late sinks" $round $behind_pads]
+
+  # Pull in late taps
+  set gated_pins {}
+  foreach gate $gates {
+    lappend gated_pins {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
+  }
+  set gated_mean [mean_arrival $gated_pins]
+  set tap_pads 0
+  foreach tap $taps {
+    set pins [clock_sinks [output_net $tap]]
+    if {![llength $pins]} continue
+    set mean [mean_arrival $pins]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    if {[string match *aclk [$tap getName]]} {
+      set count [expr {int(ceil(($latest - $eco_aclk_insertion_aim) / $eco_pad_delay))}]
+    } else {
+      set count [expr {max(int(floor(($mean - $gated_mean) / $eco_pad_delay + 0.5)),
+                           int(ceil(($latest - $eco_insertion_aim) / $eco_pad_delay)))}]
+    }
+    set pads [pads_ahead $tap A]
+    set count [expr {min([llength $pads], $count)}]
+    foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+      lappend touched [remove_pad $pad]
+      incr tap_pads
+    }
+  }
+  note [format "round %d: gated sinks mean %.3f ns, %d pads removed ahead of taps" $round $gated_mean $tap_pads]
+  return $touched
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -46,71 +214,19 @@ foreach {layer adjustment} $route_adjustments {
 # Repair on the extracted wires
 # Each round repairs limits, setup and hold on sign-off's extraction, moves only the new
 # and resized cells, and routes again every net whose pins were touched.
+set eco_setup_options {}
+run_hook eco_repair_options
+set eco_pads 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_routed eco
   timing_summary "routed, before round $round"
   set before [cell_state]
   global_route -start_incremental
 
-  # Even out the regional gate outputs on the extracted trunk
-  # The trunk's routed wires spread the gates' clock pins by about 0.1 ns more than the
-  # placement estimate that the tree stage trimmed on, so early gates get pads here. A pad
-  # that the tree stage put behind such a gate moves ahead of it, so that its flops keep
-  # their arrival; padding ahead alone raised the insertion delay from 2.95 to 3.22 ns.
-  set moved_nets {}
-  if {$round == 1} {
-    set gates {}
-    set outputs {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
-      if {![string match $regional_gate_pattern [string map {\\ ""} [$inst getName]]]} continue
-      lappend gates $inst
-      lappend outputs [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
-    }
-    set latest [tcl::mathfunc::max {*}$outputs]
-    set trim_pads 0
-    set moved_pads 0
-    foreach gate $gates output $outputs {
-      set count [expr {int(round(($latest - $output) / $eco_pad_delay))}]
-      lassign [$gate getLocation] x y
-      for {set pad 0} {$pad < $count} {incr pad} {
-        set name clock_eco_pad_[incr trim_pads]
-        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$gate getName]/CLK] \
-          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-          -buffer_name $name -net_name ${name}_net
-        set gated [[$gate findITerm GCLK] getNet]
-        set behind ""
-        foreach iterm [$gated getITerms] {
-          if {![$iterm isOutputSignal] && [string match clock_subtree_pad_* [[$iterm getInst] getName]]} {
-            set behind [$iterm getInst]
-          }
-        }
-        if {$behind eq ""} continue
-        set output [[$behind findITerm X] getNet]
-        set loads {}
-        foreach iterm [$output getITerms] {
-          if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-          }
-        }
-        # The tree stage froze its clock cells, so these few are released for the move.
-        $behind setDoNotTouch 0
-        foreach iterm $loads {
-          [$iterm getInst] setDoNotTouch 0
-          $iterm disconnect
-          $iterm connect $gated
-        }
-        odb::dbInst_destroy $behind
-        odb::dbNet_destroy $output
-        lappend moved_nets $gated
-        incr moved_pads
-      }
-    }
-    note [format "round 1: regional gate outputs spread %.3f ns, %d trim pads, %d pads moved from behind the gates" \
-      [expr {$latest - [tcl::mathfunc::min {*}$outputs]}] $trim_pads $moved_pads]
-  }
+  # Trim the regional gates and taps on the extracted trunk
+  set moved_nets [trim_clock_roots $round]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   check_placement
@@ -132,8 +248,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       note "round $round removed $name"
     }
   }
-  foreach net $moved_nets {
-    dict set touched [$net getName] $net
+  foreach name $moved_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
   dict for {name net} $touched {
     set wire [$net getWire]

@@ -12,5 +12,33 @@ read_def $::env(EXTRACT_DEF)
 # Extract with the kit's rules at their one model, as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(EXTRACT_SPEF)
-puts "Wrote $::env(EXTRACT_SPEF)"
+set spef $::env(EXTRACT_SPEF)
+write_spef $spef
+puts "Wrote $spef"
+
+# Write a copy for each corner with the capacitance unit that sign-off gives it
+# Only the C_UNIT line of the header changes; the rest is copied as it is.
+foreach {corner scale} $wire_cap_scale {
+  set copy [file rootname $spef]_$corner.spef
+  set source [open $spef]
+  set target [open $copy w]
+  fconfigure $source -translation binary
+  fconfigure $target -translation binary
+  set replaced 0
+  while {!$replaced && [gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+      set line "*C_UNIT $scale PF"
+      set replaced 1
+    } elseif {[regexp {^\*C_UNIT} $line]} {
+      error "unexpected capacitance unit in $spef: $line"
+    }
+    puts -nonewline $target "$line\n"
+  }
+  if {!$replaced} {
+    error "$spef has no C_UNIT line"
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  puts "Wrote $copy with a capacitance unit of $scale pF"
+}

@@ -100,6 +100,11 @@ set pin_places {
 # Routing
 # The extraction rules are the kit's own, which sign-off reads too.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Sign-off extracts the one model of these rules and scales its capacitance at the corners:
+# its SPEF files carry a C_UNIT of 1.12 pF at the slow corner and 0.88 pF at the fast one
+# (read from its parasitics of run r06). The flow times each corner the same way, from
+# copies of one extraction with that unit.
+set wire_cap_scale {slow 1.12 fast 0.88}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set highest_signal_layer Metal5
@@ -199,8 +204,9 @@ set route_repair_rounds 1
 
 # Routed repair
 # Limits are repaired with a margin, since each round's own routing adds some load.
-# A second round mends the few endpoints that the first round's routing leaves.
-set eco_rounds 2
+# The first round also trims the clock, and its routing left up to 0.8 ns to mend on run
+# r07, so two more rounds follow.
+set eco_rounds 3
 # A margin of half the slew limit also strengthens weak drivers of long wires, which set
 # the worst routed paths.
 set eco_slew_margin 50
@@ -209,8 +215,14 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 # Each antenna repair routes again and can leave a few new ones.
 set antenna_passes 3
-# Delay of one trim pad ahead of a regional gate on extracted wires (ns).
-set eco_pad_delay 0.1
+# Delay of one trim pad ahead of a clock root on extracted wires at the slow corner (ns).
+set eco_pad_delay 0.11
+# The gate outputs are trimmed into this window below the aim, which leaves room under the
+# 0.2 ns limit for the pads' own spread.
+set eco_gate_window 0.08
+# A clock root whose latest sink comes after this loses pads (ns, limits 3.0 and 2.7).
+set eco_insertion_aim 2.95
+set eco_aclk_insertion_aim 2.65
 
 # Fill and views
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -255,8 +255,27 @@ repair_design
 detailed_placement
 check_placement
 
+# Keep every port buffer
+# Sign-off wants a buffer between each port and the logic. On run r06 the repair after
+# the clock tree took out the buffer of scan_in[4], whose net then ran straight into a
+# flop, so each buffer whose input or output is a port's net is held from here on.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "Held $held port buffers"
+
 set report [open $build_dir/reports/stitch.txt w]
 puts $report "chains $scan_chains, flops $total, lockup latches $latches"
+puts $report "port buffers held $held"
 foreach chain $ordered {
   puts $report "chain length [llength $chain]"
 }

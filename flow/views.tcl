@@ -6,7 +6,6 @@ source [file dirname [info script]]/common.tcl
 set view $::env(VIEW)
 set views_dir $build_dir/views
 file mkdir $views_dir
-set spef_file $views_dir/$top.spef
 
 switch $view {
   abstract {
@@ -58,7 +57,8 @@ switch $view {
     close $stream
     set ::clock_tree_built 1
     read_sdc $model_sdc
-    read_spef $spef_file
+    # The corner's own copy of the extraction, with sign-off's capacitance unit
+    read_spef $views_dir/${top}_$corner.spef
     write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
   }
   default {

@@ -37,4 +37,10 @@ if [ -f "$stamp" ]; then
 else
   echo "$step $(date +%s%N)" > "$output"
 fi
+# The extraction also writes a copy for each corner
+if [ "$step" = views_parasitics ]; then
+  for corner in slow fast; do
+    { cat "$output"; echo "$corner"; } > "$views/${top}_$corner.spef"
+  done
+fi
 echo "$step" >> "$BUILD_DIR/steps_run.txt"
