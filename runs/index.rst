@@ -8,20 +8,22 @@ figures use ideal clocks and estimated wires. Cells are counted at placement;
 cell area is at placement for flow rows and after routing for sign-off rows. The record of each run that
 decided something is linked in the first column.
 
-====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
-Run                                    Engines Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells       Cell area
-====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
-:doc:`r01_trial_synthesis` first       8       placement  -0.246    -7.945    -0.604    0        n/a   126,778     2.01 mm2
-:doc:`r01_trial_synthesis` gated, 8    8       placement  +0.119    0         -0.667    0        n/a   94,013      1.81 mm2
-:doc:`r01_trial_synthesis` gated, 9    9       placement  +0.036    0         -0.578    0        n/a   107,851     2.04 mm2
-:doc:`r02_nine_engines`                9       placement  -0.068    -0.068    -0.602    0        n/a   106,457     2.02 mm2
-:doc:`r03_first_signoff` flow          9       routed     -1.72     -802      +0.046    0        0     113,442     2.07 mm2
-:doc:`r03_first_signoff` sign-off      9       routed     -2.66     -1465     -0.034    0        n/a   113,442     2.07 mm2
-:doc:`r04_second_signoff` flow         9       routed     -1.32     -591      +0.100    0        0     113,442     2.07 mm2
-:doc:`r04_second_signoff` sign-off     9       routed     -2.37     -1274     -0.0004   0        0     113,442     2.25 mm2
-:doc:`r06_frozen_rtl_signoff` flow      9       routed     +0.018    0         +0.125    0        0     110,598     2.09 mm2
-:doc:`r06_frozen_rtl_signoff` sign-off  9       routed     -0.394    -11.66    +0.103    0        0     110,598     2.32 mm2
-====================================== ======= ========== ========= ========= ========= ======== ===== =========== ==========
+==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
+Run                                                  Engines Stage     WNS (ns)  TNS (ns) Hold (ns) Overflow DRC Cells   Cell area
+==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
+:doc:`r01_trial_synthesis` first                     8       placement -0.246    -7.945   -0.604    0        n/a 126,778 2.01 mm2
+:doc:`r01_trial_synthesis` gated, 8                  8       placement +0.119    0        -0.667    0        n/a 94,013  1.81 mm2
+:doc:`r01_trial_synthesis` gated, 9                  9       placement +0.036    0        -0.578    0        n/a 107,851 2.04 mm2
+:doc:`r02_nine_engines`                              9       placement -0.068    -0.068   -0.602    0        n/a 106,457 2.02 mm2
+:doc:`r03_first_signoff` flow                        9       routed    -1.72     -802     +0.046    0        0   113,442 2.07 mm2
+:doc:`r03_first_signoff` sign-off                    9       routed    -2.66     -1465    -0.034    0        n/a 113,442 2.07 mm2
+:doc:`r04_second_signoff` flow                       9       routed    -1.32     -591     +0.100    0        0   113,442 2.07 mm2
+:doc:`r04_second_signoff` sign-off                   9       routed    -2.37     -1274    -0.0004   0        0   113,442 2.25 mm2
+:doc:`r06_frozen_rtl_signoff` flow                   9       routed    +0.018    0        +0.125    0        0   110,598 2.09 mm2
+:doc:`r06_frozen_rtl_signoff` sign-off               9       routed    -0.394    -11.66   +0.103    0        0   110,598 2.32 mm2
+:doc:`r07_corner_extraction_and_clock_trim` flow     9       routed    +0.062    0        +0.126    0        0   110,598 n/a
+:doc:`r07_corner_extraction_and_clock_trim` sign-off 9       routed    +0.063    0        +0.121    0        0   110,598 2.32 mm2
+==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 ``signoff.csv`` holds the main figures of the routed design as the sign-off
 command recorded them with ``--record``, so that later runs are compared with
