@@ -87,6 +87,52 @@ gated regions drew almost nothing. The taps carry the ungated units' 911 local
 gates, split into 1,741 copies, and 790 free flops, so splitting the gates back
 or using smaller tree buffers would leave the block well above 15%.
 
-Not checked in this run: the whole sign-off was not repeated after the two
-stale rows were removed, so no run has printed the verdict with the new pending
-list.
+A second whole run on the same layout, without ``--record`` and with the two
+stale rows removed, printed SIGNOFF PASS with 30 checks passed (frozen, rebuilt,
+levels and faults not applicable), the record check included.
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 22 s
+  PASS  placement    3 of 3 items passed, 59 s
+  PASS  structure    7 of 7 items passed, 82 s
+  PASS  grid         7 of 7 items passed, 150 s
+  PASS  antenna      1 of 1 items passed, 159 s
+  PASS  crossings    6 of 6 items passed, 230 s
+  PASS  equiv        6 of 6 items passed, 302 s
+  PASS  parasitics   3 of 3 items passed, 730 s
+  PASS  electrical   19 of 19 items passed, 731 s
+  PASS  corners      12 of 12 items passed, 736 s
+  PASS  slack        36 of 36 items passed, 737 s
+  PASS  macros       15 of 15 items passed, 1190 s
+  PASS  bench        17 of 17 items passed, 1269 s
+  PASS  exceptions   3 of 3 items passed, 1303 s
+  PASS  clocks       28 of 28 items passed, 1303 s
+  PASS  constrained  19 of 19 items passed, 1303 s
+  PASS  sdc          23 of 23 items passed, 1303 s
+  PASS  power        6 of 6 items passed, 1459 s
+  PASS  lvs          12 of 12 items passed, 1744 s
+  PASS  coverage     3 of 3 items passed, 1765 s
+  PASS  routing      6 of 6 items passed, 1869 s
+  PASS  ir           2 of 2 items passed, 1894 s
+  PASS  gatesim      22 of 22 items passed, 1895 s
+  PASS  drc          3 of 3 items passed, 1913 s
+  PASS  mutants      2 of 2 items passed, 2041 s
+  PASS  rtl          7 of 7 items passed, 2084 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS wuppertal_tee: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A trial that is not landed swapped the 743 buffers of the ungated tap trees one
+size down (``buf_16`` to ``buf_8``, ``buf_8`` to ``buf_4``) right after the tree
+was built, and ran the flow from the tree on. The routed repair ended at
++0.054 ns setup and +0.096 ns hold, and idle power fell to 29.0% (17.9 of 61.7
+mW, clock network 13.8 mW at idle). It stays far above 15% and would need a new
+sign-off run, so the signed-off
+layout was kept.
