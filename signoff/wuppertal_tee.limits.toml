@@ -73,3 +73,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_ingest_mhits_per_s"
 min = 126.0
+
+# Outline fixed at RTL freeze: 62% utilization of the frozen design's cells and macros, 1.25:1, within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6346000.0
