@@ -86,3 +86,26 @@ S5  medium   An asynchronous core reset changed the lookup    The registers that
              could damage stored words.                       short pulse, because its enable goes through the
                                                               gate's latch. The table survives a core reset.
 === ======== ================================================ ================================================ =====================================
+
+Ingest gates
+------------
+
+The ingest gates (see :doc:`specification`, Clocks) change the clock
+architecture after the RTL freeze, so the changed clocking text was reviewed
+alone against the requirements in the same way. The report ended during a
+fourth finding of low severity, whose case was not received.
+
+=== ======== ================================================ ================================================ =====================================
+ID  Severity Failing case                                     Fix                                              Covered by
+=== ======== ================================================ ================================================ =====================================
+G1  medium   After a wake the control registers first act on  The control registers hold their completion     ``control``: register and table
+             an ``aclk`` edge instead of between two, so a    until the slave withdraws its request, and the   accesses that start on each core
+             completion held for one core cycle would be      specification says so.                           phase after closures of odd and even
+             missed by the slave.                                                                              length
+G2  medium   A lane held in receive reset kept the ingest     The closed-lane term holds only until the read   ``idle``: one lane held in receive
+             gates open for good, so idle power stayed at its side has cleared its pointers and snapshots.     reset while the other idles, with the
+             old level.                                                                                        gates seen closed
+G3  medium   A register behind a local gate whose enable is   Every clock gate, regional and local, takes      The scan shift simulation through all
+             a write decode would not shift, since only the   ``scan_en`` on its test enable.                  16 chains on the routed netlist
+             regional gates were said to open in shift.
+=== ======== ================================================ ================================================ =====================================

@@ -327,11 +327,15 @@ to the core; data crosses only as Gray-coded pointers and counters through
 two-flop synchronizers.
 
 The core trunk runs from the southwest port to a root in the dispatcher
-channel and then to twelve regional clock gates (at ``NUM_ENGINES`` = 8): one
-for each engine, one for each tile-map bank pair, one for the lookup table and
-one for the output. Each gate's enable comes from a flop beside it on the
-ungated clock, loaded one cycle ahead. Registers with a load enable are behind
-local gates that synthesis inserts.
+channel and then to eighteen regional clock gates (at ``NUM_ENGINES`` = 9).
+Thirteen of them serve the units that work on tracks: one for each engine, one
+for each tile-map bank pair, one for the lookup table and one for the output.
+Five more, the ingest gates, serve the units that run whenever a hit or a
+control access is in the block: one for the read side of each lane FIFO, one
+for the merge, one for the dispatcher and one for the control registers. Each
+gate's enable comes from a flop beside it on the ungated clock, loaded one cycle
+ahead. Registers with a load enable are behind local gates that synthesis
+inserts.
 
 ======================= ======================================================
 Regional gate           Enabled when
@@ -342,7 +346,68 @@ tile-map banks 0 and 1  a hit is in S0 to S4, a clear is pending, or the map
 lookup table            a lookup or a control access to the table is pending
 output                  an output register, the packer or the output FIFO
                         holds an event
+ingest gates (five)     the block is busy (below)
 ======================= ======================================================
+
+Only these stay on the ungated core clock: the synchronizers of the lanes'
+pointers and drop counts, the lanes' open handshake flops, the reset
+synchronizers, the enable flops of all regional gates and the wake logic that
+computes the busy term. The control port's slave stays on the ungated ``aclk``.
+
+The five ingest gates share one busy term, and each loads it into its own
+enable flop, so that they open and close on the same edges. The block is busy
+when any of the following holds:
+
+* a lane's synchronized write pointer differs from its read pointer, a word of
+  the lane is being read or held in its prefetch registers, its synchronized
+  drop count differs from the registered count, or the lane has been closed by
+  its receive reset and its read side has not yet cleared its pointers and
+  snapshots;
+* the merge is counting the age of a visible head, or it took a hit in the
+  last cycle;
+* the dispatcher holds a hit in S0 to S4, a port-B write is in its forwarding
+  history, a clear is due or chosen, the map clear after reset is running, an
+  engine is open or closing, a close pulse or an engine count is not zero, or a
+  flush (command or idle flush) is pending;
+* an engine is not idle or holds an event, or the packer holds an event;
+* the control port's slave presents a request, the control registers are in an
+  access, a lookup-table access is pending, or a flush command is being passed
+  on.
+
+Every term is decided from register outputs. While none holds, a cycle of the
+units behind the ingest gates would leave their state unchanged, so the cycles
+that the closed gates withhold change nothing. With no hits, the gates close two cycles after the
+last condition ends. Every enable flop resets to 1, so the gates are open
+during a core reset and through the map clear that follows it.
+
+Wake-up
+  A hit that reaches an idle lane is written on its receive clock and its write
+  pointer reaches the core through a two-flop synchronizer, as before. The
+  enable flops load the busy term on the next core edge, and the lane issues
+  its first read one core cycle later than with an ungated clock. The first hit
+  after an idle period therefore reaches S0 one core cycle later. Because every
+  ingest gate opens on the same edge, hits that arrive on both lanes together
+  are merged as usual. A control-port request wakes the gates in the same way,
+  and an access that starts while they are closed takes one core cycle longer,
+  which is at most one ``aclk`` cycle at the port. This holds on either phase of
+  ``aclk``, because the control registers hold their completion until the
+  slave withdraws its request.
+
+Bounds
+  The ingest gates are open on every edge on which a hit is in S0 to S4, so
+  the five cycles from pop to engine and the throughput are unchanged. A
+  delayed head only waits longer in the merge, so the merged order and the
+  ``MERGE_HOLD`` argument stand. The write-pointer snapshots hold while the
+  lane's gate is closed, when the lane holds no word, so a head that they mark
+  as old has been visible for at least ``MERGE_HOLD`` cycles, as before.
+
+Test
+  ``scan_en`` opens every clock gate, regional and local, through its test
+  enable, so that every chain shifts whatever the enables hold.
+
+The arrival target of 0.2 ns applies to the outputs of the thirteen gates that
+serve the track units. The ingest gates sit on the same trunk, and their
+arrivals are reported beside them.
 
 Resets
 ------
