@@ -56,7 +56,8 @@ module tee_axi
   input  logic        lut_grant,
   input  logic        lut_rsp_valid,
   input  logic [31:0] lut_rdata,
-  output logic        lut_active
+  output logic        lut_active,
+  output logic        busy
 );
 
   logic        core_up;
@@ -160,5 +161,8 @@ module tee_axi
     .lut_rdata     (lut_rdata),
     .lut_active    (lut_active)
   );
+
+  // activity for the ingest gates
+  assign busy = request | core_busy | lut_req | lut_active | flush_cmd;
 
 endmodule

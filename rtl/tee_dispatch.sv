@@ -26,6 +26,7 @@ module tee_dispatch
   output logic [3:0]             open_count,
   output logic [3:0]             closing_count,
   output logic                   map_clearing,
+  output logic                   busy,
   output logic [3:0]             map_rd_en,
   output logic [3:0][8:0]        map_rd_addr,
   input  logic [3:0][31:0]       map_rd_data,
@@ -669,7 +670,12 @@ module tee_dispatch
   // against it needs no address arithmetic.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      candidate_tile[b] = claim_tile[candidate_engine[b]][candidate_claim[b]];
+      candidate_tile[b] = '0;
+      for (int i = 0; i < N; i++) begin
+        if (candidate_engine[b] == ENGINE_W'(i)) begin
+          candidate_tile[b] = claim_tile[i][candidate_claim[b]];
+        end
+      end
       candidate_row_below[b] = candidate_tile[b][11:7] - 5'd1;
       candidate_row_above[b] = candidate_tile[b][11:7] + 5'd1;
       candidate_col_below[b] = candidate_tile[b][5:2] - 4'd1;
@@ -682,7 +688,12 @@ module tee_dispatch
       logic s1_meets;
       logic skid_meets;
       logic incoming_meets;
-      candidate_live[b] = candidate_valid[b] && pending_view[candidate_engine[b]][candidate_claim[b]];
+      candidate_live[b] = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        if (candidate_valid[b] && candidate_engine[b] == ENGINE_W'(i)) begin
+          candidate_live[b] = pending_view[i][candidate_claim[b]];
+        end
+      end
       clear_word[b] = {candidate_tile[b][11:7], candidate_tile[b][5:2]};
       clear_half[b] = candidate_tile[b][1];
       s1_meets = s1_valid && s1.addr[b] == clear_word[b];
@@ -1283,6 +1294,20 @@ module tee_dispatch
     map_clock_en[0] = clearing || hits_in_flight || writes_in_flight || pair_due[0];
     map_clock_en[1] = clearing || hits_in_flight || writes_in_flight || pair_due[1];
     engine_clock_en = engine_open | engine_closing | (s3_valid ? first_free : '0);
+  end
+
+  // activity for the ingest gates
+  // Every register that would still change in an idle cycle is listed, so that a
+  // closed gate withholds only cycles that change nothing.
+  always_comb begin
+    busy = clearing || skid_valid || s1_valid || s2_valid || s3_valid || s3_waited || disp_valid;
+    busy = busy || s2_at != AT_DOUT || s3_from != FROM_CAPTURE;
+    busy = busy || read_blocked != '0 || candidate_valid != '0 || match_now != '0 || expire_now != '0;
+    busy = busy || order_update != '0 || issued_valid != '0 || claim_set != '0 || cancel_valid;
+    busy = busy || status_active || flush_pending || idle_fire;
+    for (int b = 0; b < 4; b++) begin
+      busy = busy || write_now[b].valid || write_last[b].valid || write_prev[b].valid;
+    end
   end
 
   // ---------------------------------------------------------------------

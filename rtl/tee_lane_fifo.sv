@@ -7,6 +7,7 @@ module tee_lane_fifo
   input  logic             hit_valid,
   input  logic [HIT_W-1:0] hit_data,
   input  logic             core_clk,
+  input  logic             core_gclk,
   input  logic             core_rst_n,
   input  logic             scan_mode,
   output logic             head_valid,
@@ -15,6 +16,7 @@ module tee_lane_fifo
   output logic             head_old,
   input  logic [7:0]       merge_hold,
   output logic             idle,
+  output logic             busy,
   output logic [15:0]      drops
 );
 
@@ -147,7 +149,7 @@ module tee_lane_fifo
     .a_din  (hit_data_q[63:32]),
     .a_bm   ('1),
     .a_dout (),
-    .b_clk  (core_clk),
+    .b_clk  (core_gclk),
     .b_men  (read_issue),
     .b_wen  (1'b0),
     .b_ren  (read_issue),
@@ -166,7 +168,7 @@ module tee_lane_fifo
     .a_din  (hit_data_q[31:0]),
     .a_bm   ('1),
     .a_dout (),
-    .b_clk  (core_clk),
+    .b_clk  (core_gclk),
     .b_men  (read_issue),
     .b_wen  (1'b0),
     .b_ren  (read_issue),
@@ -221,7 +223,7 @@ module tee_lane_fifo
   assign read_issue = core_open & ~fifo_empty & (occupancy < 3'd3);
   assign read_bin_next = read_bin + 1'b1;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     if (!core_open) begin
       read_bin <= '0;
       read_gray <= '0;
@@ -254,7 +256,7 @@ module tee_lane_fifo
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_flight <= 1'b0;
       capture_valid <= 1'b0;
@@ -275,13 +277,13 @@ module tee_lane_fifo
 
   // The macro output goes straight into the capture register, because its
   // clock-to-output leaves no room for logic in the cycle.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     if (in_flight) begin
       capture_data <= read_data;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     if (shift && buffer1_valid) begin
       buffer0_data <= buffer1_data;
     end else if (append && !kept0) begin
@@ -289,7 +291,7 @@ module tee_lane_fifo
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     if (append && kept0) begin
       buffer1_data <= capture_data;
     end
@@ -316,7 +318,7 @@ module tee_lane_fifo
 
   assign snapshot_due = {1'b0, snapshot_count} + 9'd1 >= {1'b0, merge_hold};
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     if (!core_open) begin
       snapshot_count <= '0;
       snapshot_new <= '0;
@@ -363,12 +365,19 @@ module tee_lane_fifo
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drops <= '0;
     end else if (drops != drop_count) begin
       drops <= drop_count;
     end
   end
+
+  // A closed lane keeps its read side clocked only until its pointers and snapshots are cleared
+  logic read_side_cleared;
+
+  assign read_side_cleared = read_gray == '0 && snapshot_count == '0 && snapshot_new == '0 && snapshot_old == '0;
+  assign busy = ~fifo_empty | in_flight | capture_valid | buffer0_valid | buffer1_valid
+                | (~core_open & ~read_side_cleared) | (drops != drop_count);
 
 endmodule

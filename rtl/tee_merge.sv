@@ -17,7 +17,8 @@ module tee_merge
   output logic             out_valid,
   output logic [HIT_W-1:0] out_data,
   input  logic             out_ready,
-  output logic             hit_taken
+  output logic             hit_taken,
+  output logic             busy
 );
 
   logic [31:0] toa0;
@@ -128,5 +129,8 @@ module tee_merge
       hit_taken <= out_valid & out_ready;
     end
   end
+
+  // Count ages and the hit pulse as activity, since both still change the state
+  assign busy = (age0 != '0) | (age1 != '0) | hit_taken;
 
 endmodule

@@ -67,6 +67,18 @@ module wuppertal_tee
     .rst_sync_n (axi_rst_sync_n)
   );
 
+  // ingest clocks
+  logic lane0_clk;
+  logic lane1_clk;
+  logic merge_clk;
+  logic dispatch_clk;
+  logic control_clk;
+  logic lane0_busy;
+  logic lane1_busy;
+  logic merge_busy;
+  logic dispatch_busy;
+  logic control_busy;
+
   // lane FIFOs
   logic        lane0_head_valid;
   logic [63:0] lane0_head_data;
@@ -87,6 +99,7 @@ module wuppertal_tee
     .hit_valid  (rx0_hit_valid),
     .hit_data   (rx0_hit_data),
     .core_clk   (core_clk),
+    .core_gclk  (lane0_clk),
     .core_rst_n (core_rst_sync_n),
     .scan_mode  (scan_mode),
     .merge_hold (merge_hold),
@@ -95,6 +108,7 @@ module wuppertal_tee
     .head_old   (lane0_head_old),
     .pop        (lane0_pop),
     .idle       (lane0_idle),
+    .busy       (lane0_busy),
     .drops      (lane0_drops)
   );
 
@@ -104,6 +118,7 @@ module wuppertal_tee
     .hit_valid  (rx1_hit_valid),
     .hit_data   (rx1_hit_data),
     .core_clk   (core_clk),
+    .core_gclk  (lane1_clk),
     .core_rst_n (core_rst_sync_n),
     .scan_mode  (scan_mode),
     .merge_hold (merge_hold),
@@ -112,6 +127,7 @@ module wuppertal_tee
     .head_old   (lane1_head_old),
     .pop        (lane1_pop),
     .idle       (lane1_idle),
+    .busy       (lane1_busy),
     .drops      (lane1_drops)
   );
 
@@ -144,7 +160,7 @@ module wuppertal_tee
   ) u_axi (
     .aclk          (aclk),
     .aresetn_sync  (axi_rst_sync_n),
-    .core_clk      (core_clk),
+    .core_clk      (control_clk),
     .core_rst_n    (core_rst_sync_n),
     .core_reset_n  (core_rst_n),
     .scan_mode     (scan_mode),
@@ -190,7 +206,8 @@ module wuppertal_tee
     .lut_grant     (ctl_lut_grant),
     .lut_rsp_valid (ctl_lut_rsp_valid),
     .lut_rdata     (ctl_lut_rdata),
-    .lut_active    (ctl_lut_active)
+    .lut_active    (ctl_lut_active),
+    .busy          (control_busy)
   );
 
   // merge
@@ -200,7 +217,7 @@ module wuppertal_tee
   logic        merged_ready;
 
   tee_merge u_merge (
-    .clk         (core_clk),
+    .clk         (merge_clk),
     .rst_n       (core_rst_sync_n),
     .enable      (map_ready),
     .merge_hold  (merge_hold),
@@ -215,7 +232,8 @@ module wuppertal_tee
     .out_valid   (merged_valid),
     .out_data    (merged_data),
     .out_ready   (merged_ready),
-    .hit_taken   (hit_taken)
+    .hit_taken   (hit_taken),
+    .busy        (merge_busy)
   );
 
   // tile map and dispatcher
@@ -241,7 +259,7 @@ module wuppertal_tee
   tee_dispatch #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_dispatch (
-    .clk             (core_clk),
+    .clk             (dispatch_clk),
     .rst_n           (core_rst_sync_n),
     .in_valid        (merged_valid),
     .in_data         (merged_data),
@@ -263,6 +281,7 @@ module wuppertal_tee
     .open_count      (open_count),
     .closing_count   (closing_count),
     .map_clearing    (map_clearing),
+    .busy            (dispatch_busy),
     .map_rd_en       (map_rd_en),
     .map_rd_addr     (map_rd_addr),
     .map_rd_data     (map_rd_data),
@@ -455,6 +474,54 @@ module wuppertal_tee
     .out_valid (ev_valid),
     .out_data  (ev_data),
     .out_ready (ev_ready)
+  );
+
+  // ingest gates
+  // The five gates load one busy term into enable flops of their own, so that the
+  // units that pass hits and control accesses between them open on the same edge.
+  logic ingest_busy;
+
+  assign ingest_busy = lane0_busy | lane1_busy | merge_busy | dispatch_busy | control_busy
+                       | ~(&engine_idle) | (|engine_ev_valid) | packer_busy;
+
+  tee_region_gate u_lane0_gate (
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .en_next (ingest_busy),
+    .test_en (scan_en),
+    .gclk    (lane0_clk)
+  );
+
+  tee_region_gate u_lane1_gate (
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .en_next (ingest_busy),
+    .test_en (scan_en),
+    .gclk    (lane1_clk)
+  );
+
+  tee_region_gate u_merge_gate (
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .en_next (ingest_busy),
+    .test_en (scan_en),
+    .gclk    (merge_clk)
+  );
+
+  tee_region_gate u_dispatch_gate (
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .en_next (ingest_busy),
+    .test_en (scan_en),
+    .gclk    (dispatch_clk)
+  );
+
+  tee_region_gate u_control_gate (
+    .clk     (core_clk),
+    .rst_n   (core_rst_sync_n),
+    .en_next (ingest_busy),
+    .test_en (scan_en),
+    .gclk    (control_clk)
   );
 
   // scan outputs are driven once the chains are stitched
