@@ -19,22 +19,34 @@ Item                          Size                   Source
 2P 256x32 macro (2)           702.83 x 136.97 um     kit LEF
 Macros together               1,697,939 um2          kit LEF
 Cells and macros, stitched    3,798,000 um2          floorplan check, frozen RTL
-Die                           2808.96 x 2259.18 um   this page
-Core (20.16 um inset)         2768.64 x 2218.86 um   this page
+Die                           2816.16 x 2252.88 um   this page
+Core (5783 sites, 584 rows)   2775.84 x 2207.52 um   this page
 ============================= ====================== =================================
 
 The outline is fixed from the frozen RTL (see :doc:`specification`, RTL freeze).
 On a first outline with a core of 2761.44 x 2211.30 um (6,106,333 um2) the
 floorplan check measured 62.2% utilization (cells and macros over the core)
 after scan stitching, or about 3,798,000 um2 to place. At 62% the core needs
-3,798,000 / 0.62 = 6,125,806 um2, and a 1.25:1 rectangle of that area is
-2767.2 x 2213.7 um. The core is rounded up to whole sites (0.48 um) and rows
-(3.78 um) with one more row and two more sites as margin for the spread of
-repeated placements, 2768.64 x 2218.86 um (6,143,225 um2), where the same
-design fills 61.8%. The 20.16 um inset for the power ring brings the die to
-2808.96 x 2259.18 um, or 6,345,946 um2, within the 7 mm2 allowed. The places
-below are given on the planned 2800 x 2240 um outline and are scaled to the die
-by the floorplan script.
+3,798,000 / 0.62 = 6,125,806 um2.
+
+The 1.25:1 ratio holds for the die, and the core lies inside it on whole sites
+(0.48 um) and rows (3.78 um). The floorplan tool starts the rows on the row grid
+of the die, so the core is inset by six rows (22.68 um) at the top and bottom and
+by 42 sites (20.16 um) at the sides, which leaves room for the power ring. The
+smallest 1.25:1 die around 6,125,806 um2 of core is 2815.70 x 2252.56 um, whose
+core is 583.9 rows high. The core therefore takes 584 rows (2207.52 um), and the
+die is 2252.88 um high. A die 1.25 times as wide is 2816.10 um, and the nearest
+whole number of sites, 5783 (2775.84 um), makes it 2816.16 um. The die is then
+2816.16 x 2252.88 um (1.25003:1, 6,344,471 um2), within the outline's area goal
+of 6,346,000 um2 and the 7 mm2 allowed. The core is 2775.84 x 2207.52 um
+(6,127,722 um2), which the 3,798,000 um2 fill to 61.98%. With 583 rows no 1.25:1
+die has enough core, and with 585 rows the die exceeds the area goal.
+
+Runs up
+to r07 used an earlier die of 2808.96 x 2259.18 um, which took the ratio from
+the core before the inset and came to 1.243:1. The places below are given on
+the planned 2800 x 2240 um outline and are scaled to the die by the floorplan
+script.
 
 ``NUM_ENGINES`` is 9. Run :doc:`../runs/r01_trial_synthesis` gives the
 placed count for 8 and 9 engines, and 9 comes nearest the planned 105,000.

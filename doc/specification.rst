@@ -398,8 +398,8 @@ The RTL is frozen at commit ``57060ec``, the last change of ``rtl/``. A later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, which its commit message gives.
 
-The outline was fixed on the frozen RTL. The die is 2808.96 x 2259.18 um
-(6,345,946 um2), a core of 2768.64 x 2218.86 um inside a 20.16 um inset. The
-core follows from about 3,798,000 um2 of stitched cells and macros at 62%
-utilization in a 1.25:1 rectangle, rounded up to whole sites and rows.
-:doc:`floorplan` gives the derivation.
+The outline was fixed on the frozen RTL. The die is 2816.16 x 2252.88 um
+(6,344,471 um2) at 1.25:1, with a core of 5783 sites by 584 rows (2775.84 x
+2207.52 um) inset by 20.16 um at the sides and 22.68 um at the top and bottom.
+The core holds about 3,798,000 um2 of stitched cells and macros at 62%
+utilization. :doc:`floorplan` gives the derivation.

@@ -15,11 +15,11 @@ set scale_x [expr {$die_width / $plan_width}]
 set scale_y [expr {$die_height / $plan_height}]
 
 # Make the die and rows
-set core_right [expr {$die_width - $core_margin}]
-set core_top [expr {$die_height - $core_margin}]
+set core_right [expr {$die_width - $core_inset_x}]
+set core_top [expr {$die_height - $core_inset_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_right $core_top]
+  -core_area [list $core_inset_x $core_inset_y $core_right $core_top]
 
 # Make routing tracks
 # The platform's tracks miss the cell grid, so Metal1 to Metal5 take the cell pitches.
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($core_right - $core_margin) * ($core_top - $core_margin)}]
+set core_area [expr {[$core_box dx] * [$core_box dy] / double($dbu) / $dbu}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "Core area %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $core_area $cell_area $macro_area [expr {100 * $utilization}]]

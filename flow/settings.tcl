@@ -29,13 +29,17 @@ set flow_dir [file dirname [file normalize [info script]]]
 set func_sdc $::env(FUNC_SDC)
 
 # Floorplan: outline
-# The outline is fixed from the frozen design (see the floorplan document). Every place
-# below is given at the planned 2.8 x 2.24 mm and scaled with the die.
+# The outline is fixed from the frozen design (see the floorplan document). The die is
+# 1.25:1 around a core of 5783 sites by 584 rows. Every place below is given at the planned
+# 2.8 x 2.24 mm and scaled with the die.
 set plan_width 2800.0
 set plan_height 2240.0
-set die_width 2808.96
-set die_height 2259.18
-set core_margin 20.16
+set die_width 2816.16
+set die_height 2252.88
+# The rows start on the row grid of the die, so the core is inset by six rows (22.68 um)
+# at the top and bottom and by 42 sites (20.16 um) at the sides.
+set core_inset_x 20.16
+set core_inset_y 22.68
 set site CoreSite
 set target_utilization 0.62
 
