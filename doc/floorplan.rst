@@ -42,7 +42,8 @@ of 6,346,000 um2 and the 7 mm2 allowed. The core is 2775.84 x 2207.52 um
 (6,127,722 um2), which the 3,798,000 um2 fill to 61.98%. With 583 rows no 1.25:1
 die has enough core, and with 585 rows the die exceeds the area goal.
 
-Runs up
+``make check_floorplan`` holds the die to 1.25:1 within 0.001, which is about
+five sites of width, and its area to the goal of the sign-off limits. Runs up
 to r07 used an earlier die of 2808.96 x 2259.18 um, which took the ratio from
 the core before the inset and came to 1.243:1. The places below are given on
 the planned 2800 x 2240 um outline and are scaled to the die by the floorplan

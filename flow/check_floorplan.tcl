@@ -44,6 +44,42 @@ proc microns {value} {
   expr {$value / $dbu}
 }
 
+# Check the outline
+# The die area goal is read from the locked limits, where sign-off reads it too.
+set die [$block getDieArea]
+set die_width_um [microns [$die dx]]
+set die_height_um [microns [$die dy]]
+set ratio [expr {$die_width_um / $die_height_um}]
+judge [expr {abs($ratio - $die_ratio) <= $die_ratio_tolerance}] \
+  [format "die %.2f x %.2f um, ratio %.5f within %.3f of %.2f" \
+    $die_width_um $die_height_um $ratio $die_ratio_tolerance $die_ratio]
+set limits_path signoff/$top.limits.toml
+set area_goal ""
+if {[file exists $limits_path]} {
+  set limits_file [open $limits_path]
+  set section ""
+  set figure ""
+  foreach line [split [read $limits_file] \n] {
+    set line [string trim $line]
+    if {[string match {\[*} $line]} {
+      set section $line
+      set figure ""
+    } elseif {$section eq {[[goal]]}} {
+      regexp {^figure\s*=\s*"([^"]*)"} $line -> figure
+      if {$figure eq "die_area_um2"} {
+        regexp {^max\s*=\s*([0-9.]+)} $line -> area_goal
+      }
+    }
+  }
+  close $limits_file
+}
+set die_area [expr {$die_width_um * $die_height_um}]
+if {$area_goal eq ""} {
+  judge 0 "die area: no die_area_um2 goal with a max in $limits_path"
+} else {
+  judge [expr {$die_area <= $area_goal}] [format "die area %.0f um2 within %.0f um2" $die_area $area_goal]
+}
+
 # Check utilization
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -135,7 +171,6 @@ foreach line $regions {
 }
 
 # Check pin sides
-set die [$block getDieArea]
 proc pin_edge {bterm} {
   global die
   set box [[lindex [$bterm getBPins] 0] getBBox]

@@ -40,6 +40,9 @@ set die_height 2252.88
 # at the top and bottom and by 42 sites (20.16 um) at the sides.
 set core_inset_x 20.16
 set core_inset_y 22.68
+# One site of width moves the ratio by 0.0002, so the check allows a few sites either side.
+set die_ratio 1.25
+set die_ratio_tolerance 0.001
 set site CoreSite
 set target_utilization 0.62
 
