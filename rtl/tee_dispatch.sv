@@ -670,12 +670,7 @@ module tee_dispatch
   // against it needs no address arithmetic.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      candidate_tile[b] = '0;
-      for (int i = 0; i < N; i++) begin
-        if (candidate_engine[b] == ENGINE_W'(i)) begin
-          candidate_tile[b] = claim_tile[i][candidate_claim[b]];
-        end
-      end
+      candidate_tile[b] = candidate_engine[b] < ENGINE_W'(N) ? claim_tile[candidate_engine[b]][candidate_claim[b]] : '0;
       candidate_row_below[b] = candidate_tile[b][11:7] - 5'd1;
       candidate_row_above[b] = candidate_tile[b][11:7] + 5'd1;
       candidate_col_below[b] = candidate_tile[b][5:2] - 4'd1;
@@ -688,12 +683,8 @@ module tee_dispatch
       logic s1_meets;
       logic skid_meets;
       logic incoming_meets;
-      candidate_live[b] = 1'b0;
-      for (int i = 0; i < N; i++) begin
-        if (candidate_valid[b] && candidate_engine[b] == ENGINE_W'(i)) begin
-          candidate_live[b] = pending_view[i][candidate_claim[b]];
-        end
-      end
+      candidate_live[b] = candidate_valid[b] && candidate_engine[b] < ENGINE_W'(N)
+                          && pending_view[candidate_engine[b]][candidate_claim[b]];
       clear_word[b] = {candidate_tile[b][11:7], candidate_tile[b][5:2]};
       clear_half[b] = candidate_tile[b][1];
       s1_meets = s1_valid && s1.addr[b] == clear_word[b];
