@@ -39,32 +39,7 @@ work=$(realpath "$EQUIV_DIR")
 netlist=$(realpath "$NETLIST")
 stages=$(realpath "$STAGES")
 cd "$work" || fail "cannot enter $work"
-rm -rf inputs/* rtl job.yaml reference.log eqcheck.out eqcheck.log report.json verdict.txt
-
-# Pin the dispatcher's two reads past the last engine
-# candidate_engine has no reset and is loaded only with a live engine, so the reads of
-# pending_view and claim_tile pass the end only from a power-up state that no run
-# reaches. The RTL gives x there, and eqcheck finds no relation when that x reaches the
-# clock gates of issued_engine and issued_claim, even under golden_x: dont_care. The
-# copy reads engine e - 8 there, as synthesis built it, and is the RTL itself for every
-# engine that exists, so a pass still proves the netlist against the RTL.
-echo "Copying the RTL with the dispatcher's reads past the last engine pinned"
-mkdir -p rtl
-rtl_files=""
-for file in $RTL_FILES; do
-  if [ "$(basename "$file")" = tee_dispatch.sv ]; then
-    index='[candidate_engine[b] < ENGINE_W'"'"'(N) ? candidate_engine[b] : {1'"'"'b0, candidate_engine[b][2:0]}]'
-    for array in pending_view claim_tile; do
-      [ "$(grep -c "$array\[candidate_engine\[b\]\]\[candidate_claim\[b\]\]" "$file")" -eq 1 ] \
-        || fail "the read of $array at candidate_engine in $file is not found exactly once"
-    done
-    sed -e "s/\(pending_view\|claim_tile\)\[candidate_engine\[b\]\]\[candidate_claim\[b\]\]/\1$index[candidate_claim[b]]/" \
-      "$file" > rtl/tee_dispatch.sv
-    [ "$(grep -c "candidate_engine\[b\]\[2:0\]" rtl/tee_dispatch.sv)" -eq 2 ] || fail "the reads in $file were not pinned"
-    file=$work/rtl/tee_dispatch.sv
-  fi
-  rtl_files="$rtl_files $file"
-done
+rm -rf inputs/* job.yaml reference.log eqcheck.out eqcheck.log report.json verdict.txt
 
 # Write the reference without the scan outputs
 echo "Writing the reference of $TOP from the RTL"
@@ -73,7 +48,7 @@ for file in $libraries; do
   lib_options="$lib_options --lib $file"
 done
 if ! gatesyn ref --top "$TOP" -G NUM_ENGINES="$NUM_ENGINES" $lib_options --remove-port scan_out \
-  --threads "$THREADS" --findings inputs/findings.txt -o inputs/ref.v $rtl_files > reference.log 2>&1; then
+  --threads "$THREADS" --findings inputs/findings.txt -o inputs/ref.v $RTL_FILES > reference.log 2>&1; then
   grep -E "rror|stop" reference.log | head -20
   fail "the reference was not written (see $work/reference.log)"
 fi
