@@ -459,9 +459,18 @@ by the chains after stitching.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``57060ec``, the last change of ``rtl/``. A later
-change to the RTL needs a reason from a report, a review finding or a failing
-test, which its commit message gives.
+The RTL was frozen at commit ``57060ec``. A later change to the RTL needs a
+reason from a report, a review finding or a failing test, which its commit
+message gives. Two such changes followed:
+
+============================================ ==========================================
+Change                                       Reason
+============================================ ==========================================
+Five ingest gates and their busy term        The idle power check of run r07 read 33.7%
+                                             of full load against 15%
+Defined reads of the clear candidate past    The equivalence check needed a pinned copy
+the last engine                              of the RTL, which left those reads x
+============================================ ==========================================
 
 The outline was fixed on the frozen RTL. The die is 2816.16 x 2252.88 um
 (6,344,471 um2) at 1.25:1, with a core of 5783 sites by 584 rows (2775.84 x
