@@ -51,7 +51,7 @@ HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(CORNER_S
   $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
-  trunk cts route eco final gds views clock_report route_picture clean
+  trunk cts route eco final gds views clock_report route_picture handoff clean
 
 all: stitch picture check_floorplan gds views route_picture clock_report
 
@@ -171,6 +171,13 @@ route_picture: $(BUILD)/final.png
 
 $(BUILD)/final.png: $(call stamp,route_picture,$(BUILD)/final.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE=final $(OPEN_LAYOUT) -log $(LOGS)/route_picture.log flow/picture.tcl
+
+# Hand-off
+# The views, the GDS and the clock report, listed with the size and sha256 of each file
+HANDOFF_FILES := $(HANDOFF) $(VIEWS)/$(TOP)_power.v $(BUILD)/final.gds $(REPORTS)/clock_report.txt
+
+handoff: views gds clock_report
+	@flow/handoff_list.sh $(BUILD)/handoff.txt $(HANDOFF_FILES)
 
 clean:
 	rm -rf $(BUILD)
