@@ -51,7 +51,7 @@ HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(CORNER_S
   $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
-  trunk cts route eco final gds views clock_report route_picture handoff clean
+  trunk cts route eco final gds views clock_report route_picture handoff handoff_check clean
 
 all: stitch picture check_floorplan gds views route_picture clock_report
 
@@ -178,6 +178,16 @@ HANDOFF_FILES := $(HANDOFF) $(VIEWS)/$(TOP)_power.v $(BUILD)/final.gds $(REPORTS
 
 handoff: views gds clock_report
 	@flow/handoff_list.sh $(BUILD)/handoff.txt $(HANDOFF_FILES)
+
+# Read-back of the hand-off views
+# Each view is read in a fresh session as the chip reads it. Each corner's model is held to
+# the routed timing of that corner within the tolerance (ns).
+TIMER = sta -threads $(THREADS) -no_splash -exit
+TIMING_TOLERANCE = 0.02
+
+handoff_check: $(HANDOFF)
+	@TOP=$(TOP) RTL_FILES="$(RTL)" OPEN_LAYOUT="$(OPEN_LAYOUT)" TIMER="$(TIMER)" \
+	  TIMING_TOLERANCE=$(TIMING_TOLERANCE) tests/handoff/check_views.sh
 
 clean:
 	rm -rf $(BUILD)
