@@ -51,7 +51,8 @@ HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(CORNER_S
   $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
-  trunk cts route eco final gds views clock_report route_picture handoff handoff_check clean
+  trunk cts route eco final gds views clock_report route_picture handoff handoff_check \
+  release_picture clean
 
 all: stitch picture check_floorplan gds views route_picture clock_report
 
@@ -188,6 +189,20 @@ TIMING_TOLERANCE = 0.02
 handoff_check: $(HANDOFF)
 	@TOP=$(TOP) RTL_FILES="$(RTL)" OPEN_LAYOUT="$(OPEN_LAYOUT)" TIMER="$(TIMER)" \
 	  TIMING_TOLERANCE=$(TIMING_TOLERANCE) tests/handoff/check_views.sh
+
+# Release picture
+# The routed layout with its macros, engine regions and clock trunk, for the README
+RELEASE_PICTURE := doc/images/layout.png
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+release_picture: $(BUILD)/release.png
+	cp $< $(RELEASE_PICTURE)
+
+$(BUILD)/release.png: $(call stamp,release_picture,$(BUILD)/final.def $(BUILD)/engine_regions.txt flow/release_picture.py)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_REGIONS=$(BUILD)/engine_regions.txt PICTURE_PNG=$(abspath $@) \
+	  klayout -zz -r flow/release_picture.py > $(LOGS)/release_picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
