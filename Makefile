@@ -52,7 +52,7 @@ HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(CORNER_S
 
 .PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
   trunk cts route eco final gds views clock_report route_picture handoff handoff_check \
-  release_picture clean
+  release_picture pin_table clean
 
 all: stitch picture check_floorplan gds views route_picture clock_report
 
@@ -203,6 +203,10 @@ $(BUILD)/release.png: $(call stamp,release_picture,$(BUILD)/final.def $(BUILD)/e
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_REGIONS=$(BUILD)/engine_regions.txt PICTURE_PNG=$(abspath $@) \
 	  klayout -zz -r flow/release_picture.py > $(LOGS)/release_picture.log 2>&1
+
+# Pin tables of the integration notes, from the abstract
+pin_table: $(VIEWS)/$(TOP).lef flow/pin_table.tcl
+	PIN_DOCUMENT=$(abspath doc/integration.rst) $(OPEN_LAYOUT) -log $(LOGS)/pin_table.log flow/pin_table.tcl
 
 clean:
 	rm -rf $(BUILD)
