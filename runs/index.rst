@@ -28,3 +28,7 @@ Run                                                  Engines Stage     WNS (ns) 
 ``signoff.csv`` holds the main figures of the routed design as the sign-off
 command recorded them with ``--record``, so that later runs are compared with
 them.
+
+:doc:`r07_handoff_views` reads the hand-off views of run r07 back as the chip
+does. ``clock_report_r07.txt`` is the clock report of the same layout, as
+``make clock_report`` wrote it.
