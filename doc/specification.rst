@@ -8,9 +8,8 @@ pixel where each electron entered the sensor, and sends one 64-bit entry event
 for each track. It is one flat block, ``wuppertal_tee``, in IHP SG13G2, clocked
 at 127.5 MHz.
 
-The customer's requirements and the architecture plan are the sources of this
-document. Where this document and the plan differ, this document is the one
-that the RTL, the reference model and the testbench follow.
+This specification is the plan of the block. The RTL, the reference model and
+the testbench are written from it, and a change of the design starts here.
 
 Port-level and register-level behaviour is in :doc:`interface`. The review of
 the plan is in :doc:`design_review`. Floorplan and clocking are derived in
