@@ -13,42 +13,47 @@ First review
 === ======== ================================================ ================================================ =====================================
 ID  Severity Failing case                                     Fix                                              Covered by
 === ======== ================================================ ================================================ =====================================
-R1  high     Nine tracks open in one window with eight        The open track with the oldest last ``toa``      ``engines``: ``NUM_ENGINES`` + 1
-             engines: the ninth track's first hit stalls S3   closes early and is flagged. The idle flush      tracks in one window, each engine in
-             for ever, because windows expire only against    closes every open track after ``FLUSH_CYCLES``   turn the oldest below 2^31, above it
-             the ``toa`` of hits at S3. The last tracks of a  idle cycles, and CONTROL.FLUSH does so at once.  and across the wrap, and one track on
-             stream never close.                                                                               each lane followed by silence
-R2  high     Tile entries were never cleared and liveness     Exclusive ownership, clears of every claimed     ``tiles``: revisits after 8 and 2,048
-             used a 3-bit tag, so one new track in eight      tile on close, engine freed only after its       tracks, overlapping neighbourhoods,
-             joined an unrelated track far away, and a core   clears, and a full map clear after a core        traffic right after a core reset, and
-             reset left stale entries.                        reset. Liveness is valid and engine open.        six clears of one track in each bank
-                                                                                                               in turn, with the track in each
-                                                                                                               engine, at the same cycles
-R3  high     A lane idle past the merge wait stopped holding  A lone head waits ``MERGE_HOLD`` cycles unless   ``merge``: near-simultaneous hits
-             the other back, so a hit one count older popped  the other lane's last popped hit proves it       after an idle lane, lone heads held
-             after a younger one and expired every track.     older. Time differences are signed 32-bit.       or let go against the other lane's
-                                                                                                               last ``toa``, and a ``toa`` wrap
-                                                                                                               inside a track; ``sustained``: each
-                                                                                                               lane alone at its full rate
-R4  medium   Forwarding matched 16-bit tiles, but a read and  Whole-word forwarding on bank and word from the  ``forward``: back-to-back hits on one
-             a write of one word on one edge corrupt the      three latest writes, hit writes carry the whole  tile and on the two tiles of one word
-             whole word.                                      word, clears never land on a read edge.          at distances of 1 to 4 cycles
-R5  medium   The throughput goal accepted one lost cycle in   The goal is 126 M hits/s on the full-rate        ``workload`` (``FIGURE
-             eight, and the 2n + 12 bound was not checked.    workload. The bound is asserted on every track.  ingest_mhits_per_s``) and
-                                                                                                               ``sustained``; the engine's cycle-bound
+R1  high     Nine tracks open in one window with eight        The open track with the oldest last ``toa``      ``engines`` run with ``NUM_ENGINES``
+             engines. The ninth track's first hit stalls S3   closes early and is flagged. The idle flush      + 1 tracks in one window, each engine
+             for ever, because windows expire only against    closes every open track after ``FLUSH_CYCLES``   in turn the oldest below 2^31, above
+             the ``toa`` of hits at S3. The last tracks of a  idle cycles, and CONTROL.FLUSH does so at once.  it and across the wrap, and one track
+             stream never close.                                                                               on each lane followed by silence
+R2  high     Tile entries were never cleared and liveness     Exclusive ownership, clears of every claimed     ``tiles`` run with revisits after 8
+             used a 3-bit tag, so one new track in eight      tile on close, engine freed only after its       and 2,048 tracks, overlapping
+             joined an unrelated track far away, and a core   clears, and a full map clear after a core reset. neighbourhoods, traffic right after a
+             reset left stale entries.                        Liveness is valid and engine open.               core reset, and six clears of one
+                                                                                                               track in each bank in turn, with the
+                                                                                                               track in each engine, at the same
+                                                                                                               cycles
+R3  high     A lane idle past the merge wait stopped holding  A lone head waits ``MERGE_HOLD`` cycles unless   ``merge`` run with near-simultaneous
+             the other back, so a hit one count older popped  the other lane's last popped hit proves it       hits after an idle lane, lone heads
+             after a younger one and expired every track.     older. Time differences are signed 32-bit.       held or let go against the other
+                                                                                                               lane's last ``toa``, and a ``toa``
+                                                                                                               wrap inside a track, and
+                                                                                                               ``sustained`` run with each lane
+                                                                                                               alone at its full rate
+R4  medium   Forwarding matched 16-bit tiles, but a read and  Whole-word forwarding on bank and word from the  ``forward`` run with back-to-back
+             a write of one word on one edge corrupt the      three latest writes, hit writes carry the whole  hits on one tile and on the two tiles
+             whole word.                                      word, clears never land on a read edge.          of one word at distances of 1 to 4
+                                                                                                               cycles
+R5  medium   The throughput goal accepted one lost cycle in   The goal is 126 M hits/s on the full-rate        ``workload`` run (``FIGURE
+             eight, and the 2n + 12 bound was not checked.    workload. The bound is asserted on every track.  ingest_mhits_per_s``), ``sustained``
+                                                                                                               run and the engine's cycle-bound
                                                                                                                assertion
-R6  medium   A 1-pixel track closing with every other engine  One grant per requester at most, the address     ``engines``: every engine closing 1-
-             waited about 20 cycles at the shared lookup      goes straight to the macro, and each engine has  and 2-pixel tracks together, with the
-             table and packer, against 14 allowed.            its own output register.                         cycle-bound assertion on; ``control``:
-                                                                                                               table reads against the lookups of
-                                                                                                               every engine, within ``NUM_ENGINES``
-                                                                                                               cycles of an idle read
-R7  medium   An asynchronous reset of one domain half-cleared Resets cross domains only through synchronizers. ``resets``: each reset alone in mid-
-             words that a running domain was sampling.        Flops that feed a running domain reset           traffic, swept over the phases of
-                                                              synchronously in their own clock.                the other clocks
-R8  medium   With the core in reset, the control port         No control channel is ready while the core is    ``control``: a table access during a
-             accepted a table write and lost it.              in reset. An access outstanding when the core    core reset and in the first ``aclk``
-                                                              resets ends with SLVERR.                         cycle after it
+R6  medium   A 1-pixel track closing with every other engine  One grant per requester at most, the address     ``engines`` run with every engine
+             waited about 20 cycles at the shared lookup      goes straight to the macro, and each engine has  closing 1- and 2-pixel tracks
+             table and packer, against 14 allowed.            its own output register.                         together and the cycle-bound
+                                                                                                               assertion on, and ``control`` run
+                                                                                                               with table reads against the lookups
+                                                                                                               of every engine, within
+                                                                                                               ``NUM_ENGINES`` cycles of an idle
+                                                                                                               read
+R7  medium   An asynchronous reset of one domain half-cleared Resets cross domains only through synchronizers. ``resets`` run with each reset alone
+             words that a running domain was sampling.        Flops that feed a running domain reset           in mid-traffic, swept over the phases
+                                                              synchronously in their own clock.                of the other clocks
+R8  medium   With the core in reset, the control port         No control channel is ready while the core is in ``control`` run with a table access
+             accepted a table write and lost it.              reset. An access outstanding when the core       during a core reset and in the first
+                                                              resets ends with SLVERR.                         ``aclk`` cycle after it
 R9  high     Lane and output FIFO macros turned on their side Every macro stands upright (R0 or MX), in pairs  The floorplan check in CI, and the
              left their Metal4 supply stripes parallel to the facing a horizontal channel.                     grid and supply checks of sign-off
              Metal5 straps.
@@ -68,21 +73,21 @@ Second review
 === ======== ================================================ ================================================ =====================================
 ID  Severity Failing case                                     Fix                                              Covered by
 === ======== ================================================ ================================================ =====================================
-S1  high     A new electron's hits B1, B2, B3 on a tile whose A tile that names a closing engine is free. A    ``tiles``: three back-to-back hits on
-             previous owner is closing each opened a new      claim of it cancels that engine's pending clear  a tile whose owner has just expired
-             engine, because the tile was neither free nor    of the tile.
+S1  high     A new electron's hits B1, B2, B3 on a tile whose A tile that names a closing engine is free. A    ``tiles`` run with three back-to-back
+             previous owner is closing each opened a new      claim of it cancels that engine's pending clear  hits on a tile whose owner has just
+             engine, because the tile was neither free nor    of the tile.                                     expired
              the new owner's.
 S2  high     A hit's whole-word write restored an entry that  Every held copy of a word is updated from every  ``forward`` and ``tiles``, and the
              a clear had removed between the hit's read and   write that lands after its read, clears          tile map's assertions
              its write.                                       included.
-S3  high     Tiles claimed by hits that a full engine drops   The dispatcher keeps each track's claimed tiles  ``tiles``: a track of more than 32
-             were never cleared, because only pixel slots     (up to ``CLAIMS`` = 8) apart from the pixel      pixels spilling into free tiles,
-             recorded the track's tiles.                      slots, and clears from that list.                then far-away tracks
-S4  medium   The idle flush fired during back-pressure and    The flush counts only cycles in which the lane   ``backpressure``: ``ev_ready`` low
-             split tracks whose hits were waiting.            FIFOs and S0 to S3 hold no hit.                  past ``FLUSH_CYCLES`` with hits
-                                                                                                               waiting
-S5  medium   An asynchronous core reset changed the lookup    The registers that drive the table macros assert ``control``: the table read back after
-             macros' inputs inside their setup window and     reset synchronously. The table's gate passes no  a core reset in mid-traffic
-             could damage stored words.                       short pulse, because its enable goes through the
+S3  high     Tiles claimed by hits that a full engine drops   The dispatcher keeps each track's claimed tiles  ``tiles`` run with a track of more
+             were never cleared, because only pixel slots     (up to ``CLAIMS`` = 8) apart from the pixel      than 32 pixels spilling into free
+             recorded the track's tiles.                      slots, and clears from that list.                tiles, then far-away tracks
+S4  medium   The idle flush fired during back-pressure and    The flush counts only cycles in which the lane   ``backpressure`` run with
+             split tracks whose hits were waiting.            FIFOs and S0 to S3 hold no hit.                  ``ev_ready`` low past
+                                                                                                               ``FLUSH_CYCLES`` and hits waiting
+S5  medium   An asynchronous core reset changed the lookup    The registers that drive the table macros assert ``control`` run with the table read
+             macros' inputs inside their setup window and     reset synchronously. The table's gate passes no  back after a core reset in
+             could damage stored words.                       short pulse, because its enable goes through the mid-traffic
                                                               gate's latch. The table survives a core reset.
 === ======== ================================================ ================================================ =====================================

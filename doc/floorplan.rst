@@ -107,7 +107,7 @@ Ports                      Edge             Place (um from the lower left corner
 ``ev_*``                   east             140 to 480
 ``s_axi_*``                east             1600 to 2150
 ``core_clk``, ``aclk``     south            40 and 80, at the southwest corner
-``core_rst_n``              south            60
+``core_rst_n``             south            60
 ``aresetn``                south            100
 ``scan_*``                 south            200 to 1100
 ========================== ================ ======================================
@@ -172,9 +172,8 @@ whose sinks come later than the gated sinks, or a root whose latest sink comes
 after 2.95 ns (2.65 ns for aclk), loses pads too. Padding every gate up to the
 latest output instead had cost 0.3 ns of insertion delay. On run r07 this gave
 2.94 ns of core_clk insertion, 0.39 ns of skew and 0.124 ns between the gate
-outputs. The aclk trunk
-follows the core trunk to the control unit in the northeast, so that core_clk to
-aclk paths keep their skew within 0.6 ns. The rx clocks get local trees at their
+outputs. The aclk trunk follows the core trunk to the control unit in the
+northeast, so that core_clk to aclk paths keep their skew within 0.6 ns. The rx clocks get local trees at their
 lanes, within 2.7 ns.
 
 The SRAM read paths are the tightest in the block, because a macro's

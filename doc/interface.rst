@@ -1,8 +1,9 @@
 wuppertal-tee interface
 =======================
 
-This page gives what you see at the block's ports and registers. The data flow
-and the algorithms behind it are in :doc:`specification`.
+wuppertal-tee has four clocks with their resets, two hit lanes, an event output,
+an AXI4-Lite control port and the scan ports. The data flow and the algorithms
+behind them are in :doc:`specification`.
 
 Ports
 -----
@@ -46,7 +47,7 @@ Hit lanes
 ---------
 
 A hit is taken on each rising edge of the lane clock on which
-``rxN_hit_valid`` is 1. The lane has no back-pressure: a hit that finds the
+``rxN_hit_valid`` is 1. The lane has no back-pressure. A hit that finds the
 lane FIFO full, or that arrives while the lane is in reset, is dropped and
 counted in ``LANE0_DROPS`` or ``LANE1_DROPS``. The hit word is
 ``{column[8:0], row[8:0], toa[31:0], tot[13:0]}`` from bit 63 down.
@@ -65,8 +66,8 @@ Entry events
 
 An event is transferred on a rising edge of ``core_clk`` on which ``ev_valid``
 and ``ev_ready`` are both 1. ``ev_valid`` and ``ev_data`` hold until the
-transfer. Events leave in an order that the block chooses: compare them as a
-set.
+transfer. Events leave in an order that the block chooses, and you should
+compare them as a set.
 
 ========= ======== ============================================================
 Bits      Field    Meaning
@@ -93,10 +94,10 @@ DECERR, with read data 0.
 Offset Name            Type  Reset      Function
 ====== =============== ===== ========== ==========================================
 0x0000 ID              RO    0x7EE001NN NN is ``NUM_ENGINES``
-0x0004 CONTROL         WO    0          bit 0 FLUSH: writing 1 closes every open
-                                        track; reads 0
-0x0008 STATUS          RO               bit 0 map clear running; bits 11:8 open
-                                        engines; bits 19:16 closing engines
+0x0004 CONTROL         WO    0          bit 0 FLUSH (writing 1 closes every open
+                                        track), reads 0
+0x0008 STATUS          RO               bit 0 map clear running, bits 11:8 open
+                                        engines, bits 19:16 closing engines
 0x0010 WINDOW          RW    256        track window in ``toa`` counts
 0x0014 MERGE_HOLD      RW    32         merge hold, core cycles (bits 7:0)
 0x0018 FLUSH_CYCLES    RW    4096       idle flush, core cycles (bits 15:0)
@@ -110,7 +111,7 @@ Offset Name            Type  Reset      Function
 0x8000 LUT             RW    kept       lookup-table window, 0x8000 to 0x9FFF
 ====== =============== ===== ========== ==========================================
 
-The lookup-table window holds code ``c`` at byte offset ``0x8000 + 8c``: the
+The lookup-table window holds code ``c`` at byte offset ``0x8000 + 8c``. The
 word at ``+0`` holds bins 0 and 1 (bin 0 in bits 15:0), and the word at ``+4``
 holds bins 2 and 3. The table is not reset, so a read before the first write
 returns an undefined value.
@@ -128,8 +129,8 @@ Control port timing
 
 The slave takes one access at a time. A write needs both the address and the
 data. When a write and a read are both waiting, the write goes first. Every
-access is carried out in the core, so its response comes a few ``aclk`` cycles
-later; the latency is not fixed. While ``core_rst_n`` or ``aresetn`` is low,
+access is carried out in the core, and its response comes a few ``aclk`` cycles
+later. The latency is not fixed. While ``core_rst_n`` or ``aresetn`` is low,
 ``awready``, ``wready`` and ``arready`` are low. They fall as soon as
 ``core_rst_n`` falls and rise again on the second ``aclk`` edge after it rises.
 A transfer whose handshake falls on the edge at which ``core_rst_n`` falls may
@@ -152,16 +153,16 @@ Clear against a read of its word The clear waits one edge. The read sees the
                                  carries the cleared entry.
 Claim of a tile that a closing   The claim wins and the clear of that tile is
 track still names                cancelled.
-Control access to the table and  The arbiter serves them in round-robin order;
-lookups                          the access takes one cycle from the lookups.
+Control access to the table and  The arbiter serves them in round-robin order,
+lookups                          and the access takes one cycle from the lookups.
 Two engines at the lookup table  Round-robin order, one a cycle.
 Two engines at the packer        Round-robin order, one a cycle.
-Read and write of one register   One access at a time; the write first when both
+Read and write of one register   One access at a time, the write first when both
                                  wait.
-Full output FIFO                 The packer and the engines hold their events;
-                                 the ingest waits once no engine is free. No
+Full output FIFO                 The packer and the engines hold their events,
+                                 and the ingest waits once no engine is free. No
                                  event is lost.
 Full lane FIFO                   The hit is dropped and counted.
 FLUSH during traffic             Every track that is open on the edge of the
-                                 write closes; later hits start new tracks.
+                                 write closes. Later hits start new tracks.
 ================================ ===============================================

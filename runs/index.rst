@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow at full size. WNS and TNS are setup at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainties,
 and hold is the worst hold slack, all on ``core_clk`` unless noted. Placement
-figures use ideal clocks and estimated wires. Cells are counted at placement;
-cell area is at placement for flow rows and after routing for sign-off rows. The record of each run that
+figures use ideal clocks and estimated wires. Cells are counted at placement.
+Cell area is taken at placement for flow rows and after routing for sign-off
+rows. The record of each run that
 decided something is linked in the first column.
 
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========

@@ -3,7 +3,7 @@ Trial synthesis and the engine count
 
 The first full-size synthesis at 7.843 ns with eight engines gave 110,162 cells
 (105,286 without buffers and ties) and 15,423 flops, and placement gave 126,778
-cells. Only 38 clock gates were inserted: the twelve regional gates of the RTL
+cells. Only 38 clock gates were inserted, the twelve regional gates of the RTL
 and 26 local ones, all on the lane input registers. The gated share was 74.9%
 against the 90% target, and each engine kept an enable multiplexer in front of
 almost every flop.

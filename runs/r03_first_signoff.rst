@@ -61,7 +61,7 @@ bench                   OPEN    the control run failed
 coverage, mutants       ERROR   both need every run to pass
 ======================= ======= ===========================================================
 
-The control run failed through a fault of the testbench: it sampled the ready
+The control run failed through a fault of the testbench. It sampled the ready
 signals half an aclk cycle before the edge, so a write presented as the core
 reset fell was counted as taken after the ready had dropped. The sampling moved
 to just before the edge, and the run passes.

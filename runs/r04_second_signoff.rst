@@ -25,7 +25,7 @@ Check                   Verdict Main item
 lock, design, size      PASS    87,342 synthesized cells
 placement, macros,      PASS
 grid, antenna, routing
-structure, crossings    PASS    3 lockup latches and 10 unread inputs listed; aclk and
+structure, crossings    PASS    3 lockup latches and 10 unread inputs listed, aclk and
                                 core_clk related
 equiv, rtl              PASS    compared with scan_en and scan_mode at 0
 bench, coverage,        PASS    all eleven runs, on RTL and on both netlists
@@ -35,8 +35,8 @@ drc, lvs                PASS    without the kit's extra rules and without densit
 parasitics, corners,    PASS
 sdc, constrained,
 exceptions, goals
-slack                   FAIL    setup -2.367 ns at slow (1,143 endpoints); hold -0.0004 ns
-                                at fast (1); scan_out[15] -4.55 ns in shift
+slack                   FAIL    setup -2.367 ns at slow (1,143 endpoints), hold -0.0004 ns
+                                at fast (1), scan_out[15] -4.55 ns in shift
 clocks                  FAIL    clock-pin slew 420 ps at typical on 366 pins
 electrical              FAIL    1 slew and 20 capacitance misses after routing repair
 mutants                 FAIL    15 of 30 caught, 26 needed
@@ -70,7 +70,7 @@ removes the engine-to-output-FIFO path, was tried in the same trial and is not
 in this run.
 
 The scan_out[15] miss in shift comes from the bound that the previous record
-put on the lane crossings in shift: its -to clock also catches the scan output
+put on the lane crossings in shift. Its -to clock also catches the scan output
 port, which is timed against core_clk.
 
 The project's own checks on the same routed design (``make own_checks
@@ -91,6 +91,6 @@ Idle        3.24 mW    0.07 mW       9.30 mW    12.58 mW
 =========== ========== ============= ========== ================
 
 Before the clock tree, idle power was 14.9% of full load. The tree's own power
-now dominates idle: the trunk, the taps, the 13 regional gates and the local
-gates on ungated taps stay clocked with no hits, and 9.3 mW is the clock's
-share.
+now dominates idle, because the trunk, the taps, the 13 regional gates and the
+local gates on ungated taps stay clocked with no hits. The clock's share is
+9.3 mW.

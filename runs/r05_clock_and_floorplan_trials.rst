@@ -12,7 +12,7 @@ Routed timing and sign-off disagreed
 
 On the routed layout of the previous record the flow read -1.32 ns and sign-off
 read -2.367 ns. Sign-off's SPEF of that layout, read into the layout tool's
-timer, gave -2.37 ns, so the whole gap lay in the extraction: sign-off extracts
+timer, gave -2.37 ns, so the whole gap lay in the extraction. Sign-off extracts
 in OpenROAD, and the layout tool's own extraction read the trunk wires about 12%
 lighter. The flow now times routed wires from OpenROAD's extraction
 (``flow/extract.tcl``), 102 s for the whole block. On one later layout the two
@@ -27,10 +27,10 @@ deep for five flops spread over the dispatcher, and padded the ungated taps by
 up to eight buffers to match. The trial copies every local gate whose flops lie
 more than 40 um apart or number more than six (1,286 to 1,520 gates split, 2,121
 to 2,414 copies), places each gate at its group's centre, and builds no tree
-below it. Further changes: a trunk buffer at the port, trunk wires three tracks
-wide at double spacing, only ``sg13g2_buf_8`` and ``sg13g2_buf_16`` in the
-trees, pads behind the gates of shallow regional trees, and the gate-output trim
-stopped at 0.15 ns.
+below it. It also puts a trunk buffer at the port, makes the trunk wires three
+tracks wide at double spacing, builds the trees from ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` only, pads behind the gates of shallow regional trees, and
+stops the gate-output trim at 0.15 ns.
 
 =============================== ================== ================== ===========
 Layout                          Earliest sink (ns) Latest sink (ns)   Skew (ns)
@@ -50,7 +50,7 @@ Placement and the tile-map gaps
 -------------------------------
 
 The worst routed paths ran through nets that were routed far beyond their
-placed length: of the 934 nets on failing paths, 30 were routed more than twice
+placed length. Of the 934 nets on failing paths, 30 were routed more than twice
 their half-perimeter, up to 3,300 um for 340 um, all around the tile-map banks.
 No vertical layer crosses an SRAM, so every north-south net of the dispatcher
 passes through the gap between two banks or goes round them.
@@ -80,7 +80,7 @@ The repair's price of area against period stopped setup repair early
 (``RSZ-9933``, with 85% of the free room left). The layout hook now prices a
 percent of the period at 20% of area. The flow platform's Liberty of the
 lookup-table macro gives its outputs a capacitance limit of 6.4e-14 pF, which
-left 129 capacitance misses after routing; the kit's views are read instead, and
+left 129 capacitance misses after routing. The kit's views are read instead, and
 none was left.
 
 What was not checked

@@ -13,14 +13,14 @@ in both modes at every corner (``signoff run`` with ``--record``, 53 minutes).
   routed repair: 0 router violations, 0 antenna violations
   routed repair: worst setup slack at slow 0.018 ns, hold at fast 0.125 ns
 
-Sign-off ended with SIGNOFF FAIL: 24 checks passed, among them DRC, LVS, equiv,
-rtl, gatesim, coverage, structure, grid, IR, power (65.9 mW), routing, antenna
-and sdc. Setup at the slow corner was -0.394 ns on 92 endpoints, all into the
-enables of split local clock gates from ``u_dispatch.flush_pending``; hold was
-+0.103 ns. Electrical failed on one scan input whose port buffer the routed
+Sign-off ended with SIGNOFF FAIL, with 24 checks passed, among them DRC, LVS,
+equiv, rtl, gatesim, coverage, structure, grid, IR, power (65.9 mW), routing,
+antenna and sdc. Setup at the slow corner was -0.394 ns on 92 endpoints, all
+into the enables of split local clock gates from ``u_dispatch.flush_pending``.
+Hold was +0.103 ns. Electrical failed on one scan input whose port buffer the routed
 repair removed, crossings on the scan_out[15] entry (the last flop of its chain
 changed), and mutants stayed at 24 of 30. The clocks and the earlier slew, hold
-and shift misses passed; their pending rows were stale.
+and shift misses passed, so their pending rows were stale.
 
 The clock report of the same layout:
 
@@ -37,6 +37,6 @@ Own checks (``make own_checks FINAL_STAGE=final``): scan shift PASS (16 chains,
 17,659 flops), X check PASS, gated share 94.6% PASS, idle power 34.0% FAIL
 (clock network 18.1 mW at idle, 37.7 mW at full load, slow corner).
 
-Not checked: the crossing entry was widened after the run and no run has judged
-it. The bench gained three checks while the run was going; its bench step ran
-with the earlier version.
+The crossing entry was widened after the run, and no run has judged it. The
+bench gained three checks while the run was going, and its bench step ran with
+the earlier version.

@@ -5,7 +5,7 @@ Run r06 ended with setup at -0.394 ns in sign-off where the flow had read
 +0.018 ns on the same layout. The nets on the failing path had the same total
 capacitance in both SPEF files, but sign-off's slow SPEF carries a ``C_UNIT`` of
 1.12 pF and its fast SPEF one of 0.88 pF, while the flow wrote and read 1 pF.
-Sign-off's ``corners`` check says so too: the kit's rules are nominal, and its
+Sign-off's ``corners`` check says so too. The kit's rules are nominal, and its
 max and min RC are the capacitance times 1.12 and 0.88. Read into the flow's
 timer, sign-off's slow SPEF of run r06 gave -0.395 ns. The flow now writes a copy
 of every extraction for each corner with that unit and reads each with
@@ -14,7 +14,7 @@ of every extraction for each corner with that unit and reads each with
 The same correction moved the clock figures. With the slow SPEF, the latest
 sink of run r06 was at 3.189 ns, not 3.080 ns. Of that, 0.35 to 0.47 ns were
 pads ahead of the regional gates, because the routed trim had padded every gate
-up to the latest output. The trim now weighs each gate's pads: the latest output
+up to the latest output. The trim now weighs each gate's pads. The latest output
 that removing pads can't bring down sets the aim, later gates lose pads, earlier
 ones get pads only to within 0.08 ns of the aim, and roots whose sinks come after
 2.95 ns (2.65 ns on aclk) lose pads too.
@@ -32,7 +32,7 @@ r07 layout, no buffering or moves (e3) -0.835 ns      +0.062 ns      sizing only
 ====================================== ============== ============== ===============
 
 The free repair on the r07 layout buffered 4,032 nets for 39 endpoints that
-missed by 0.11 ns. The flow takes the last row: three rounds, with sizing, pin
+missed by 0.11 ns. The flow takes the last row, three rounds with sizing, pin
 swaps and rebuilt cones only.
 
 ::
@@ -73,16 +73,16 @@ The clock report of the same layout, with the scaled SPEF of each corner:
   PASS core_clk to aclk skew 0.196 ns within 0.6 ns over 246 paths
   CLOCK REPORT PASS
 
-Own checks (``make own_checks FINAL_STAGE=final`` with the slow SPEF): scan
-shift PASS (16 chains, 17,659 flops), X check PASS, gated share 94.6% PASS, idle
-power 33.7% FAIL (22.4 of 66.4 mW; the clock network draws 18.3 mW at idle and
-38.3 mW at full load). ``make equiv`` proved the routed netlist equal to the RTL
+The own checks (``make own_checks FINAL_STAGE=final`` with the slow SPEF) passed
+the scan shift (16 chains, 17,659 flops), the X check and the gated share
+(94.6%), and failed idle power at 33.7% (22.4 of 66.4 mW). The clock network
+draws 18.3 mW at idle and 38.3 mW at full load. ``make equiv`` proved the routed netlist equal to the RTL
 in 101 s on four threads.
 
-Idle power, from a probe of the r06 layout with the idle activity: the trees of
-the ungated taps drew 13.2 mW (8.2 mW inside their ``buf_8`` and ``buf_16``
-buffers, 4.9 mW in their wires), the clock pins of the local gates
-2.6 mW, free and enabled flops 4.0 mW, and the trunk, taps and pads 2.1 mW. The
+A probe of the r06 layout with the idle activity split the idle power. The trees
+of the ungated taps drew 13.2 mW (8.2 mW inside their ``buf_8`` and ``buf_16``
+buffers, 4.9 mW in their wires), the clock pins of the local gates 2.6 mW, free
+and enabled flops 4.0 mW, and the trunk, taps and pads 2.1 mW. The
 gated regions drew almost nothing. The taps carry the ungated units' 911 local
 gates, split into 1,741 copies, and 790 free flops, so splitting the gates back
 or using smaller tree buffers would leave the block well above 15%.

@@ -20,22 +20,22 @@ Session       Read                                Result
 files         the 10 views and the final DEF      all present and not empty
 ports         the RTL, with the kit's cell and    358 port bits
               SRAM Liberty as black boxes
-abstract      the LEF with the kit's technology   class BLOCK, 2808.96 x 2259.18 um as in the DEF;
+abstract      the LEF with the kit's technology   class BLOCK, 2808.96 x 2259.18 um as in the DEF,
               and cell LEFs                       358 signal pins for the 358 port bits, with their
-                                                  directions (north 134, east 186, south 38); signal
-                                                  pins on Metal2 and Metal3, each on one edge;
-                                                  ``VDD`` 38 and ``VSS`` 40 stripes on TopMetal1,
-                                                  5 um at 75.6 um; obstructions over the whole
-                                                  outline on Metal1 to TopMetal1; nothing on
-                                                  TopMetal2
+                                                  directions (north 134, east 186, south 38),
+                                                  signal pins on Metal2 and Metal3, each on one
+                                                  edge, ``VDD`` 38 and ``VSS`` 40 stripes on
+                                                  TopMetal1, 5 um at 75.6 um, obstructions over
+                                                  the whole outline on Metal1 to TopMetal1,
+                                                  nothing on TopMetal2
 netlist       ``wuppertal_tee.v`` with the kit's  301,143 instances of 65 cells, none unresolved,
               slow cell and SRAM Liberty          12 SRAMs, 358 ports
 netlist_power ``wuppertal_tee_power.v``, likewise every instance ties ``VDD`` and ``VSS`` and no
                                                   supply pin goes to the other supply
-constraints   each mode's SDC with the netlist    no warning or error; four clocks; ``scan_en``
+constraints   each mode's SDC with the netlist    no warning or error, four clocks, ``scan_en``
                                                   and ``scan_mode`` at 0 (func) and 1 (shift)
-model         each corner's Liberty with the      358 ports; eight boundary figures per corner,
-              kit's cells for the port drivers    below
+model         each corner's Liberty with the      358 ports and eight boundary figures per
+              kit's cells for the port drivers    corner, below
 routed        the final DEF with that corner's    the same eight figures, and the crossing slacks
               Liberty, SPEF and the func SDC      between ``core_clk`` and ``aclk``
 ============= =================================== ===================================================
