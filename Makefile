@@ -267,7 +267,7 @@ check_flow:
 include tools/equiv.mk
 
 # Sign-off
-# The sign-off command judges the routed design; the own checks and the clock report
+# The sign-off command judges the routed design, and the own checks and the clock report
 # cover the targets that it does not measure.
 signoff:
 	$(MAKE) -k all; built=$$?; \

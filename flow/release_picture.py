@@ -160,8 +160,6 @@ with open(regions_file) as stream:
             label("label", f"engine {words[0].split('_')[-1]}", x, y)
 
 # Draw the routed trunk wires, the aclk trunk apart from the core_clk trunk
-# A segment of the routing is a layer name, two points and an optional via or width; a '*'
-# repeats the coordinate of the point before it.
 wire_width = round(6 / layout.dbu)
 drivers = {}
 for net, text in trunk_wires.items():
