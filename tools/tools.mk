@@ -5,8 +5,9 @@ THREADS ?= 8
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Layout: every stage script runs in a fresh session, with the layout tool's own steps
-# in the hooks folder
+# Layout
+# Every stage script runs in a fresh session, with the layout tool's own steps in the hooks
+# folder.
 export LAYOUT_HOOKS = $(abspath tools/hooks)
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
