@@ -206,7 +206,7 @@ minimum length, swept over the phases of the other clocks, and all four within
 After ``core_rst_n`` rises, the tile map is cleared in 512 core cycles, during
 which the lanes fill their FIFOs and no hit is popped. The lanes open within 8
 rx cycles of the core leaving reset. No port takes a transfer while the logic
-behind it is in reset: a lane drops and counts its hits, and the control port
+behind it is in reset. A lane drops and counts its hits, and the control port
 keeps ``awready``, ``wready`` and ``arready`` low. The full rules are in
 :doc:`interface` and in :doc:`specification` (Resets).
 
@@ -248,11 +248,10 @@ Capture is neither constrained nor simulated.
 Port budgets
 ------------
 
-The block was closed against these budgets at every corner. An
-input delay is the time that the chip uses before the block's port, and an
-output delay the time that it needs after the port. Inputs are driven by an
-``sg13g2_buf_4``, the clock ports by an ``sg13g2_buf_8``, and every output sees
-20 fF.
+The block was closed against these budgets at every corner. An input delay is
+the time that the chip uses before the block's port, and an output delay the
+time that it needs after the port. Inputs are driven by an ``sg13g2_buf_4``, the
+clock ports by an ``sg13g2_buf_8``, and every output sees 20 fF.
 
 ============================= ========== ================== ============ ============
 Ports                         Clock      Counted from       Input delay  Output delay
@@ -274,13 +273,14 @@ Ports                         Clock      Counted from       Input delay  Output 
 The core and control budgets count from the mean clock arrival at the block's
 port flops, which sign-off measured without derates as 2.649 ns after the
 ``core_clk`` edge at its port and 2.508 ns after the ``aclk`` edge at the slow
-corner, and 1.221 and 1.144 ns at the fast corner (run r07). Measured from the clock ports instead,
-``ev_valid`` is valid 3.94 ns after the ``core_clk`` edge at the slow corner and
-holds until 1.58 ns after it at the fast corner, and an ``s_axi_wdata`` bit must
-be held for 1.90 ns after the ``aclk`` edge at the slow corner and 0.95 ns at
-the fast corner (run r07, from the routed timing and the models alike). The
-reset ports are bounded at one core period from the port to every flop that they
-clear, and ``scan_en`` and ``scan_mode`` are constants in each mode.
+corner, and 1.221 and 1.144 ns at the fast corner (run r07). Measured from the
+clock ports instead, ``ev_valid`` is valid 3.94 ns after the ``core_clk`` edge
+at the slow corner and holds until 1.58 ns after it at the fast corner, and an
+``s_axi_wdata`` bit must be held for 1.90 ns after the ``aclk`` edge at the slow
+corner and 0.95 ns at the fast corner (run r07, from the routed timing and the
+models alike). The reset ports are bounded at one core period from the port to
+every flop that they clear, and ``scan_en`` and ``scan_mode`` are constants in
+each mode.
 
 Timing exceptions
 -----------------
