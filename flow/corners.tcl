@@ -32,8 +32,8 @@ proc load_corner_stage {stage} {
 # The extraction runs in OpenROAD on a DEF of the layout at hand and reaches the timer
 # through SPEF files, one for each corner with sign-off's capacitance unit. The layout
 # tool's own extraction read the routed setup slack 1.05 ns better than sign-off on one
-# layout; one SPEF with the unscaled unit read it 0.41 ns better on run r06, whose
-# sign-off SPEF, read in the flow's timer, gave sign-off's -0.395 ns.
+# layout. One SPEF with the unscaled unit read it 0.41 ns better on run r06, whose sign-off
+# SPEF, read in the flow's timer, gave sign-off's -0.395 ns.
 proc extract_routed {name} {
   global build_dir flow_dir
   set def $build_dir/$name.extract.def

@@ -94,14 +94,13 @@ proc add_pad_ahead {root pin} {
 
 # Even out the regional gate outputs and pull late taps in
 # The tree stage trimmed on estimated wires, and the extracted trunk reaches the gates up to
-# 0.6 ns later and unevenly. Each gate's pads are weighed here: the latest gate output that
-# no pad removal can bring down sets the aim, later gates lose pads down to it, and gates
-# more than the window ahead of it get pads. Padding every gate up to the latest output
-# instead cost run r06 0.3 ns of insertion delay. A pad that the tree stage put behind a
-# padded gate moves ahead of it, so that its sinks keep their arrival, and one behind a gate
-# whose sinks come after the insertion aim goes. A core_clk tap whose sinks come later than
-# the gated sinks or the aim loses pads ahead of it, and the aclk tap loses pads down to its
-# own aim.
+# 0.6 ns later and unevenly. The latest gate output that no pad removal can bring down sets
+# the aim, later gates lose pads down to it, and gates more than the window ahead of it get
+# pads. Padding every gate up to the latest output instead cost run r06 0.3 ns of insertion
+# delay. A pad that the tree stage put behind a padded gate moves ahead of it, so that its
+# sinks keep their arrival, and one behind a gate whose sinks come after the insertion aim
+# goes. A core_clk tap whose sinks come later than the gated sinks or the aim loses pads
+# ahead of it, and the aclk tap loses pads down to its own aim.
 proc trim_clock_roots {round} {
   global block regional_gate_pattern clock_gate_cell eco_pad_delay eco_gate_window eco_insertion_aim
   global eco_aclk_insertion_aim

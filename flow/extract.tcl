@@ -17,7 +17,6 @@ write_spef $spef
 puts "Wrote $spef"
 
 # Write a copy for each corner with the capacitance unit that sign-off gives it
-# Only the C_UNIT line of the header changes; the rest is copied as it is.
 foreach {corner scale} $wire_cap_scale {
   set copy [file rootname $spef]_$corner.spef
   set source [open $spef]

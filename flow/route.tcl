@@ -71,8 +71,8 @@ proc count_overflow {file} {
 }
 
 # Set layers and capacity
-# The block fills the routing layers closely: with Metal2 cut by 0.15 and Metal3 by 0.1 the
-# global route still overflowed, so no capacity is held back.
+# The block fills the routing layers closely. With Metal2 cut by 0.15 and Metal3 by 0.1 the
+# global route overflowed, so no capacity is held back.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
