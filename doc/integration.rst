@@ -14,7 +14,7 @@ Hand-off files
 
 ``make handoff`` builds these files in ``build/wuppertal_tee/`` and lists each
 with its size and sha256 in ``build/wuppertal_tee/handoff.txt``.
-``make handoff_check`` reads each of them back as the chip reads it (see
+``make handoff_check`` reads the views back as the chip reads them (see
 :doc:`../runs/r07_handoff_views`).
 
 =================================== =====================================================
