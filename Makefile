@@ -199,7 +199,8 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 release_picture: $(BUILD)/release.png
 	cp $< $(RELEASE_PICTURE)
 
-$(BUILD)/release.png: $(call stamp,release_picture,$(BUILD)/final.def $(BUILD)/engine_regions.txt flow/release_picture.py)
+# The final stage writes the DEF beside its database, and the floorplan the engine regions.
+$(BUILD)/release.png: $(call stamp,release_picture,$(BUILD)/final.odb flow/release_picture.py)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_REGIONS=$(BUILD)/engine_regions.txt PICTURE_PNG=$(abspath $@) \
 	  klayout -zz -r flow/release_picture.py > $(LOGS)/release_picture.log 2>&1
