@@ -51,7 +51,8 @@ HANDOFF := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(CORNER_S
   $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
 .PHONY: all synth floorplan scan pdn place stitch picture check_floorplan \
-  trunk cts route eco final gds views clock_report route_picture clean
+  trunk cts route eco final gds views clock_report route_picture handoff handoff_check \
+  release_picture pin_table clean
 
 all: stitch picture check_floorplan gds views route_picture clock_report
 
@@ -172,6 +173,42 @@ route_picture: $(BUILD)/final.png
 $(BUILD)/final.png: $(call stamp,route_picture,$(BUILD)/final.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE=final $(OPEN_LAYOUT) -log $(LOGS)/route_picture.log flow/picture.tcl
 
+# Hand-off
+# The views, the GDS and the clock report, listed with the size and sha256 of each file
+HANDOFF_FILES := $(HANDOFF) $(VIEWS)/$(TOP)_power.v $(BUILD)/final.gds $(REPORTS)/clock_report.txt
+
+handoff: views gds clock_report
+	@flow/handoff_list.sh $(BUILD)/handoff.txt $(HANDOFF_FILES)
+
+# Read-back of the hand-off views
+# Each view is read in a fresh session as the chip reads it. Each corner's model is held to
+# the routed timing of that corner within the tolerance (ns).
+TIMER = sta -threads $(THREADS) -no_splash -exit
+TIMING_TOLERANCE = 0.02
+
+handoff_check: $(HANDOFF)
+	@TOP=$(TOP) RTL_FILES="$(RTL)" OPEN_LAYOUT="$(OPEN_LAYOUT)" TIMER="$(TIMER)" \
+	  TIMING_TOLERANCE=$(TIMING_TOLERANCE) tests/handoff/check_views.sh
+
+# Release picture
+# The routed layout with its macros, engine regions and clock trunk, for the README
+RELEASE_PICTURE := doc/images/layout.png
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+release_picture: $(BUILD)/release.png
+	cp $< $(RELEASE_PICTURE)
+
+# The final stage writes the DEF beside its database, and the floorplan the engine regions.
+$(BUILD)/release.png: $(call stamp,release_picture,$(BUILD)/final.odb flow/release_picture.py)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_REGIONS=$(BUILD)/engine_regions.txt PICTURE_PNG=$(abspath $@) \
+	  klayout -zz -r flow/release_picture.py > $(LOGS)/release_picture.log 2>&1
+
+# Pin tables of the integration notes, from the abstract
+pin_table: $(VIEWS)/$(TOP).lef flow/pin_table.tcl
+	PIN_DOCUMENT=$(abspath doc/integration.rst) $(OPEN_LAYOUT) -log $(LOGS)/pin_table.log flow/pin_table.tcl
+
 clean:
 	rm -rf $(BUILD)
 
@@ -231,7 +268,7 @@ check_flow:
 include tools/equiv.mk
 
 # Sign-off
-# The sign-off command judges the routed design; the own checks and the clock report
+# The sign-off command judges the routed design, and the own checks and the clock report
 # cover the targets that it does not measure.
 signoff:
 	$(MAKE) -k all; built=$$?; \
