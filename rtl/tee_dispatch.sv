@@ -665,12 +665,22 @@ module tee_dispatch
   logic [3:0]      clear_half;
   logic [3:0]      candidate_live;
 
+  // Read engine 0 past the last engine, where the candidate is never live
+  // The clamp acts on the register outputs, so the read itself stays a plain mux.
+  logic [3:0][ENGINE_W-1:0] candidate_index;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      candidate_index[b] = candidate_engine[b] < ENGINE_W'(N) ? candidate_engine[b] : '0;
+    end
+  end
+
   // Read the candidate's tile and the neighbours of its word behind the
   // register. They are ready long before the incoming hit, so the guard
   // against it needs no address arithmetic.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      candidate_tile[b] = candidate_engine[b] < ENGINE_W'(N) ? claim_tile[candidate_engine[b]][candidate_claim[b]] : '0;
+      candidate_tile[b] = claim_tile[candidate_index[b]][candidate_claim[b]];
       candidate_row_below[b] = candidate_tile[b][11:7] - 5'd1;
       candidate_row_above[b] = candidate_tile[b][11:7] + 5'd1;
       candidate_col_below[b] = candidate_tile[b][5:2] - 4'd1;
@@ -684,7 +694,7 @@ module tee_dispatch
       logic skid_meets;
       logic incoming_meets;
       candidate_live[b] = candidate_valid[b] && candidate_engine[b] < ENGINE_W'(N)
-                          && pending_view[candidate_engine[b]][candidate_claim[b]];
+                          && pending_view[candidate_index[b]][candidate_claim[b]];
       clear_word[b] = {candidate_tile[b][11:7], candidate_tile[b][5:2]};
       clear_half[b] = candidate_tile[b][1];
       s1_meets = s1_valid && s1.addr[b] == clear_word[b];
