@@ -2557,6 +2557,7 @@ module tb_wuppertal_tee;
 
   task automatic test_control();
     tb_epoch busy;
+    tb_epoch held_open;
     tb_epoch contended;
     tee_hit far_hits[$];
     int idle_cycles;
@@ -2657,6 +2658,11 @@ module tb_wuppertal_tee;
     source.fill(busy, 0.0, phases, duty);
     epochs.push_back(busy);
 
+    // one open track, so that the ingest gates stay open while the idle reference is taken
+    held_open = new("open track for the idle reference");
+    void'(held_open.add(400, 60, 80, 64'h0070_0000, 1, 0.0, new_label()));
+    epochs.push_back(held_open);
+
     // Every engine closes at one far hit and asks for the table at once, while a table read comes in
     // one core cycle later each round. The far hit's partner on lane 1 lets it leave the merge at once.
     contended = new("table reads against lookups");
@@ -2743,12 +2749,29 @@ module tb_wuppertal_tee;
     settle();
 
     // A table read waits at most one grant for each engine, so under any lookups it takes at most
-    // NUM_ENGINES core cycles, rounded up to whole aclk cycles, longer than in an idle block.
+    // NUM_ENGINES core cycles, rounded up to whole aclk cycles, longer than in an idle block. Take the
+    // idle reference while an open track holds the ingest gates open, as the lookups below do, because
+    // a read that has to wake the gates takes one core cycle more.
+    set_flush_cycles(60000);
+    launch_epoch(held_open);
+    wait_until(held_open.base_ns + held_open.last_release_ns + 1000.0);
+    read_register(REG_STATUS, status);
+    if (status[11:8] != 1) fail($sformatf("STATUS 0x%08h with the reference track open: expected 1 open engine", status));
     table_read_cycles(5, idle_cycles, value);
     for (int k = 0; k < 3; k++) begin
       table_read_cycles(5, cycles, value);
       if (cycles != idle_cycles) fail($sformatf("idle table reads took %0d and %0d aclk cycles", idle_cycles, cycles));
     end
+    set_flush_cycles(2048);
+    settle();
+
+    // with every track closed the gates close, and a read that wakes them takes at most one aclk cycle more
+    for (int k = 0; k < 3; k++) begin
+      table_read_cycles(5, cycles, value);
+      if (cycles < idle_cycles || cycles > idle_cycles + 1)
+        fail($sformatf("table read in a closed block took %0d aclk cycles, %0d with the gates open", cycles, idle_cycles));
+    end
+    note($sformatf("idle table reads: %0d aclk cycles with the gates open, %0d with them closed", idle_cycles, cycles));
     allowed = (num_engines + 1) / 2;
     launch_epoch(contended);
     longest = 0;
