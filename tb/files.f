@@ -21,4 +21,5 @@ rtl/wuppertal_tee.sv
 model/tee_model_pkg.sv
 tb/tb_stream_pkg.sv
 tb/tb_epoch_pkg.sv
+tb/tb_gate_probe.sv
 tb/tb_wuppertal_tee.sv

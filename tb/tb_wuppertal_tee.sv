@@ -175,6 +175,20 @@ module tb_wuppertal_tee;
 
   bit axi_busy;
 
+  // regional gates, as their probes report them
+  localparam int GATE_SLOTS = 32;
+  localparam string INGEST_GATES[5] = '{"u_lane0_gate", "u_lane1_gate", "u_merge_gate", "u_dispatch_gate", "u_control_gate"};
+
+  string gate_name[$];
+  int gate_index[string];
+  bit gate_enable[GATE_SLOTS];
+  longint gate_pulses[GATE_SLOTS];
+  longint gate_withheld[GATE_SLOTS];
+  int gate_closure[GATE_SLOTS];
+  real gate_closed_ns[GATE_SLOTS];
+  real gate_woken_ns[GATE_SLOTS];
+  int gate_faults;
+
 
   task automatic fail(string message);
     errors++;
@@ -189,6 +203,23 @@ module tb_wuppertal_tee;
     $display("[%0.3f us] ERROR %s", $realtime / 1000.0, message);
     $display("BENCH FAIL");
     $finish;
+  endtask
+
+  // the probe's path less the bench and probe levels, such as u_lane0_gate
+  function automatic int gate_attach(string path);
+    string name;
+    int first;
+    first = 0;
+    for (int i = path.len() - 5; i >= 0 && first == 0; i--) if (path.substr(i, i + 3) == "dut.") first = i + 4;
+    name = path.substr(first, path.len() - 9);
+    gate_index[name] = gate_name.size();
+    gate_name.push_back(name);
+    return gate_name.size() - 1;
+  endfunction
+
+  task automatic gate_fault(int index, string message);
+    gate_faults++;
+    if (gate_faults <= 10) fail($sformatf("gate %s: %s", gate_name[index], message));
   endtask
 
   task automatic wait_until(real at_ns);
@@ -910,6 +941,7 @@ module tb_wuppertal_tee;
     #(2000.0);
     final_checks();
     compare_events();
+    if (gate_name.size() > 0) note($sformatf("%0d regional gates probed on every edge, %0d faults", gate_name.size(), gate_faults));
     note($sformatf("run %s done at %0.1f us, %0d core cycles", test_name, $realtime / 1000.0, cycle));
     if (errors == 0) $display("BENCH PASS");
     else begin
