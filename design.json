@@ -90,7 +90,8 @@
       "+test=control",
       "+test=resets",
       "+test=reset_start",
-      "+test=edges"
+      "+test=edges",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

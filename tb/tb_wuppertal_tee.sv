@@ -1029,6 +1029,300 @@ module tb_wuppertal_tee;
   end
 
   // ---------------------------------------------------------------------
+  // Regional gates and wake-up
+
+  localparam int IDLE_FLUSH_CYCLES = 64;
+  localparam int ACCESS_KINDS = 4;
+  localparam string ACCESS_NAME[ACCESS_KINDS] = '{"register write", "register read", "table write", "table read"};
+
+  int access_open[ACCESS_KINDS];
+  int access_serial;
+  int scratch_word;
+  bit [31:0] scratch_register;
+
+  function automatic bit gates_probed();
+    return gate_name.size() > 0;
+  endfunction
+
+  function automatic bit ingest_gate(int index);
+    foreach (INGEST_GATES[i]) if (gate_name[index] == INGEST_GATES[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A netlist has no regional gate module, so its runs leave the gate checks out. An RTL run
+  // must see every gate.
+  task automatic check_gate_probes();
+    if (!gates_probed()) begin
+      note("no regional gate probed (a netlist): gate checks left out");
+      return;
+    end
+    // one gate for each engine, two for the tile map, one each for the table and the output, five ingest gates
+    if (gate_name.size() != num_engines + 9) fail($sformatf("%0d regional gates probed, expected %0d", gate_name.size(), num_engines + 9));
+    foreach (INGEST_GATES[i]) if (!gate_index.exists(INGEST_GATES[i])) fail($sformatf("no probe on %s", INGEST_GATES[i]));
+    note($sformatf("%0d regional gates probed", gate_name.size()));
+  endtask
+
+  // Rising core_clk edges lie at (m + 0.5) periods, and aclk falls on those with odd m. The clock
+  // process rounds each edge to the time unit, so an edge counts as after a time only beyond 0.01 ns.
+  function automatic real core_edge(longint m);
+    return (real'(m) + 0.5) * period_ns;
+  endfunction
+
+  function automatic longint core_edge_after(real at_ns);
+    longint m;
+    m = longint'($floor(at_ns / period_ns));
+    if (m < 0) m = 0;
+    while (m > 0 && core_edge(m - 1) > at_ns + 0.01) m--;
+    while (core_edge(m) <= at_ns + 0.01) m++;
+    return m;
+  endfunction
+
+  function automatic longint edge_of(real at_ns);
+    return core_edge_after(at_ns - period_ns / 2.0);
+  endfunction
+
+  function automatic real aclk_fall_after(real at_ns);
+    longint m;
+    m = core_edge_after(at_ns);
+    if (m % 2 == 0) m++;
+    return core_edge(m);
+  endfunction
+
+  // A hit taken on rx edge n is written on edge n + 1, and its write pointer leaves the two-flop
+  // synchronizer on the second core edge after that.
+  function automatic longint pointer_edge(int lane, longint rx_edge);
+    return core_edge_after(edge_time(lane, rx_edge + 1)) + 1;
+  endfunction
+
+  // keep the write at least 0.1 ns from every core edge, so that the synchronizer has no race
+  function automatic bit clear_of_core(int lane, longint rx_edge);
+    real write_ns;
+    longint m;
+    write_ns = edge_time(lane, rx_edge + 1);
+    m = core_edge_after(write_ns);
+    return core_edge(m) - write_ns > 0.1 && (m == 0 || write_ns - core_edge(m - 1) > 0.1);
+  endfunction
+
+  // the first usable rx edge at or after a time whose pointer edge has the given parity (-1 for any)
+  function automatic longint rx_edge_from(int lane, real at_ns, int parity);
+    longint n;
+    n = first_edge(lane, at_ns);
+    if (n <= lane_last[lane]) n = lane_last[lane] + 1;
+    while (!clear_of_core(lane, n) || (parity >= 0 && pointer_edge(lane, n) % 2 != parity)) n++;
+    return n;
+  endfunction
+
+  // Put each hit of an epoch on the rx edge given for it, in the epoch's merged order, and launch it.
+  // The epoch sets no register, so launch_epoch takes its base in this time step.
+  task automatic launch_on_edges(tb_epoch ep, longint rx_edges[$]);
+    real base;
+    base = $realtime + 400.0;
+    foreach (ep.hits[i]) begin
+      if (edge_time(ep.hits[i].lane, rx_edges[i]) - 0.5 < base) fatal($sformatf("epoch %s: rx edge %0d is too early", ep.name, rx_edges[i]));
+      ep.hits[i].release_ns = edge_time(ep.hits[i].lane, rx_edges[i]) - 0.5 - base;
+    end
+    launch_epoch(ep);
+  endtask
+
+  task automatic wait_events(int count, real limit_ns, string what);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (received.size() < count && $realtime < deadline) @(posedge core_clk);
+    if (received.size() < count) fail($sformatf("%s: %0d of %0d events after %0.1f us", what, received.size(), count, limit_ns / 1000.0));
+  endtask
+
+  // Wait until every ingest gate, or every gate, withholds an edge, and check that the closure
+  // began at most bound_cycles after from_ns. Returns the first withheld edge.
+  task automatic wait_gates_closed(bit all, real from_ns, int bound_cycles, string what, output real closed_ns);
+    longint withheld[GATE_SLOTS];
+    real deadline;
+    bit closed;
+    closed_ns = $realtime;
+    if (!gates_probed()) return;
+    deadline = from_ns + real'(bound_cycles + 4) * period_ns;
+
+    // each probe judges one edge between two rising edges
+    @(posedge core_clk);
+    foreach (gate_name[i]) withheld[i] = gate_withheld[i];
+    do begin
+      @(posedge core_clk);
+      closed = 1'b1;
+      foreach (gate_name[i]) begin
+        if ((all || ingest_gate(i)) && gate_withheld[i] == withheld[i]) closed = 1'b0;
+      end
+      if (!closed && $realtime >= deadline) begin
+        foreach (gate_name[i]) begin
+          if ((all || ingest_gate(i)) && gate_withheld[i] == withheld[i]) fail($sformatf("%s: gate %s still open %0d cycles later", what, gate_name[i], bound_cycles + 4));
+        end
+        return;
+      end
+      foreach (gate_name[i]) withheld[i] = gate_withheld[i];
+    end while (!closed);
+    closed_ns = 0.0;
+    foreach (gate_name[i]) if ((all || ingest_gate(i)) && gate_closed_ns[i] > closed_ns) closed_ns = gate_closed_ns[i];
+    if (closed_ns > from_ns + (real'(bound_cycles) + 0.5) * period_ns)
+      fail($sformatf("%s: the gates closed %0.0f cycles later, at most %0d allowed", what, (closed_ns - from_ns) / period_ns, bound_cycles));
+  endtask
+
+  // every gate withholds every edge for a number of cycles
+  task automatic expect_gates_quiet(int cycles, string what);
+    longint pulses[GATE_SLOTS];
+    if (!gates_probed()) begin
+      #(real'(cycles) * period_ns);
+      return;
+    end
+    foreach (gate_name[i]) pulses[i] = gate_pulses[i];
+    #(real'(cycles) * period_ns);
+    foreach (gate_name[i]) begin
+      if (gate_pulses[i] != pulses[i]) fail($sformatf("%s: gate %s passed %0d edges in %0d idle cycles", what, gate_name[i], gate_pulses[i] - pulses[i], cycles));
+    end
+  endtask
+
+  // One access of a kind, presented on the second falling aclk edge from here, in aclk cycles from
+  // there to its response. Register accesses use BIN_TH2, which no track here reaches, and table
+  // accesses a word that no event uses.
+  task automatic timed_access(int kind, output int cycles);
+    bit [31:0] value;
+    bit [31:0] data;
+    int response;
+    real start;
+    access_serial++;
+    @(negedge aclk);
+    start = $realtime + 2.0 * period_ns;
+    case (kind)
+      0: begin
+        data = 32'(2048 + 37 * access_serial);
+        axi_write(REG_BIN_TH2, data, 4'hF, response);
+        if (response == RESP_OKAY) scratch_register = data;
+      end
+      1: begin
+        axi_read(REG_BIN_TH2, value, response);
+        if (value !== scratch_register) fail($sformatf("BIN_TH2 reads 0x%08h, expected 0x%08h", value, scratch_register));
+      end
+      2: begin
+        data = {16'(access_serial), 16'hA5C3 ^ 16'(access_serial)};
+        axi_write(LUT_BASE + 16'(scratch_word * 4), data, 4'hF, response);
+        if (response == RESP_OKAY) begin
+          lut_word[scratch_word] = data;
+          lut_loaded[scratch_word] = 1'b1;
+        end
+      end
+      default: begin
+        axi_read(LUT_BASE + 16'(scratch_word * 4), value, response);
+        if (value !== lut_word[scratch_word]) fail($sformatf("table word %0d reads 0x%08h, expected 0x%08h", scratch_word, value, lut_word[scratch_word]));
+      end
+    endcase
+    if (response != RESP_OKAY) fail($sformatf("%s: response %0d", ACCESS_NAME[kind], response));
+    cycles = int'(($realtime - start) / (2.0 * period_ns));
+  endtask
+
+  // a word of the table that no event of the run reads
+  function automatic int free_table_word();
+    for (int word = 2047; word >= 0; word--) begin
+      if (!model.lut_needed[word * 2] && !model.lut_needed[word * 2 + 1]) return word;
+    end
+    return 0;
+  endfunction
+
+  // Take each access kind's time with the ingest gates held open by an open track, then check that an
+  // access that wakes closed gates takes at most one aclk cycle more.
+  task automatic measure_access_times(tb_epoch held_open);
+    int cycles;
+    longint withheld;
+    bit [31:0] status;
+    set_flush_cycles(60000);
+    launch_epoch(held_open);
+    wait_until(held_open.base_ns + held_open.last_release_ns + 1000.0);
+    read_register(REG_STATUS, status);
+    if (status[11:8] != 1) fail($sformatf("STATUS 0x%08h with the reference track open: expected 1 open engine", status));
+    withheld = 0;
+    foreach (gate_name[i]) if (ingest_gate(i)) withheld += gate_withheld[i];
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) timed_access(kind, access_open[kind]);
+    foreach (gate_name[i]) if (ingest_gate(i)) withheld -= gate_withheld[i];
+    if (withheld != 0) fail("the ingest gates closed while a track was open");
+    set_flush_cycles(IDLE_FLUSH_CYCLES);
+    wait_events(held_open.received_at_launch + 1, 20000.0, "reference track");
+
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+      real closed_ns;
+      wait_gates_closed(1'b0, $realtime, 40, $sformatf("before a %s", ACCESS_NAME[kind]), closed_ns);
+      #(4.0 * period_ns);
+      timed_access(kind, cycles);
+      if (cycles < access_open[kind] || cycles > access_open[kind] + 1)
+        fail($sformatf("%s in an idle block took %0d aclk cycles, %0d with the gates open", ACCESS_NAME[kind], cycles, access_open[kind]));
+      note($sformatf("%s: %0d aclk cycles with the gates open, %0d with them closed", ACCESS_NAME[kind], access_open[kind], cycles));
+    end
+  endtask
+
+  // Each trial closes the ingest gates after a one-hit track, on a core edge of either phase, and
+  // presents an access from four core cycles before the closing edge to three after it. The first
+  // trial finds the closing edge, which follows the hit's pointer edge by a fixed count. Every access
+  // kind must wake the gates after closures of odd and of even length, and after one of at most two
+  // edges, so in the first aclk cycle of idle.
+  task automatic accesses_after_closures(tb_epoch trials[$], string what);
+    int woken[ACCESS_KINDS][2];
+    int first_cycle[ACCESS_KINDS];
+    int kind;
+    int offset;
+    int cycles;
+    int closure;
+    int lane;
+    longint rx_edges[$];
+    longint pointer;
+    longint close_after;
+    real closed_ns;
+    real start;
+    foreach (woken[i]) begin
+      woken[i][0] = 0;
+      woken[i][1] = 0;
+      first_cycle[i] = 0;
+    end
+    close_after = -1;
+    foreach (trials[k]) begin
+      kind = (k / 8) % ACCESS_KINDS;
+      offset = (k % 8) / 2 - 2;
+      lane = trials[k].hits[0].lane;
+      rx_edges.delete();
+      rx_edges.push_back(rx_edge_from(lane, $realtime + 500.0, k % 2));
+      pointer = pointer_edge(lane, rx_edges[0]);
+      launch_on_edges(trials[k], rx_edges);
+
+      if (close_after < 0 && gates_probed()) begin
+        wait_events(trials[k].received_at_launch + 1, 20000.0, what);
+        wait_gates_closed(1'b0, received_ns[received.size() - 1], 2, what, closed_ns);
+        close_after = edge_of(closed_ns) - pointer;
+        note($sformatf("%s: the ingest gates close on the %0dth core edge after the hit's pointer", what, close_after));
+        #(4.0 * period_ns + 1.0);
+      end else if (close_after >= 0) begin
+        wait_until(core_edge(pointer + close_after + 2 * offset - 3) + period_ns / 4.0);
+      end
+      start = aclk_fall_after($realtime);
+      timed_access(kind, cycles);
+      if (cycles < access_open[kind] || cycles > access_open[kind] + 1)
+        fail($sformatf("%s: %s took %0d aclk cycles, %0d with the gates open", what, ACCESS_NAME[kind], cycles, access_open[kind]));
+
+      // a wake after the access was presented belongs to it
+      if (gates_probed() && gate_woken_ns[gate_index["u_control_gate"]] > start) begin
+        closure = gate_closure[gate_index["u_control_gate"]];
+        woken[kind][closure % 2]++;
+        if (closure <= 2) first_cycle[kind]++;
+      end
+      timed_access(kind ^ 1, cycles);
+      if (cycles < access_open[kind ^ 1] || cycles > access_open[kind ^ 1] + 1)
+        fail($sformatf("%s: %s took %0d aclk cycles, %0d with the gates open", what, ACCESS_NAME[kind ^ 1], cycles, access_open[kind ^ 1]));
+      wait_events(trials[k].received_at_launch + 1, 20000.0, what);
+    end
+
+    if (!gates_probed()) return;
+    for (int k = 0; k < ACCESS_KINDS; k++) begin
+      note($sformatf("%s: %s woke the gates after %0d odd and %0d even closures, %0d in the first aclk cycle of idle", what,
+                     ACCESS_NAME[k], woken[k][1], woken[k][0], first_cycle[k]));
+      if (woken[k][0] == 0 || woken[k][1] == 0 || first_cycle[k] == 0)
+        fail($sformatf("%s: the trials missed a closure before a %s", what, ACCESS_NAME[k]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Full-rate workload
 
   // Both lanes send a hit in every rx cycle for 12 us, then at 40% while the lane FIFOs drain. The FIFOs
@@ -3393,6 +3687,422 @@ module tb_wuppertal_tee;
   endtask
 
   // ---------------------------------------------------------------------
+  // Idle: the ingest gates close, wake and lose nothing
+
+  localparam int LONG_IDLE_CYCLES = 2000;
+  localparam int SWEEP_FIRST = -2;
+  localparam int SWEEP_LAST = 3;
+  localparam int CLEAR_COLUMN[8] = '{61, 62, 63, 63, 64, 64, 65, 66};
+  localparam int CLEAR_ROW[8] = '{62, 62, 63, 64, 64, 63, 63, 62};
+
+  // a short line track on one lane, its toa from its release time
+  function automatic tb_epoch idle_track(string name, int spot, int pixels, int lane, longint key);
+    tb_epoch ep;
+    tb_track t;
+    int column;
+    int row;
+    ep = new(name);
+    grid_spot(spot, column, row);
+    t = line_track(column, row, 1, 0, pixels, 30 + 7 * (spot % 20));
+    void'(add_track(ep, t, key, lane, 0.0, 20.0));
+    return ep;
+  endfunction
+
+  task automatic test_idle();
+    tb_epoch reference;
+    tb_epoch wake[3];
+    tb_epoch lagging[2];
+    tb_epoch sweep[$];
+    tb_epoch closures[$];
+    tb_epoch clears;
+    tb_epoch reclaim;
+    tb_epoch commanded;
+    tb_epoch held_reset[2];
+    tb_epoch scanned;
+    tb_epoch after_reset;
+    tb_track t;
+    longint key;
+    longint rx_edges[$];
+    longint pointer;
+    longint n;
+    longint m;
+    int column;
+    int row;
+    int cycles;
+    int read_close;
+    int bound;
+    int spot;
+    int response;
+    bit [31:0] value;
+    bit [31:0] drops_before;
+    real closed_ns;
+    real start;
+    real at;
+    real fall_ns;
+    real rise_ns;
+    longint pulses[GATE_SLOTS];
+    longint withheld[GATE_SLOTS];
+
+    identify();
+    check_gate_probes();
+    drops_allowed = 1'b1;
+    scratch_register = 32'd1024;
+    key = 64'h0100_0000;
+    spot = 0;
+
+    reference = idle_track("open track for the access times", spot++, 1, 0, key);
+    epochs.push_back(reference);
+    key = key + 64'h1000;
+
+    // first hits after a long idle: lane 0, lane 1, and one hit on each lane at the same core edge
+    for (int lane = 0; lane < 2; lane++) begin
+      wake[lane] = idle_track($sformatf("first track after a long idle on lane %0d", lane), spot++, 3, lane, key);
+      epochs.push_back(wake[lane]);
+      key = key + 64'h1000;
+    end
+    // lane 1's hit is one count older, so the merge must take it first for the event's toa
+    wake[2] = new("first hits on both lanes at one core edge");
+    grid_spot(spot++, column, row);
+    void'(wake[2].add(column, row, 70, key + 1, 0, 0.0, new_label()));
+    void'(wake[2].add(column + 1, row, 50, key, 1, 0.0, label_count));
+    epochs.push_back(wake[2]);
+    key = key + 64'h1000;
+
+    // the older hit reaches its idle lane 140 ns after the younger one on the other lane
+    for (int lane = 0; lane < 2; lane++) begin
+      lagging[lane] = new($sformatf("older hit late on lane %0d after a long idle", 1 - lane));
+      grid_spot(spot++, column, row);
+      void'(lagging[lane].add(column, row, 60, key + 5, lane, 0.0, new_label()));
+      void'(lagging[lane].add(column + 1, row, 90, key, 1 - lane, 140.0, label_count));
+      epochs.push_back(lagging[lane]);
+      key = key + 64'h1000;
+    end
+
+    // one hit whose pointer reaches the core around the edge on which the gates close
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int d = SWEEP_FIRST; d <= SWEEP_LAST; d++) begin
+        sweep.push_back(idle_track($sformatf("hit at closing edge %0d on lane %0d", d, lane), spot++, 1, lane, key));
+        epochs.push_back(sweep[sweep.size() - 1]);
+        key = key + 64'h1000;
+      end
+    end
+
+    // one hit before each access that follows a closure
+    for (int k = 0; k < 8 * ACCESS_KINDS; k++) begin
+      closures.push_back(idle_track($sformatf("closure %0d", k), spot++, 1, k % 2, key));
+      epochs.push_back(closures[k]);
+      key = key + 64'h1000;
+    end
+
+    // a track over four tiles, one in each bank, closed by the idle flush, a track on two of the same
+    // tiles after the clears, and a track closed by the flush command
+    clears = new("tile clears ending in idle");
+    t = new();
+    t.label = new_label();
+    foreach (CLEAR_COLUMN[i]) t.add(CLEAR_COLUMN[i], CLEAR_ROW[i], 40 + 11 * i, i);
+    void'(add_track(clears, t, key, 2, 0.0, 15.0));
+    epochs.push_back(clears);
+    key = key + 64'h1000;
+    reclaim = new("track on the cleared tiles");
+    t = line_track(62, 66, 1, 0, 4, 45);
+    void'(add_track(reclaim, t, key, 1, 0.0, 15.0));
+    epochs.push_back(reclaim);
+    key = key + 64'h1000;
+    commanded = idle_track("track closed by the flush command", spot++, 4, 0, key);
+    commanded.mark(MARK_FLUSH, 1500.0, 0.0);
+    epochs.push_back(commanded);
+    key = key + 64'h1000;
+
+    // One lane held in receive reset for 14 us, while three hits on it are dropped and the other lane
+    // carries one track. Toa follows the release time, four counts a ns.
+    for (int lane = 0; lane < 2; lane++) begin
+      held_reset[lane] = new($sformatf("lane %0d held in receive reset", lane));
+      void'(held_reset[lane].mark(lane == 0 ? MARK_RX0_RESET : MARK_RX1_RESET, 500.0, 14000.0));
+      for (int i = 0; i < 3; i++) void'(held_reset[lane].add(480, 480, 9, key + longint'((6000.0 + 20.0 * i) * 4.0), lane, 6000.0 + 20.0 * i, 0));
+      grid_spot(spot++, column, row);
+      t = line_track(column, row, 1, 0, 3, 50);
+      void'(add_track(held_reset[lane], t, key + 32000, 1 - lane, 8000.0, 20.0));
+      grid_spot(spot++, column, row);
+      t = line_track(column, row, 0, 1, 3, 60);
+      void'(add_track(held_reset[lane], t, key + 64000, lane, 16000.0, 20.0));
+      epochs.push_back(held_reset[lane]);
+      key = key + 64'h1_0000;
+    end
+
+    scanned = idle_track("track after scan_en", spot++, 5, 1, key);
+    epochs.push_back(scanned);
+    key = key + 64'h1000;
+
+    // two core resets in an idle block, the second followed by hits during and after its map clear
+    after_reset = new("core resets in an idle block");
+    void'(after_reset.mark(MARK_CORE_RESET, 0.37, real'(CORE_RESET_CYCLES) * period_ns + 2.1));
+    void'(after_reset.mark(MARK_CORE_RESET, 8000.29, real'(CORE_RESET_CYCLES) * period_ns + 0.7));
+    for (int k = 0; k < 4; k++) begin
+      grid_spot(spot++, column, row);
+      t = line_track(column, row, 1, 1, 3, 40 + 10 * k);
+      at = k < 2 ? 10000.0 + 300.0 * k : 14000.0 + 300.0 * k;
+      void'(add_track(after_reset, t, key + longint'(at * 4.0), k % 2, at, 20.0));
+    end
+    epochs.push_back(after_reset);
+
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    scratch_word = free_table_word();
+    set_flush_cycles(IDLE_FLUSH_CYCLES);
+
+    // access times with the gates open and closed
+    measure_access_times(reference);
+    write_register(REG_BIN_TH2, 1024);
+    scratch_register = 32'd1024;
+
+    // first hits after a long idle
+    for (int c = 0; c < 3; c++) begin
+      expect_gates_quiet(LONG_IDLE_CYCLES, "long idle");
+      rx_edges.delete();
+      if (c < 2) begin
+        n = rx_edge_from(c, $realtime + 500.0, -1);
+        foreach (wake[c].hits[i]) rx_edges.push_back(n + 2 * i);
+        pointer = pointer_edge(c, n);
+      end else begin
+        n = rx_edge_from(0, $realtime + 500.0, -1);
+        m = -1;
+        while (m < 0) begin
+          for (longint r = first_edge(1, edge_time(0, n) - 12.0); edge_time(1, r) < edge_time(0, n) + 12.0; r++) begin
+            if (m < 0 && clear_of_core(1, r) && pointer_edge(1, r) == pointer_edge(0, n)) m = r;
+          end
+          if (m < 0) n = rx_edge_from(0, edge_time(0, n) + 1.0, -1);
+        end
+        foreach (wake[c].hits[i]) rx_edges.push_back(wake[c].hits[i].lane == 0 ? n : m);
+        pointer = pointer_edge(0, n);
+      end
+      launch_on_edges(wake[c], rx_edges);
+
+      // An ungated lane would read on the edge after its pointer arrives. The gates load the busy term
+      // on that edge, so the lane reads one edge later, and all five open together.
+      wait_until(core_edge(pointer + 6));
+      if (gates_probed()) begin
+        foreach (INGEST_GATES[g]) begin
+          int index;
+          index = gate_index[INGEST_GATES[g]];
+          if (gate_woken_ns[index] < core_edge(pointer + 2) - 0.01 || gate_woken_ns[index] > core_edge(pointer + 2) + 0.01 || gate_closure[index] < LONG_IDLE_CYCLES)
+            fail($sformatf("%s: gate %s woke on edge %0d after %0d closed edges, expected edge %0d after the long idle", wake[c].name, INGEST_GATES[g],
+                           edge_of(gate_woken_ns[index]) - pointer, gate_closure[index], 2));
+        end
+      end
+      wait_events(wake[c].received_at_launch + 1, 20000.0, wake[c].name);
+      wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, wake[c].name, closed_ns);
+    end
+    note("first hits after a long idle: the ingest gates opened on the second edge after each pointer");
+
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_gates_quiet(LONG_IDLE_CYCLES, "long idle");
+      launch_epoch(lagging[lane]);
+      wait_events(lagging[lane].received_at_launch + 1, 20000.0, lagging[lane].name);
+      wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, lagging[lane].name, closed_ns);
+    end
+
+    // find where the gates close after a register read
+    expect_gates_quiet(20, "before the closing sweep");
+    start = aclk_fall_after($realtime + 1.0);
+    wait_until(start - 1.0);
+    timed_access(1, cycles);
+    wait_gates_closed(1'b0, start, 40, "after a register read", closed_ns);
+    read_close = int'(edge_of(closed_ns) - edge_of(start));
+    note($sformatf("the ingest gates close on the %0dth core edge after a register read is presented", read_close));
+
+    // Sweep each lane's pointer over the edges around that closure. The gates then close for exactly
+    // as many edges as the pointer came late, and the lane wakes on its pointer's second edge.
+    foreach (sweep[k]) begin
+      longint closing;
+      real access_at;
+      int lane;
+      int d;
+      lane = k / (SWEEP_LAST - SWEEP_FIRST + 1);
+      d = SWEEP_FIRST + k % (SWEEP_LAST - SWEEP_FIRST + 1);
+      expect_gates_quiet(20, sweep[k].name);
+      access_at = aclk_fall_after($realtime + 700.0);
+      n = -1;
+      for (int tries = 0; tries < 40 && n < 0; tries++) begin
+        closing = edge_of(access_at) + read_close;
+        pointer = closing - 2 + d;
+        for (longint r = first_edge(lane, core_edge(pointer) - 60.0); edge_time(lane, r) < core_edge(pointer); r++) begin
+          if (n < 0 && clear_of_core(lane, r) && pointer_edge(lane, r) == pointer) n = r;
+        end
+        if (n < 0) access_at = access_at + 2.0 * period_ns;
+      end
+      if (n < 0) fatal($sformatf("%s: no rx edge gives the pointer edge", sweep[k].name));
+      rx_edges.delete();
+      rx_edges.push_back(n);
+      launch_on_edges(sweep[k], rx_edges);
+      fork
+        begin
+          int read_cycles;
+          wait_until(access_at - 1.0);
+          timed_access(1, read_cycles);
+        end
+      join_none
+      wait_until(core_edge(closing - 3) + period_ns / 4.0);
+      foreach (gate_name[i]) withheld[i] = gate_withheld[i];
+      wait_until(core_edge(pointer + 6) + period_ns / 4.0);
+      if (gates_probed()) begin
+        foreach (INGEST_GATES[g]) begin
+          int index;
+          index = gate_index[INGEST_GATES[g]];
+          if (gate_withheld[index] - withheld[index] != longint'(d > 0 ? d : 0))
+            fail($sformatf("%s: gate %s withheld %0d edges, expected %0d", sweep[k].name, INGEST_GATES[g], gate_withheld[index] - withheld[index], d > 0 ? d : 0));
+          if (d > 0 && (gate_woken_ns[index] < core_edge(pointer + 2) - 0.01 || gate_woken_ns[index] > core_edge(pointer + 2) + 0.01))
+            fail($sformatf("%s: gate %s woke on edge %0d of the pointer, expected 2", sweep[k].name, INGEST_GATES[g], edge_of(gate_woken_ns[index]) - pointer));
+        end
+      end
+      while (axi_busy) @(posedge aclk);
+      wait_events(sweep[k].received_at_launch + 1, 20000.0, sweep[k].name);
+      wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, sweep[k].name, closed_ns);
+    end
+    note($sformatf("closing sweep: pointers from %0d to %0d edges around the closing edge on both lanes", SWEEP_FIRST, SWEEP_LAST));
+
+    // accesses in the first aclk cycle of idle, after closures of odd and even length
+    accesses_after_closures(closures, "idle");
+    write_register(REG_BIN_TH2, 1024);
+    scratch_register = 32'd1024;
+
+    // the idle flush and the tile clears end with no hits, and the gates close
+    launch_epoch(clears);
+    wait_events(clears.received_at_launch + 1, 20000.0, clears.name);
+    wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, clears.name, closed_ns);
+    expect_gates_quiet(200, clears.name);
+    launch_epoch(reclaim);
+    wait_events(reclaim.received_at_launch + 1, 20000.0, reclaim.name);
+    wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, reclaim.name, closed_ns);
+    set_flush_cycles(60000);
+    launch_epoch(commanded);
+    wait_events(commanded.received_at_launch + 1, 20000.0, commanded.name);
+    wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, commanded.name, closed_ns);
+    expect_gates_quiet(200, commanded.name);
+    set_flush_cycles(IDLE_FLUSH_CYCLES);
+    note("idle flush, tile clears and flush command: every gate closed two cycles after the last event");
+
+    // one lane held in receive reset while the other idles
+    for (int lane = 0; lane < 2; lane++) begin
+      tb_epoch ep;
+      real reset_ns;
+      real dropped_ns;
+      ep = held_reset[lane];
+      read_register(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS, drops_before);
+      launch_epoch(ep);
+      reset_ns = ep.base_ns + ep.marks[0].at_ns;
+
+      // The lane's ready falls on the next rx edge and reaches the core in two edges, which close the
+      // lane on the third. The gates then open to clear its read side, until its write pointer has
+      // been reset through two rx edges and one more and come back through two core edges. They
+      // close two edges later.
+      bound = int'($ceil(4.0 * RX_PERIOD[lane] / period_ns)) + 7;
+      wait_until(reset_ns + real'(bound + 4) * period_ns);
+      wait_gates_closed(1'b1, reset_ns, bound, ep.name, closed_ns);
+      if (gates_probed() && gate_woken_ns[gate_index[INGEST_GATES[lane]]] < reset_ns)
+        fail($sformatf("%s: the gates did not open to clear the lane's read side", ep.name));
+      note($sformatf("%s: every gate closed %0.0f cycles after the reset, at most %0d allowed", ep.name, (closed_ns - reset_ns) / period_ns, bound));
+      expect_gates_quiet(500, ep.name);
+      wait_until(ep.base_ns + 6500.0);
+      dropped_ns = ep.pins[2];
+      wait_gates_closed(1'b1, core_edge(pointer_edge(lane, longint'((dropped_ns - RX_PHASE[lane]) / RX_PERIOD[lane]))), 4,
+                        $sformatf("%s, after three dropped hits", ep.name), closed_ns);
+      read_register(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS, value);
+      if (value[15:0] - drops_before[15:0] != 16'd3) fail($sformatf("%s: LANE%0d_DROPS gained %0d for 3 dropped hits", ep.name, lane, value[15:0] - drops_before[15:0]));
+      wait_events(ep.received_at_launch + 1, 20000.0, ep.name);
+      wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, ep.name, closed_ns);
+      if ($realtime > ep.base_ns + ep.marks[0].at_ns + ep.marks[0].length_ns - 2000.0) fail($sformatf("%s: the other lane's track took too long", ep.name));
+      expect_gates_quiet(200, ep.name);
+      wait_events(ep.received_at_launch + 2, 40000.0, ep.name);
+      wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, ep.name, closed_ns);
+    end
+    note("lanes held in receive reset: every gate closed while the other lane idled");
+
+    // scan_en opens every regional gate through its test enable
+    if (gates_probed()) begin
+      expect_gates_quiet(20, "before scan_en");
+      @(negedge core_clk);
+      foreach (gate_name[i]) pulses[i] = gate_pulses[i];
+      scan_en = 1'b1;
+      repeat (40) @(negedge core_clk);
+      scan_en = 1'b0;
+      foreach (gate_name[i]) begin
+        if (gate_pulses[i] - pulses[i] != 40) fail($sformatf("gate %s passed %0d of 40 edges with scan_en high", gate_name[i], gate_pulses[i] - pulses[i]));
+      end
+      expect_gates_quiet(20, "after scan_en");
+      note($sformatf("scan_en: all %0d gates passed every edge", gate_name.size()));
+    end
+    launch_epoch(scanned);
+    wait_events(scanned.received_at_launch + 1, 20000.0, scanned.name);
+    wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, scanned.name, closed_ns);
+
+    // a write and a read presented as aresetn rises, with the gates closed
+    for (int k = 0; k < 2; k++) begin
+      expect_gates_quiet(20, "before aresetn");
+      fork
+        begin
+          #(3.3 + 2.9 * real'(k));
+          pulse_areset(real'(2 * ARESET_CYCLES) * period_ns + 1.9);
+        end
+        begin
+          longint pulses[GATE_SLOTS];
+          wait (aresetn === 1'b0);
+          foreach (gate_name[i]) pulses[i] = gate_pulses[i];
+          wait (aresetn === 1'b1);
+          foreach (gate_name[i]) if (gate_pulses[i] != pulses[i]) fail($sformatf("gate %s opened in aresetn", gate_name[i]));
+        end
+      join_none
+      wait (aresetn === 1'b0);
+      if (k == 0) begin
+        axi_write(REG_BIN_TH2, 32'h0001_2345, 4'hF, response, 1'b1);
+        if (response != RESP_OKAY) fail($sformatf("write in the first cycle after aresetn: response %0d", response));
+      end else begin
+        axi_read(REG_BIN_TH2, value, response, 1'b1);
+        if (response != RESP_OKAY || value != 32'h0001_2345) fail($sformatf("read in the first cycle after aresetn: response %0d data 0x%08h", response, value));
+      end
+      wait_gates_closed(1'b1, $realtime, 8, "after an access at aresetn", closed_ns);
+    end
+    write_register(REG_BIN_TH2, 1024);
+    note("aresetn: a write and a read at its release woke the closed gates");
+
+    // a core reset in the closed block opens every gate through the reset and the map clear
+    expect_gates_quiet(20, "before a core reset");
+    launch_epoch(after_reset);
+    wait (core_rst_n === 1'b0);
+    fall_ns = $realtime;
+    foreach (gate_name[i]) pulses[i] = gate_pulses[i];
+    wait (core_rst_n === 1'b1);
+    rise_ns = $realtime;
+    foreach (gate_name[i]) begin
+      withheld[i] = gate_withheld[i];
+      if (gate_pulses[i] - pulses[i] != core_edge_after(rise_ns) - core_edge_after(fall_ns))
+        fail($sformatf("gate %s passed %0d of %0d edges in a core reset", gate_name[i], gate_pulses[i] - pulses[i],
+                       core_edge_after(rise_ns) - core_edge_after(fall_ns)));
+    end
+    expect_register(REG_FLUSH_CYCLES, 4096, 32'hFFFF_FFFF, "FLUSH_CYCLES read in the first aclk cycle after a core reset");
+    if (gates_probed()) begin
+      // The release takes two synchronizer edges, the map clear two idle steps and 512 words, and the
+      // last word three edges through the forwarding history. The gates close two edges later.
+      wait_until(rise_ns + 515.0 * period_ns);
+      foreach (gate_name[i]) begin
+        if ((ingest_gate(i) || gate_name[i].substr(0, 4) == "u_map") && gate_withheld[i] != withheld[i])
+          fail($sformatf("gate %s closed during the map clear", gate_name[i]));
+      end
+      wait_gates_closed(1'b1, rise_ns, 1 + 2 + 514 + 3 + 2, "after a core reset", closed_ns);
+      note($sformatf("core reset: every gate open through it, and closed %0.0f cycles after its release", (closed_ns - rise_ns) / period_ns));
+    end
+
+    // a write in the first aclk cycle after the second core reset, and hits during its map clear
+    wait_until(after_reset.base_ns + after_reset.marks[1].at_ns + 1.0);
+    wait (core_rst_n === 1'b1);
+    set_flush_cycles(IDLE_FLUSH_CYCLES);
+    expect_register(REG_FLUSH_CYCLES, IDLE_FLUSH_CYCLES, 32'hFFFF_FFFF, "FLUSH_CYCLES after a core reset");
+    check_lut(scratch_word, scratch_word, "table word kept through core resets");
+    wait_events(after_reset.received_at_launch + 4, 40000.0, after_reset.name);
+    wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, after_reset.name, closed_ns);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Top sequence
 
   initial begin
@@ -3459,6 +4169,7 @@ module tb_wuppertal_tee;
       "resets": test_resets();
       "reset_start": test_reset_start();
       "edges": test_edges();
+      "idle": test_idle();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
