@@ -2891,6 +2891,8 @@ module tb_wuppertal_tee;
     int allowed;
     int longest;
     tb_epoch flushed;
+    tb_epoch access_track;
+    tb_epoch closures[$];
     tb_epoch thresholds;
     tb_rate_source source;
     tb_track t;
@@ -3010,6 +3012,16 @@ module tb_wuppertal_tee;
     end
     epochs.push_back(contended);
 
+    // register and table accesses after closures of the ingest gates of odd and even length
+    key = 64'h00C0_0000;
+    access_track = idle_track("open track for the access times", 3, 1, 0, key);
+    epochs.push_back(access_track);
+    for (int k = 0; k < 8 * ACCESS_KINDS; k++) begin
+      key = key + 64'h1000;
+      closures.push_back(idle_track($sformatf("closure %0d", k), 40 + k, 1, k % 2, key));
+      epochs.push_back(closures[k]);
+    end
+
     // FLUSH closes the open tracks, so that later hits inside their window start new tracks
     flushed = new("flush command");
     key = 64'h0100_0000;
@@ -3115,6 +3127,14 @@ module tb_wuppertal_tee;
     note($sformatf("table reads against lookups: at most %0d aclk cycles over the idle %0d, %0d allowed", longest, idle_cycles, allowed));
     if (longest < allowed - 1) fail($sformatf("table reads against lookups waited at most %0d aclk cycles: the rounds missed the lookups", longest));
     settle();
+
+    check_gate_probes();
+    scratch_word = free_table_word();
+    scratch_register = 32'd1024;
+    measure_access_times(access_track);
+    accesses_after_closures(closures, "control");
+    write_register(REG_BIN_TH2, 1024);
+    set_flush_cycles(2048);
 
     // Hold off the idle flush, so that only the command can close the tracks in time.
     set_flush_cycles(60000);
