@@ -73,7 +73,6 @@
       "model/tee_model_pkg.sv",
       "tb/tb_stream_pkg.sv",
       "tb/tb_epoch_pkg.sv",
-      "tb/tb_gate_probe.sv",
       "tb/tb_wuppertal_tee.sv"
     ],
     "inc": [],

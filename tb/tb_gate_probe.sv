@@ -64,8 +64,9 @@ module tb_gate_probe (
 
 endmodule
 
-// Every regional gate of the RTL gets a probe. A netlist has no such module, so the bind
-// is dropped there and the gate checks are left out.
+// Every regional gate of the RTL gets a probe. The sign-off bench must not reach inside the
+// design, so this file is compiled only into the RTL runs of tb/files.f, and a netlist has no
+// such module anyway.
 bind tee_region_gate tb_gate_probe u_probe (
   .clk     (clk),
   .rst_n   (rst_n),

@@ -942,6 +942,7 @@ module tb_wuppertal_tee;
     final_checks();
     compare_events();
     if (gate_name.size() > 0) note($sformatf("%0d regional gates probed on every edge, %0d faults", gate_name.size(), gate_faults));
+    else if ($test$plusargs("gates")) fail("+gates given, but no regional gate was probed");
     note($sformatf("run %s done at %0.1f us, %0d core cycles", test_name, $realtime / 1000.0, cycle));
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -1049,11 +1050,13 @@ module tb_wuppertal_tee;
     return 1'b0;
   endfunction
 
-  // A netlist has no regional gate module, so its runs leave the gate checks out. An RTL run
-  // must see every gate.
+  // The probes come with tb/tb_gate_probe.sv, which the RTL runs of tb/files.f compile and the
+  // sign-off bench leaves out, because it must not reach inside the design. Without them the gate
+  // checks are left out, unless +gates asks for them.
   task automatic check_gate_probes();
     if (!gates_probed()) begin
-      note("no regional gate probed (a netlist): gate checks left out");
+      if ($test$plusargs("gates")) fatal("+gates given, but no regional gate is probed");
+      note("no regional gate probed: gate checks left out, ports checked");
       return;
     end
     // one gate for each engine, two for the tile map, one each for the table and the output, five ingest gates
