@@ -3735,6 +3735,8 @@ module tb_wuppertal_tee;
     tb_epoch reference;
     tb_epoch wake[3];
     tb_epoch lagging[2];
+    tb_epoch single[2][2];
+    int latency[2];
     tb_epoch sweep[$];
     tb_epoch closures[$];
     tb_epoch clears;
@@ -3799,6 +3801,18 @@ module tb_wuppertal_tee;
       void'(lagging[lane].add(column + 1, row, 90, key, 1 - lane, 140.0, label_count));
       epochs.push_back(lagging[lane]);
       key = key + 64'h1000;
+    end
+
+    // the same one-hit track into closed gates, then while a table read holds them open
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int held = 0; held < 2; held++) begin
+        string state;
+        state = "closed";
+        if (held == 1) state = "held open";
+        single[lane][held] = idle_track($sformatf("one hit on lane %0d with the gates %s", lane, state), 150 + lane, 1, lane, key);
+        epochs.push_back(single[lane][held]);
+        key = key + 64'h1000;
+      end
     end
 
     // one hit whose pointer reaches the core around the edge on which the gates close
@@ -3923,6 +3937,39 @@ module tb_wuppertal_tee;
       launch_epoch(lagging[lane]);
       wait_events(lagging[lane].received_at_launch + 1, 20000.0, lagging[lane].name);
       wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, lagging[lane].name, closed_ns);
+    end
+
+    // The wake costs a one-hit track one core cycle, which the ports see. The read is presented six to
+    // eight edges before the pointer, so that it holds the gates open over the lane's first read.
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int held = 0; held < 2; held++) begin
+        tb_epoch ep;
+        ep = single[lane][held];
+        expect_gates_quiet(200, ep.name);
+        rx_edges.delete();
+        rx_edges.push_back(rx_edge_from(lane, $realtime + 500.0, -1));
+        pointer = pointer_edge(lane, rx_edges[0]);
+        launch_on_edges(ep, rx_edges);
+        if (held == 1) begin
+          fork
+            begin
+              int read_cycles;
+              wait_until(core_edge(pointer - 10) + period_ns / 4.0);
+              timed_access(3, read_cycles);
+            end
+          join_none
+          wait_until(core_edge(pointer - 1) + period_ns / 4.0);
+          foreach (gate_name[i]) withheld[i] = gate_withheld[i];
+          wait_until(core_edge(pointer + 3) + period_ns / 4.0);
+          foreach (gate_name[i]) if (ingest_gate(i) && gate_withheld[i] != withheld[i]) fail($sformatf("%s: the read did not hold gate %s open", ep.name, gate_name[i]));
+        end
+        wait_events(ep.received_at_launch + 1, 20000.0, ep.name);
+        latency[held] = int'(edge_of(received_ns[received.size() - 1]) - pointer);
+        wait_gates_closed(1'b1, received_ns[received.size() - 1], 2, ep.name, closed_ns);
+      end
+      if (latency[0] != latency[1] + 1)
+        fail($sformatf("one hit on lane %0d: event %0d edges after its pointer into closed gates, %0d with them held open", lane, latency[0], latency[1]));
+      note($sformatf("one hit on lane %0d: event %0d edges after its pointer into closed gates, %0d with them held open", lane, latency[0], latency[1]));
     end
 
     // find where the gates close after a register read
