@@ -4077,6 +4077,8 @@ module tb_wuppertal_tee;
       dropped_ns = ep.pins[2];
       wait_gates_closed(1'b1, core_edge(pointer_edge(lane, longint'((dropped_ns - RX_PHASE[lane]) / RX_PERIOD[lane]))), 4,
                         $sformatf("%s, after three dropped hits", ep.name), closed_ns);
+      if (gates_probed() && gate_woken_ns[gate_index[INGEST_GATES[lane]]] < ep.pins[0])
+        fail($sformatf("%s: the gates did not open to count the dropped hits", ep.name));
       read_register(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS, value);
       if (value[15:0] - drops_before[15:0] != 16'd3) fail($sformatf("%s: LANE%0d_DROPS gained %0d for 3 dropped hits", ep.name, lane, value[15:0] - drops_before[15:0]));
       wait_events(ep.received_at_launch + 1, 20000.0, ep.name);
