@@ -1194,7 +1194,7 @@ module tb_wuppertal_tee;
     start = $realtime + 2.0 * period_ns;
     case (kind)
       0: begin
-        data = 32'(2048 + 37 * access_serial);
+        data = 32'(2048 + (37 * access_serial) % 65536);
         axi_write(REG_BIN_TH2, data, 4'hF, response);
         if (response == RESP_OKAY) scratch_register = data;
       end
@@ -4184,6 +4184,8 @@ module tb_wuppertal_tee;
     cycle = 0;
     label_count = 0;
     axi_busy = 1'b0;
+    access_serial = 0;
+    gate_faults = 0;
     drops_allowed = 1'b0;
     hits_exact = 1'b1;
     random_start = 1'b0;
