@@ -205,6 +205,86 @@ proc trim_clock_roots {round} {
   return $touched
 }
 
+# Delay the clocks of registers that miss setup where their own launches have room
+# A clock pad ahead of a flop, or of the local gate of its flops, moves the capture later.
+# It goes in only where every path that those flops launch keeps the pad delay and a margin
+# of setup slack, and their inputs and the gate's enable keep the pad delay over the hold
+# margin. Sizing alone cannot close the clear paths of the dispatcher, which launch behind
+# local gates and end at free flops of the same regional tree.
+proc register_inputs {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getMTerm] getName]
+    if {$name in {CLK VDD VSS}} continue
+    lappend pins [get_pins [$inst getName]/$name]
+  }
+  return $pins
+}
+
+proc skew_late_captures {round} {
+  global block clock_gate_cell pad_cell eco_pad_delay eco_hold_margin eco_skew_endpoints eco_skew_margin
+  set touched {}
+  set pads 0
+  set seen {}
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  foreach path [find_timing_paths -path_delay max -group_path_count $eco_skew_endpoints -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set slack [get_property $path slack]
+    set endpoint [get_property $path endpoint]
+    if {[catch {get_cells -of_objects $endpoint} cells] || ![llength $cells]} continue
+    set inst [$block findInst [get_full_name $cells]]
+    if {$inst eq "NULL" || [lsearch -exact $seen [$inst getName]] >= 0} continue
+    lappend seen [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq $clock_gate_cell} {
+      set registers {}
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [is_flop [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers [$iterm getInst]
+        }
+      }
+      set hold_pins [list [get_pins [$inst getName]/GATE]]
+    } elseif {[is_flop $master]} {
+      set registers [list $inst]
+      set hold_pins {}
+    } else {
+      continue
+    }
+    if {![llength $registers]} continue
+    set count [expr {min(2, int(ceil(-$slack / $eco_pad_delay)))}]
+    set launch_room 1e9
+    foreach register $registers {
+      set launch_room [expr {min($launch_room, [get_property [get_pins [$register getName]/Q] slack_max])}]
+      lappend hold_pins {*}[register_inputs $register]
+    }
+    set hold_room 1e9
+    foreach pin $hold_pins {
+      set hold_room [expr {min($hold_room, [get_property $pin slack_min])}]
+    }
+    while {$count > 0 && ($launch_room < $count * $eco_pad_delay + $eco_skew_margin
+                          || $hold_room < $count * $eco_pad_delay + $eco_hold_margin)} {
+      incr count -1
+    }
+    if {$count == 0} continue
+    lassign [$inst getLocation] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set name clock_skew_pad_[incr pads]_$round
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$inst getName]/CLK] \
+        -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name ${name}_net
+      set clock_net [[$inst findITerm CLK] getNet]
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          [$iterm getInst] setDoNotTouch 1
+          lappend touched [[[[$iterm getInst] findITerm A] getNet] getName]
+        }
+      }
+      lappend touched [$clock_net getName]
+    }
+  }
+  note [format "round %d: %d clock pads ahead of %d registers or gates that missed setup" $round $pads [llength $seen]]
+  return $touched
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -224,6 +304,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Trim the regional gates and taps on the extracted trunk
   set moved_nets [trim_clock_roots $round]
+  lappend moved_nets {*}[skew_late_captures $round]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin

@@ -220,6 +220,10 @@ set eco_slew_margin 50
 set eco_cap_margin 20
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+# Useful skew in the routed repair: the worst endpoints looked at in each round, and the
+# setup slack that the paths launched behind a moved clock must keep.
+set eco_skew_endpoints 400
+set eco_skew_margin 0.1
 # Each antenna repair routes again and can leave a few new ones.
 set antenna_passes 3
 # Delay of one trim pad ahead of a clock root on extracted wires at the slow corner (ns).
