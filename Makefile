@@ -233,15 +233,18 @@ include tools/own_checks.mk
 export FINAL_DEF FINAL_NETLIST FINAL_SPEF KIT_MODELS
 export OWN_DIR = $(abspath $(OWN))
 
-.PHONY: own_checks scan_shift xcheck gated_share idle_power
+.PHONY: own_checks scan_shift xcheck gated_share idle_power gate_probe
 
-own_checks: scan_shift xcheck gated_share idle_power
+own_checks: scan_shift xcheck gated_share idle_power gate_probe
 
 scan_shift:
 	@SCAN_SIM="$(SCAN_SIM)" OWN_LAYOUT="$(OWN_LAYOUT)" tests/scan/scan_shift.sh
 
 xcheck:
 	@XCHECK_SIM="$(XCHECK_SIM)" tests/xcheck/xcheck.sh
+
+gate_probe:
+	@GATE_PROBE_SIM="$(GATE_PROBE_SIM)" tests/gates/gate_probe.sh
 
 gated_share:
 	@mkdir -p $(OWN)
