@@ -36,13 +36,22 @@ foreach lane_clock {rx0_clk rx1_clk} {
 }
 
 # Scan joints between domains
-# aclk and the two rx clocks share no functional path. The scan chains join them through
-# lockup latches, and those joints are timed in this mode although scan_en holds every scan
-# flop on its functional input. A bound of one rx period keeps them timed, and hold is cut
-# because the clocks are asynchronous here.
-foreach {launch capture} {aclk rx0_clk aclk rx1_clk rx0_clk aclk rx1_clk aclk rx0_clk rx1_clk rx1_clk rx0_clk} {
-  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+# aclk and the two rx clocks share no functional path. The chains pass the domains in the
+# order core_clk, aclk, rx0_clk, rx1_clk, and each change of domain goes through a lockup
+# latch (scan_lockup_*) that is clocked by the domain before it. The path from a latch into
+# rx0_clk or rx1_clk is timed in this mode although scan_en holds every scan flop on its
+# functional input. The latches are added with the chains after the first placement, so
+# these exceptions are set only where they exist.
+set lockup_enables [get_pins -quiet scan_lockup_*/GATE_N]
+if {[llength $lockup_enables]} {
+  # Bound the aclk to rx0_clk joint by one rx period, because the clocks are asynchronous
+  set_max_delay 10.0 -ignore_clock_latency -from $lockup_enables -to [get_clocks rx0_clk]
+  # Cut hold on that joint, which has no fixed phase between the clocks
+  set_false_path -hold -from $lockup_enables -to [get_clocks rx0_clk]
+  # Bound the rx0_clk to rx1_clk joint by one rx period, because the clocks are asynchronous
+  set_max_delay 10.0 -ignore_clock_latency -from $lockup_enables -to [get_clocks rx1_clk]
+  # Cut hold on that joint, which has no fixed phase between the clocks
+  set_false_path -hold -from $lockup_enables -to [get_clocks rx1_clk]
 }
 
 # Test controls
