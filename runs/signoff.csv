@@ -6,7 +6,7 @@ wuppertal_tee,cell_area_um2,2.32431e+06
 wuppertal_tee,core_area_um2,6.13276e+06
 wuppertal_tee,die_area_um2,6.34595e+06
 wuppertal_tee,excepted_endpoints,390
-wuppertal_tee,exceptions,18
+wuppertal_tee,exceptions,20
 wuppertal_tee,hold_slack_ns,0.120848
 wuppertal_tee,max_delays_ns,17.843
 wuppertal_tee,period_ns,7.843
