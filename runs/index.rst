@@ -25,6 +25,9 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r07_corner_extraction_and_clock_trim` sign-off 9       routed    +0.063    0        +0.121    0        0   110,598 2.32 mm2
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
+The layout of run r07 was timed again with the scan-joint exceptions narrowed
+to the lockup latches (:doc:`r07_scan_joint_exceptions`).
+
 ``signoff.csv`` holds the main figures of the routed design as the sign-off
 command recorded them with ``--record``, so that later runs are compared with
 them.
