@@ -117,7 +117,7 @@ proc region_name {inst} {
 # Sort the gates of the arrival target from the others
 # The 0.2 ns target covers the gates of the engines, the tile-map bank pairs, the lookup
 # table and the output. Gates of other regions are measured and listed beside them.
-set target_regions $spread_gate_regions
+set target_regions {{^gen_engine\[\d+\]\.u_gate$} ^u_map_gate_01$ ^u_map_gate_23$ ^u_lut_gate$ ^u_out_gate$}
 set target_gates {}
 set other_gates {}
 set target_names {}

@@ -107,23 +107,11 @@ proc trim_clock_roots {round} {
   global gate_spread_target gate_spread_aim
   set touched {}
   set gates {}
-  set other_gates {}
   set taps {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match $regional_gate_pattern $name]} {
-      set region [regsub {\.u_gate\.u_cell$} $name ""]
-      set spread_gate 0
-      foreach pattern $::spread_gate_regions {
-        if {[regexp $pattern $region]} {
-          set spread_gate 1
-        }
-      }
-      if {$spread_gate} {
-        lappend gates $inst
-      } else {
-        lappend other_gates $inst
-      }
+      lappend gates $inst
     } elseif {[regexp {^clock_tap_(\d+_\d+|aclk)$} $name]} {
       lappend taps $inst
     }
@@ -167,7 +155,7 @@ proc trim_clock_roots {round} {
 
   # Take pads from behind gates whose latest sinks come after the insertion aim
   set behind_pads 0
-  foreach gate [concat $gates $other_gates] {
+  foreach gate $gates {
     set pins [clock_sinks [[$gate findITerm GCLK] getNet]]
     if {![llength $pins]} continue
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
@@ -190,12 +178,12 @@ proc trim_clock_roots {round} {
 
   # Pull in late taps
   set gated_pins {}
-  foreach gate [concat $gates $other_gates] {
+  foreach gate $gates {
     lappend gated_pins {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
   }
   set gated_mean [mean_arrival $gated_pins]
   set tap_pads 0
-  foreach tap [concat $taps $other_gates] {
+  foreach tap $taps {
     set pins [clock_sinks [output_net $tap]]
     if {![llength $pins]} continue
     set mean [mean_arrival $pins]
@@ -206,7 +194,7 @@ proc trim_clock_roots {round} {
       set count [expr {max(int(floor(($mean - $gated_mean) / $eco_pad_delay + 0.5)),
                            int(ceil(($latest - $eco_insertion_aim) / $eco_pad_delay)))}]
     }
-    set pads [pads_ahead $tap [expr {[[$tap getMaster] getName] eq $clock_gate_cell ? "CLK" : "A"}]]
+    set pads [pads_ahead $tap A]
     set count [expr {min([llength $pads], $count)}]
     foreach pad [lrange $pads 0 [expr {$count - 1}]] {
       lappend touched [remove_pad $pad]

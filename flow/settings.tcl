@@ -172,9 +172,6 @@ set trunk_layers Metal4-Metal5
 set trunk_width *3
 set trunk_spacing_rule *2
 set gate_spread_target 0.2
-# The target covers the gates of the engines, the tile-map bank pairs, the lookup table and
-# the output, named here by region. The other regional gates are trimmed like taps.
-set spread_gate_regions {{^gen_engine\[\d+\]\.u_gate$} ^u_map_gate_01$ ^u_map_gate_23$ ^u_lut_gate$ ^u_out_gate$}
 # The trim stops at this share of the allowed spread, since every pad ahead of a gate adds
 # to the insertion delay of the whole block.
 set gate_spread_aim 0.75
