@@ -161,10 +161,6 @@ set pad_cell sg13g2_buf_2
 set trunk_spacing 900.0
 set branch_spacing 900.0
 set regional_gate_pattern *.u_gate.u_cell
-# A regional gate with more sinks is copied by area. The dispatcher's gate clocks about
-# 1,700 sinks across its channel, and on the first layout with the ingest gates its single
-# tree was 1.6 ns deep, from the gate output to the mean sink.
-set regional_gate_sinks 800
 set tap_grid {4 4}
 set trunk_layers Metal4-Metal5
 # Trunk wires are three tracks wide with double spacing, since their resistance set most

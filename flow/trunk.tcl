@@ -259,63 +259,9 @@ puts "Local clock gates split: $split_gates, copies added: $gate_copies"
 set core_net [[$block findBTerm core_clk] getNet]
 set aclk_net [[$block findBTerm aclk] getNet]
 
-# Split the regional gates that clock a wide area
-# A gate with many sinks spread over a wide area gets a deep tree, and every other
-# regional tree is padded to its depth. Such a gate is copied until each copy drives
-# at most regional_gate_sinks sinks of one part of the area. The copies keep the
-# gate's name pattern and share its enable flop.
-proc split_regional {sinks} {
-  global regional_gate_sinks
-  if {[llength $sinks] <= $regional_gate_sinks} {
-    return [list $sinks]
-  }
-  lassign [sink_span $sinks] span_x span_y
-  set axis [expr {$span_x >= $span_y ? 0 : 1}]
-  set keyed [lmap iterm $sinks {list [lindex [pin_centre $iterm] $axis] $iterm}]
-  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set middle [expr {[llength $sorted] / 2}]
-  concat [split_regional [lrange $sorted 0 [expr {$middle - 1}]]] [split_regional [lrange $sorted $middle end]]
-}
-
-set regional_copies 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
-  set name [string map {\\ ""} [$inst getName]]
-  if {![string match $regional_gate_pattern $name]} continue
-  set sinks {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  set groups [split_regional $sinks]
-  set part 0
-  foreach group [lrange $groups 1 end] {
-    incr part
-    set copy_name [regsub {\.u_gate\.u_cell$} [$inst getName] "_part_${part}.u_gate.u_cell"]
-    set gate [odb::dbInst_create $block [$inst getMaster] $copy_name]
-    foreach pin {CLK GATE SCE} {
-      [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set gated [odb::dbNet_create $block [regsub {\.u_gate\.u_cell$} [$inst getName] "_part_${part}_gclk"]]
-    $gated setSigType CLOCK
-    [$gate findITerm GCLK] connect $gated
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $gated
-    }
-    incr regional_copies
-  }
-  if {$part} {
-    puts [format "Regional gate %s split into %d parts" $name [expr {$part + 1}]]
-  }
-}
-puts "Regional gate copies added: $regional_copies"
-
 # Find the regional gates and their enable flops
 set leaves {}
 set taken {}
-set placed_enables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
   set name [string map {\\ ""} [$inst getName]]
@@ -342,13 +288,10 @@ foreach inst [$block getInsts] {
   }
   lassign [inside_core {*}[centroid $gated_pins]] x y
   $inst setLocation $x $y
-  if {[lsearch -exact $placed_enables [$enable getName]] < 0} {
-    set beside [expr {$x + [[$inst getMaster] getWidth] + 2 * $dbu}]
-    $enable setLocation $beside $y
-    foreach cell $between {
-      $cell setLocation $beside [expr {$y + 4 * $dbu}]
-    }
-    lappend placed_enables [$enable getName]
+  set beside [expr {$x + [[$inst getMaster] getWidth] + 2 * $dbu}]
+  $enable setLocation $beside $y
+  foreach cell $between {
+    $cell setLocation $beside [expr {$y + 4 * $dbu}]
   }
   set sinks [list [$inst findITerm CLK]]
   lappend taken [$inst getName]
