@@ -156,12 +156,13 @@ The core clock enters at the southwest corner. A trunk of placed buffers carries
 it to a root in the dispatcher channel at the die centre, and balanced branches
 go from there to the regional gates: one for each engine, one for each pair of
 tile-map banks, one for the lookup table and one for the output, 13 in all at
-nine engines. Each gate sits at the centre of its region, with its enable flop
-beside it on the ungated clock. The tree builder then works only below the tap
-nets. The lane read sides, the merge, the dispatcher and the control crossing
-hang on ungated taps of the trunk. The first trunk buffer stands at the port,
-and the trunk wires are three tracks wide with double spacing on Metal4 and
-Metal5.
+nine engines, and the five ingest gates of the lane read sides, the merge, the
+dispatcher and the control registers. Each gate sits at the centre of its
+sinks, with its enable flop beside it on the ungated clock. The tree builder
+then works only below the gates and taps. Only the synchronizers, the lanes'
+handshake flops, the reset synchronizers and the enable flops hang on ungated
+taps of the trunk. The first trunk buffer stands at the port, and the trunk
+wires are three tracks wide with double spacing on Metal4 and Metal5.
 
 Synthesis gives every group of four or five registers with one enable a local
 clock gate. A local gate drives its flops directly, with no tree of its own, so
@@ -188,6 +189,16 @@ latest output instead had cost 0.3 ns of insertion delay. On run r07 this gave
 outputs. The aclk trunk follows the core trunk to the control unit in the
 northeast, so that core_clk to aclk paths keep their skew within 0.6 ns. The rx clocks get local trees at their
 lanes, within 2.7 ns.
+
+The dispatcher's gate drives about 1,700 sinks across its channel through a
+tree 1.6 ns deep, and its clear paths launch behind local gates and end at free
+flops of the same tree. On the routed layout these paths missed setup by up to
+0.1 ns after sizing. The routed repair therefore also puts clock pads ahead of a
+flop that misses setup, or ahead of the local gate of its flops, where every
+path that they launch keeps the pads' delay and 0.1 ns of slack, and their
+inputs keep it over the hold margin. Copying the dispatcher's gate into four
+parts by area made these paths worse, because they run between the parts (run
+:doc:`../runs/r08_ingest_gates`).
 
 The SRAM read paths are the tightest in the block, because a macro's
 clock-to-output is 6.4 to 6.6 ns of the 7.843 ns period at the slow corner. The

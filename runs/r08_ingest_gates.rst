@@ -1,0 +1,86 @@
+Run r08: ingest gates
+=====================
+
+Run r07 signed off but missed the idle power target, 33.7% of full load
+against 15%, because the lane read sides, the merge, the dispatcher and the
+control registers hung on trunk taps that never stop. Run r08 puts these units
+behind five ingest gates (see :doc:`../doc/specification`, Clocks), makes the
+dispatcher's reads past the last engine defined, narrows the scan-joint
+exceptions to the lockup latches, and lays the block out on the 1.25:1 die of
+2816.16 x 2252.88 um. It took five layouts, r08a to r08e.
+
+Trials
+------
+
+====== ============================================= =========== ========== ========= ======== ======== =========
+Run    Change                                        Stage       WNS (ns)   TNS (ns)  Hold     Overflow Cells
+====== ============================================= =========== ========== ========= ======== ======== =========
+r08a   ingest gates, clear read selected over the    global      n/a        n/a       n/a      92 in 14 94,685
+       engines, earlier die                          route                                               (synth)
+r08b   clear read zeroed past the last engine,       routed      -0.582     -37.7     +0.110   0        93,582
+       1.25:1 die                                                                                        (synth)
+r08c   dispatcher gate copied into four parts        routed      -0.948     -80.9     n/a      0        93,582
+r08d   one dispatcher gate, index clamped ahead of   routed      +0.050     0         +0.121   0        93,582
+       the read, useful skew in the routed repair    repair
+r08e   four parts again, ingest gates trimmed like   see below
+       taps in the routed repair
+====== ============================================= =========== ========== ========= ======== ======== =========
+
+WNS and TNS are setup at the slow corner and hold is the worst hold slack at the
+fast corner, all from the flow's timer on sign-off's extraction. Cells are the
+synthesized count.
+
+r08a: overflow in the dispatcher channel
+  Selecting the clear candidate's tile with one compare per engine, so that
+  reads past the last engine give zero, added 1,100 cells, and global routing
+  overflowed in 14 gcells at x = 670 to 677 um, y = 1,087 to 1,202 um, on the
+  claim lists of engines 4 to 7. An indexed read behind a compare with
+  ``NUM_ENGINES`` removed the extra cells and the overflow (r08b).
+
+r08b: clear paths after routing
+  Worst path ``u_dispatch.candidate_claim[0]`` to ``u_dispatch.match_now[0]``,
+  -0.582 ns: 7.52 ns of data path against 7.09 ns on the like path of r07, and
+  a clock launched behind a local gate at 3.727 ns and captured at a free flop
+  at 3.195 ns, with 0.211 ns of reconvergence credit. The dispatcher's gate
+  drove 1,718 sinks; its output was at 1.917 ns and its sinks at 3.52 to
+  4.01 ns. The routed repair (sizing only) left -0.568 ns after two rounds, and
+  the run was stopped. On its routed netlist the idle power check gave 9.2% of
+  full load (6.09 of 66.0 mW) and the equivalence check EQUIVALENT in 200 s,
+  without the pinned copy of the RTL that r07 needed.
+
+r08c: four gate copies
+  The clear paths then ran between copies, whose clocks part at the trunk: the
+  reconvergence credit fell to 0.073 ns, and the global-route hold repair
+  (1,197 and 2,616 buffers) took setup from +0.095 ns to -2.17 ns on estimated
+  wires. Routed, the worst path was ``candidate_claim[6]`` to ``match_now[2]``
+  at -0.948 ns. The run was stopped, and its database is gone, so its other
+  worst paths are not known.
+
+r08d: clamped index and useful skew
+  The index is clamped to engine 0 past the last engine on the register
+  outputs, so the read is a plain mux again. Global routing repaired to
+  +0.073 ns and detailed routing left -0.105 ns. The routed repair put 33, 0
+  and 8 clock pads ahead of registers that missed setup, in its three rounds,
+  and ended at +0.050 ns. Its clock report failed: core_clk insertion 3.750 ns
+  at ``u_dispatch.candidate_claim[7]`` and skew 1.255 ns, against 3.0 and
+  0.6 ns, because the dispatcher's one tree spans the channel. Gate spread
+  0.110 ns, gating checks met at both corners, aclk 2.593 ns. A first routed
+  repair of r08d ran while the stopped r08c's repair was still writing to the
+  same build folder; it was run again alone and gave the same figures, round
+  for round.
+
+================ ======================================================= ==================================================== =======
+Run, check       Start                                                   End                                                  Slack
+================ ======================================================= ==================================================== =======
+r08b setup slow  ``u_dispatch.candidate_claim[0]``                       ``u_dispatch.match_now[0]``                          -0.582
+r08b setup fast  ``scan_lockup_15_705``                                  ``u_axi_reset.meta`` (SCD)                           +2.656
+r08b hold slow   ``rx0_hit_data[40]``                                    ``u_lane0.hit_data_q[40]``                           +0.350
+r08b hold fast   ``u_dispatch.match_last[3]``                            ``u_dispatch.hold_word[109]`` (SCD)                  +0.110
+r08d setup slow  ``u_dispatch.match_now[2]``                             ``clockgate$_294_copy_1`` (GATE)                     +0.050
+r08d setup fast  ``scan_lockup_15_705``                                  ``u_axi_reset.stable`` (SCD)                         +2.556
+r08d hold slow   ``u_lane1.buffer0_data[0]``                             ``u_dispatch.s1_hit[8]`` (SCD)                       +0.247
+r08d hold fast   ``u_dispatch.claim_tile[8][74]``                        ``u_dispatch.claim_tile[8][48]`` (SCD)               +0.121
+================ ======================================================= ==================================================== =======
+
+The worst paths were read from the routed databases with the flow's timer and
+the corner SPEF files.
