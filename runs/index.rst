@@ -24,6 +24,11 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r06_frozen_rtl_signoff` sign-off               9       routed    -0.394    -11.66   +0.103    0        0   110,598 2.32 mm2
 :doc:`r07_corner_extraction_and_clock_trim` flow     9       routed    +0.062    0        +0.126    0        0   110,598 n/a
 :doc:`r07_corner_extraction_and_clock_trim` sign-off 9       routed    +0.063    0        +0.121    0        0   110,598 2.32 mm2
+:doc:`r08_ingest_gates` r08a                         9       global    n/a       n/a      n/a       92       n/a n/a     n/a
+:doc:`r08_ingest_gates` r08b                         9       routed    -0.582    -37.7    +0.110    0        n/a n/a     n/a
+:doc:`r08_ingest_gates` r08c                         9       routed    -0.948    -80.9    n/a       0        n/a n/a     n/a
+:doc:`r08_ingest_gates` r08d                         9       routed    +0.050    0        +0.121    0        0   n/a     n/a
+:doc:`r08_ingest_gates` r08e                         9       routed    -0.354    -6.23    +0.047    0        n/a n/a     n/a
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed

@@ -22,8 +22,9 @@ r08b   clear read zeroed past the last engine,       routed      -0.582     -37.
 r08c   dispatcher gate copied into four parts        routed      -0.948     -80.9     n/a      0        93,582
 r08d   one dispatcher gate, index clamped ahead of   routed      +0.050     0         +0.121   0        93,582
        the read, useful skew in the routed repair    repair
-r08e   four parts again, ingest gates trimmed like   see below
-       taps in the routed repair
+r08e   four parts again, ingest gates trimmed like   routed      -0.354     -6.23     +0.047   0        93,582
+       taps in the routed repair                     repair,
+                                                     round 1
 ====== ============================================= =========== ========== ========= ======== ======== =========
 
 WNS and TNS are setup at the slow corner and hold is the worst hold slack at the
@@ -67,7 +68,20 @@ r08d: clamped index and useful skew
   0.110 ns, gating checks met at both corners, aclk 2.593 ns. A first routed
   repair of r08d ran while the stopped r08c's repair was still writing to the
   same build folder; it was run again alone and gave the same figures, round
-  for round.
+  for round. On r08d's routed netlist the own checks passed: scan shift through
+  16 chains and 17,664 flops, the X check, 97.6% of flops behind a gate, the
+  gate probe, and idle power at 9.0% of full load (5.83 of 64.8 mW at the slow
+  corner).
+
+r08e: four parts with the ingest gates trimmed like taps
+  Copying the dispatcher's gate again, with the ingest gates left out of the
+  arrival target's trim, gave -0.562 ns after detailed routing. In the first
+  round of the routed repair the gate outputs lay 0.667 ns apart and the aim,
+  set by the latest gate that no pad removal could bring down, was 2.207 ns,
+  so 36 pads went ahead of early gates; setup was -0.354 ns after the round.
+  With the aim that high the insertion target was out of reach as well, and
+  the run was stopped. The release goes on from the configuration of r08d, and
+  the core_clk insertion and skew targets stay in ``signoff/pending``.
 
 ================ ======================================================= ==================================================== =======
 Run, check       Start                                                   End                                                  Slack
