@@ -55,51 +55,51 @@ from the lower left corner.
 ====================== ========= ===== ====== ==== ==================
 Port                   Direction Edge  Layer  Pins Place (um)
 ====================== ========= ===== ====== ==== ==================
-``rx0_hit_data[63:0]`` input     north Metal2 64   762.72 to 797.28
-``rx0_rst_n``          input     north Metal2 1    787.20
-``rx0_hit_valid``      input     north Metal2 1    787.68
-``rx0_clk``            input     north Metal2 1    923.04
-``rx1_hit_data[63:0]`` input     north Metal2 64   2217.12 to 2247.36
-``rx1_hit_valid``      input     north Metal2 1    2247.84
-``rx1_rst_n``          input     north Metal2 1    2248.32
-``rx1_clk``            input     north Metal2 1    2377.44
-``ev_data[63:0]``      output    east  Metal3 64   168.00 to 207.06
-``ev_ready``           input     east  Metal3 1    219.66
-``ev_valid``           output    east  Metal3 1    220.92
-``s_axi_wstrb[3:0]``   input     east  Metal3 4    1614.06 to 1627.50
-``s_axi_wdata[31:0]``  input     east  Metal3 32   1614.48 to 1628.76
-``s_axi_rdata[31:0]``  output    east  Metal3 32   1629.18 to 1642.20
-``s_axi_araddr[15:0]`` input     east  Metal3 16   1650.18 to 2162.16
-``s_axi_arvalid``      input     east  Metal3 1    1668.24
-``s_axi_arready``      output    east  Metal3 1    1673.70
-``s_axi_rresp[1:0]``   output    east  Metal3 2    1677.90 to 1685.46
-``s_axi_awaddr[15:0]`` input     east  Metal3 16   1678.32 to 2164.26
-``s_axi_wready``       output    east  Metal3 1    1687.14
-``s_axi_wvalid``       input     east  Metal3 1    1687.56
-``s_axi_rready``       input     east  Metal3 1    1690.08
-``s_axi_bresp[1:0]``   output    east  Metal3 2    1690.92 to 1693.86
-``s_axi_awready``      output    east  Metal3 1    1694.70
-``s_axi_awvalid``      input     east  Metal3 1    1696.80
-``s_axi_rvalid``       output    east  Metal3 1    1697.22
-``s_axi_bready``       input     east  Metal3 1    1697.64
-``s_axi_bvalid``       output    east  Metal3 1    1700.58
-``s_axi_arprot[2:0]``  input     east  Metal3 3    2162.58 to 2163.42
-``s_axi_awprot[2:0]``  input     east  Metal3 3    2164.68 to 2165.52
+``rx0_hit_data[63:0]`` input     north Metal2 64   764.64 to 797.76
+``rx0_hit_valid``      input     north Metal2 1    793.44
+``rx0_clk``            input     north Metal2 1    925.44
+``rx0_rst_n``          input     north Metal2 1    1077.60
+``rx1_hit_data[63:0]`` input     north Metal2 64   2222.88 to 2253.12
+``rx1_hit_valid``      input     north Metal2 1    2253.60
+``rx1_rst_n``          input     north Metal2 1    2254.08
+``rx1_clk``            input     north Metal2 1    2383.68
+``ev_data[63:0]``      output    east  Metal3 64   162.54 to 194.04
+``ev_ready``           input     east  Metal3 1    252.00
+``ev_valid``           output    east  Metal3 1    254.52
+``s_axi_bresp[1:0]``   output    east  Metal3 2    1609.44 to 1609.86
+``s_axi_rdata[31:0]``  output    east  Metal3 32   1610.28 to 1623.30
+``s_axi_rresp[1:0]``   output    east  Metal3 2    1623.72 to 1624.14
+``s_axi_wdata[31:0]``  input     east  Metal3 32   1624.56 to 1637.58
+``s_axi_wstrb[3:0]``   input     east  Metal3 4    1638.00 to 1639.26
+``s_axi_wvalid``       input     east  Metal3 1    1639.68
+``s_axi_araddr[15:0]`` input     east  Metal3 16   1654.80 to 2158.80
+``s_axi_arready``      output    east  Metal3 1    1674.96
+``s_axi_rready``       input     east  Metal3 1    1675.80
+``s_axi_arvalid``      input     east  Metal3 1    1677.06
+``s_axi_awaddr[15:0]`` input     east  Metal3 16   1680.00 to 2160.90
+``s_axi_wready``       output    east  Metal3 1    1681.26
+``s_axi_rvalid``       output    east  Metal3 1    1683.36
+``s_axi_bready``       input     east  Metal3 1    1688.40
+``s_axi_awready``      output    east  Metal3 1    1690.92
+``s_axi_bvalid``       output    east  Metal3 1    1691.34
+``s_axi_awvalid``      input     east  Metal3 1    1696.38
+``s_axi_arprot[2:0]``  input     east  Metal3 3    2159.22 to 2160.06
+``s_axi_awprot[2:0]``  input     east  Metal3 3    2161.32 to 2162.16
 ``core_clk``           input     south Metal2 1    40.32
-``core_rst_n``         input     south Metal2 1    60.00
-``aclk``               input     south Metal2 1    80.16
-``aresetn``            input     south Metal2 1    100.32
-``scan_in[15:0]``      input     south Metal2 16   200.64 to 1100.16
-``scan_out[15:0]``     output    south Metal2 16   1078.08 to 1099.68
-``scan_mode``          input     south Metal2 1    1102.56
-``scan_en``            input     south Metal2 1    1103.04
+``core_rst_n``         input     south Metal2 1    60.48
+``aclk``               input     south Metal2 1    80.64
+``aresetn``            input     south Metal2 1    100.80
+``scan_in[15:0]``      input     south Metal2 16   201.60 to 1102.08
+``scan_mode``          input     south Metal2 1    1058.88
+``scan_out[15:0]``     output    south Metal2 16   1081.92 to 1103.52
+``scan_en``            input     south Metal2 1    1105.92
 ====================== ========= ===== ====== ==== ==================
 
 ======= ========= ======= ========== ========== ================ ===============
 Net     Layer     Stripes Width (um) Pitch (um) x (um)           y (um)
 ======= ========= ======= ========== ========== ================ ===============
-``VDD`` TopMetal1 38      5.00       75.60      7.16 to 2796.80  9.68 to 2250.76
-``VSS`` TopMetal1 40      5.00       75.60      14.16 to 2789.80 9.68 to 2250.76
+``VDD`` TopMetal1 38      5.00       75.60      7.16 to 2804.00  9.68 to 2243.20
+``VSS`` TopMetal1 39      5.00       75.60      14.16 to 2797.00 9.68 to 2243.20
 ======= ========= ======= ========== ========== ================ ===============
 
 .. End of the pin tables
