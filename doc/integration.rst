@@ -5,9 +5,13 @@ wuppertal-tee is a hard macro for IHP SG13G2. It takes hits from two sensor
 lanes on the north edge, sends entry events and serves its AXI4-Lite control
 port on the east edge, and takes its clocks and resets at the southwest corner,
 beside the chip's clock pad. Its ports and registers are described in
-:doc:`interface`. The figures on this page come from run r07, the routed layout
-that sign-off passed, and each names that run. They will be refreshed from the
-final run.
+:doc:`interface`.
+
+The layout figures on this page come from run r08d, the routed layout that the
+release build is expected to reproduce exactly, and each names that run. Run r08d has not been through
+sign-off yet. The figures that only sign-off gives (static IR drop, whole-block
+power and the mean clock arrival at the port flops) are still those of run r07,
+the last layout that sign-off passed, and are marked so.
 
 Hand-off files
 --------------
@@ -15,7 +19,7 @@ Hand-off files
 ``make handoff`` builds these files in ``build/wuppertal_tee/`` and lists each
 with its size and sha256 in ``build/wuppertal_tee/handoff.txt``.
 ``make handoff_check`` reads the views back as the chip reads them (see
-:doc:`../runs/r07_handoff_views`).
+:doc:`../runs/r08d_handoff_views`).
 
 =================================== =====================================================
 File                                Content
@@ -35,20 +39,25 @@ File                                Content
                                     insertion and skew per clock
 =================================== =====================================================
 
+The clock report of run r08d misses two core_clk targets (see What is open) and
+exits with an error, so ``make handoff`` writes no list on this layout.
+``make views gds`` builds the files themselves.
+
 The timing models give the block's arcs without the 5% derate of its
 constraints. Apply that derate to the model as your timer applies it to any
-cell: read that way, the models came within 5 ps of the routed timing of run
-r07. The SDC views name pins inside the block, so read them with the netlist,
+cell. Read that way, the models came within 8 ps of the routed timing of run
+r08d. The SDC views name pins inside the block, so read them with the netlist,
 not with the model.
 
 Outline and pins
 ----------------
 
-The outline is 2808.96 x 2259.18 um (run r07), with its origin at the lower left
-corner. Signal pins lie on Metal2 on the north and south edges and on Metal3 on
-the east edge. The west edge has no pins. The tables below are written by
-``make pin_table`` from the abstract, with each place measured along its edge
-from the lower left corner.
+The outline is 2816.16 x 2252.88 um (1.25:1, run r08d), with its origin at the
+lower left corner. The core inside it is 5783 sites by 584 rows (2775.84 x
+2207.52 um). Signal pins lie on Metal2 on the north and south edges and on
+Metal3 on the east edge. The west edge has no pins. The tables below are
+written by ``make pin_table`` from the abstract, with each place measured along
+its edge from the lower left corner.
 
 .. Pin tables, written by make pin_table from the abstract
 
@@ -106,7 +115,7 @@ Net     Layer     Stripes Width (um) Pitch (um) x (um)           y (um)
 
 Six pins (``core_clk``, ``core_rst_n``, ``aclk``, ``aresetn``, ``rx0_clk`` and
 ``rx1_clk``) reach 0.5 um beyond the outline, because the floorplan centres
-their 1 um shapes on the edge (run r07). Keep that strip free beside them.
+their 1 um shapes on the edge (run r08d). Keep that strip free beside them.
 
 Supplies
 --------
@@ -117,10 +126,11 @@ The outermost stripe of each net on each side belongs to the ring. Feed them
 from horizontal TopMetal2 straps that cross the whole block and drop onto every
 stripe, because the block's IR figure assumes that feed.
 
-Sign-off's static analysis of run r07 took every TopMetal1 stripe as an ideal
-source over its whole length and found a worst drop of 2.14 mV (0.18%) on
-``VDD`` and 0.62 mV (0.05%) on ``VSS`` at 1.20 V, with the 65.8 mW of the
-full-rate workload at the typical corner. That figure holds only for a feed
+Sign-off's static analysis of run r07, on its earlier die of 2808.96 x
+2259.18 um, took every TopMetal1 stripe as an ideal source over its whole length
+and found a worst drop of 2.14 mV (0.18%) on ``VDD`` and 0.62 mV (0.05%) on
+``VSS`` at 1.20 V, with the 65.8 mW of the full-rate workload at the typical
+corner. It has not been repeated on run r08d. That figure holds only for a feed
 along every stripe. The drop of your grid up to the stripes adds to it, and the
 3% limit covers both.
 
@@ -135,35 +145,36 @@ Clocks
 is ``core_clk`` divided by two at the chip, and its rising edges must fall on
 rising edges of ``core_clk`` at the block's ports, because every path between the
 two clocks is timed as a single-cycle path. The worst core_clk and aclk
-crossing slacks of run r07 bound the skew that you may leave between the two
+crossing slacks of run r08d bound the skew that you may leave between the two
 edges at the ports:
 
 ============================ ========== ========== ========== ==========
 Crossing                     Setup slow Hold slow  Setup fast Hold fast
 ============================ ========== ========== ========== ==========
-``core_clk`` to ``aclk``     1.625 ns   0.757 ns   2.641 ns   0.266 ns
-``aclk`` to ``core_clk``     0.369 ns   0.704 ns   4.928 ns   0.207 ns
+``core_clk`` to ``aclk``     1.524 ns   0.910 ns   2.556 ns   0.335 ns
+``aclk`` to ``core_clk``     0.880 ns   0.855 ns   5.141 ns   0.251 ns
 ============================ ========== ========== ========== ==========
 
 An ``aclk`` edge that comes late takes hold slack from the ``core_clk`` to
 ``aclk`` paths, and one that comes early takes it from the ``aclk`` to
 ``core_clk`` paths. Keep the two edges within 0.2 ns of each other at the ports
-(0.266 ns late and 0.207 ns early were left on run r07).
+(0.335 ns late and 0.251 ns early were left on run r08d).
 
 The insertion delays of the block at the slow corner are:
 
 ========== ============= =========== ======================
 Clock      Earliest sink Latest sink Model clock tree path
 ========== ============= =========== ======================
-core_clk   2.553 ns      2.941 ns    2.398 to 2.768 ns
-aclk       2.620 ns      2.640 ns    2.461 to 2.482 ns
-rx0_clk    1.025 ns      1.201 ns    0.920 to 1.088 ns
-rx1_clk    0.553 ns      0.725 ns    0.441 to 0.605 ns
+core_clk   2.495 ns      3.750 ns    2.344 to 3.539 ns
+aclk       2.556 ns      2.593 ns    2.399 to 2.437 ns
+rx0_clk    0.966 ns      1.125 ns    0.857 to 1.009 ns
+rx1_clk    0.752 ns      0.888 ns    0.625 to 0.754 ns
 ========== ============= =========== ======================
 
-The sink arrivals are from the clock report of run r07, with the 5% late derate.
-The last column is the slow model's range for a sharp clock edge, before
-derates. The model gives the insertion of each clock pin in its
+The sink arrivals are from the clock report of run r08d, with the 5% late
+derate. The last column is the slow model's range for a sharp rising clock edge,
+before derates. The latest core_clk sinks are 0.75 ns beyond the specification's
+3.0 ns (see What is open). The model gives the insertion of each clock pin in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` groups, and counts every
 clock-to-output arc and every setup and hold constraint from the clock pin, so
 your timer needs no extra latency for the block. The flops of the chip that
@@ -174,6 +185,28 @@ The lane clocks ``rx0_clk`` and ``rx1_clk`` (100 MHz) are forwarded with their
 hit lanes and are asynchronous to each other and to the core. Route each lane's
 clock with its 65 data and valid bits as one group: the lane budgets count from
 the rx clock at the block's pin.
+
+Inside the block, ``core_clk`` reaches its logic through 18 regional clock
+gates. Thirteen serve the track units (the nine engines, the two tile-map bank
+pairs, the lookup table and the output), and five ingest gates serve the read
+sides of the two lanes, the merge, the dispatcher and the control registers. On
+run r08d the 18 gate outputs lie within 0.110 ns of each other at the slow
+corner, and every gating check is met at both corners (worst setup slack
+0.050 ns at slow, worst hold slack 0.162 ns at fast).
+
+The ingest gates close while the block holds no hit and no control access, and
+open on the first core edge after the block sees the next hit or control
+request. You will see this at the ports in two ways:
+
+* The first hit after an idle period reaches the dispatcher one core cycle
+  later than it would in a busy block. Hits that follow it, and hits that
+  arrive on both lanes together, are not delayed further, and the throughput is
+  unchanged.
+* A control access that starts while the gates are closed takes one core cycle
+  longer, which is at most one ``aclk`` cycle at the port.
+
+The gates are open during a core reset and through the map clear that follows
+it. The rules are in :doc:`specification` (Clocks).
 
 Resets
 ------
@@ -215,14 +248,13 @@ Scan
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
 no inversion between them. They were stitched by location after the first
-placement and hold 17,659 flops in run r07:
+placement and hold 17,664 flops in run r08d, 1,104 in each chain:
 
 ========= ====== ========================================================
 Chains    Length Domains, in shift order
 ========= ====== ========================================================
-0 to 10   1,104  ``core_clk``
-11 to 14  1,103  ``core_clk``
-15        1,103  ``core_clk`` (704 flops), ``aclk`` (111), ``rx0_clk``
+0 to 14   1,104  ``core_clk``
+15        1,104  ``core_clk`` (705 flops), ``aclk`` (111), ``rx0_clk``
                  (144), ``rx1_clk`` (144)
 ========= ====== ========================================================
 
@@ -234,11 +266,11 @@ To shift, hold ``scan_mode`` and ``scan_en`` at 1 and drive all four clock
 ports from one shift clock of 25 MHz or less. ``scan_mode`` holds every
 synchronized reset inactive, and ``scan_en`` opens every clock gate through its
 test enable and selects the scan data. In functional mode both must be 0. The
-shift simulation of run r07 (``make scan_shift``) ran the routed netlist
-without delays in this way: one 40 ns clock on the four clock ports, the reset
-ports high, ``scan_in`` changed on the falling edge, 2,272 shifts of a random
-pattern and its inverse, ``scan_out`` compared after every shift and every flop
-compared after one and two chain lengths. All 16 chains passed.
+shift simulation (``make scan_shift``) runs the routed netlist without delays in
+this way: one 40 ns clock on the four clock ports, the reset ports high,
+``scan_in`` changed on the falling edge, a random pattern and its inverse
+shifted through, ``scan_out`` compared after every shift and every flop compared
+after one and two chain lengths. All 16 chains passed on run r08d.
 
 The shift mode's constraints give the scan ports 10 ns (a quarter of the shift
 period) on either side. ``scan_out[0]`` to ``scan_out[14]`` are timed on
@@ -271,13 +303,13 @@ Ports                         Clock      Counted from       Input delay  Output 
 ============================= ========== ================== ============ ============
 
 The core and control budgets count from the mean clock arrival at the block's
-port flops, which sign-off measured without derates as 2.649 ns after the
-``core_clk`` edge at its port and 2.508 ns after the ``aclk`` edge at the slow
-corner, and 1.221 and 1.144 ns at the fast corner (run r07). Measured from the
-clock ports instead, ``ev_valid`` is valid 3.94 ns after the ``core_clk`` edge
-at the slow corner and holds until 1.58 ns after it at the fast corner, and an
-``s_axi_wdata`` bit must be held for 1.90 ns after the ``aclk`` edge at the slow
-corner and 0.95 ns at the fast corner (run r07, from the routed timing and the
+port flops. Sign-off measured it without derates on run r07 as 2.649 ns after
+the ``core_clk`` edge at its port and 2.508 ns after the ``aclk`` edge at the
+slow corner, and 1.221 and 1.144 ns at the fast corner. Measured from the clock
+ports instead, ``ev_valid`` is valid 4.02 ns after the ``core_clk`` edge at the
+slow corner and holds until 1.66 ns after it at the fast corner, and an
+``s_axi_wdata`` bit must be held for 1.77 ns after the ``aclk`` edge at the slow
+corner and 0.91 ns at the fast corner (run r08d, from the routed timing and the
 models alike). The reset ports are bounded at one core period from the port to
 every flop that they clear, and ``scan_en`` and ``scan_mode`` are constants in
 each mode.
@@ -298,12 +330,15 @@ func  ``set_max_delay 7.843 -ignore_clock_latency`` ``rx0_clk`` and ``rx1_clk`` 
                                                                                   below one period of either clock.
 func  ``set_false_path -hold``                      the same                      Hold has no meaning between asynchronous
                                                                                   clocks.
-func  ``set_max_delay 10.0 -ignore_clock_latency``  between ``aclk``, ``rx0_clk`` The scan chains join these domains through
-                                                    and ``rx1_clk``, each way     lockup latches, and the joints are timed in
-                                                                                  this mode although ``scan_en`` holds every
-                                                                                  scan flop on its functional input. One rx
-                                                                                  period keeps them timed.
-func  ``set_false_path -hold``                      the same                      The clocks are asynchronous in this mode.
+func  ``set_max_delay 10.0 -ignore_clock_latency``  from the enables of the       The chains join ``aclk`` to ``rx0_clk`` and
+                                                    lockup latches                ``rx0_clk`` to ``rx1_clk`` through lockup
+                                                    (``scan_lockup_*/GATE_N``) to latches, and these joints are timed in this
+                                                    ``rx0_clk`` and ``rx1_clk``   mode although ``scan_en`` holds every scan
+                                                                                  flop on its functional input. The clocks
+                                                                                  are asynchronous, so one rx period keeps
+                                                                                  the joints timed.
+func  ``set_false_path -hold``                      the same                      The joints have no fixed phase between the
+                                                                                  clocks.
 func  ``set_max_delay 7.843``                       from the four reset ports     The assertion must reach every flop that it
                                                                                   clears within one core period.
 func  ``set_false_path -hold``                      from the four reset ports     The release is timed behind the synchronizer.
@@ -318,40 +353,61 @@ shift ``set_false_path -hold``                      the same                    
 ===== ============================================= ============================= =============================================
 
 The table follows ``constraints/func.sdc`` and ``constraints/shift.sdc`` of run
-r07. The scan-joint bound of the functional mode covers every path between its
-clocks, not only the joints.
+r08d. The scan-joint exceptions start at the latches, so they cover the two
+joints of chain 15 and no functional path between ``aclk`` and the lane clocks
+(:doc:`../runs/r07_scan_joint_exceptions`). The functional SDC sets them only
+where it finds the latches, which exist from scan stitching on. The
+``core_clk`` to ``aclk`` joint needs no exception, because the two clocks are
+timed as related. In shift mode one shift clock drives all four clock
+ports, so every joint is timed without an exception.
 
 Power
 -----
 
-=========================== ========== ================================= ===========================
-Load                        Power      Corner                            Source
-=========================== ========== ================================= ===========================
-Full-rate workload          65.8 mW    typical, 1.20 V, 25 C             sign-off, whole block with
-                                                                         SRAMs (7.9 mW) and clock
-                                                                         network (37.6 mW)
-Full-rate workload          66.4 mW    slow, 1.08 V, 125 C               standard cells only, idle
-                                                                         power check
-Idle, lanes clocked, no     22.4 mW    slow, 1.08 V, 125 C               standard cells only, idle
-hits                                                                     power check
-=========================== ========== ================================= ===========================
+=========================== ========== ====================== ================================= =====
+Load                        Power      Corner                 Source                            Run
+=========================== ========== ====================== ================================= =====
+Full-rate workload          65.8 mW    typical, 1.20 V, 25 C  sign-off, whole block with SRAMs  r07
+                                                              (7.9 mW) and clock network
+                                                              (37.6 mW)
+Full-rate workload          64.8 mW    slow, 1.08 V, 125 C    standard cells only (clock        r08d
+                                                              network 36.2 mW), idle power
+                                                              check
+Idle, lanes clocked, no     5.83 mW    slow, 1.08 V, 125 C    standard cells only (clock        r08d
+hits                                                          network 4.2 mW), idle power check
+=========================== ========== ====================== ================================= =====
 
-All three are from run r07. The full-rate workload is the testbench's
-``workload`` run, which carries 127.5 M hits/s. The activity comes from a
-simulation without cell delays, so glitch power is left out. Idle power is 33.7%
-of full load, where the specification asks for 15% or less.
+The full-rate workload is the testbench's ``workload`` run, which carries
+127.5 M hits/s. The idle power check runs it on the routed netlist of run r08d
+and reads its activity over 22.5 us of full load and over 20 us of an idle
+period with the lanes clocked and no hits, and times both with the slow SPEF of
+the same layout. The activity comes from a simulation without cell delays, so
+glitch power is left out. Idle power is 9.0% of full load (run r08d), within the
+specification's 15%, because the ingest gates stop the clock of the lanes' read
+sides, the merge, the dispatcher and the control registers. Run r07, without
+them, read 33.7%.
 
 What is open
 ------------
 
-These points are open on run r07:
+These points are open on run r08d:
 
-- Idle power misses its target (33.7% against 15%). The always-on clock network
-  of the ungated units draws most of it, and meeting the target needs a regional
-  gate over the dispatcher's tables, which is an RTL change.
-- The scan-joint exceptions of the functional mode cover every path between
-  ``aclk``, ``rx0_clk`` and ``rx1_clk``, so a functional path between them would
-  be hidden under the 10 ns bound.
+- The core_clk insertion delay is 3.750 ns against 3.0 ns, at
+  ``u_dispatch.candidate_claim[7]``. The latest sinks are behind the
+  dispatcher's ingest gate, whose one tree of 1,718 sinks spans the dispatcher
+  channel (gate output 1.9 ns, sinks up to 3.75 ns). Copying the gate into four
+  parts by area shortened the trees, but the clear paths between the parts then
+  missed setup by 0.95 ns (run r08c) and by 0.35 ns after a round of the routed
+  repair (run r08e). See :doc:`../runs/r08_ingest_gates`.
+- The core_clk skew is 1.255 ns against 0.6 ns, from the same tree. The earliest
+  sink is a reset synchronizer on an ungated tap (``u_core_reset.meta``, 2.495
+  ns), and the latest is behind the dispatcher's gate.
+- Both misses stay inside the block. Its setup and hold are met with this
+  clock (+0.050 ns at slow and +0.121 ns at fast, from the flow's timer on run
+  r08d), and its timing models carry the late clock, so your timer sees it at
+  the ports.
+- Run r08d has not been through sign-off. The IR drop, DRC and LVS and the
+  whole-block power on this page are those of run r07.
 - Scan capture is neither constrained nor simulated.
 - The six clock and reset pins named above reach 0.5 um beyond the outline.
 - The kit's SRAM layouts hold empty placeholder cells for their bit cells, which
