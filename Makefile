@@ -279,6 +279,7 @@ include tools/equiv.mk
 signoff:
 	$(MAKE) -k all; built=$$?; \
 	  signoff run signoff/wuppertal_tee.toml; judged=$$?; \
-	  $(MAKE) -k own_checks FINAL_STAGE=final FINAL_SPEF=$(abspath $(VIEWS))/$(TOP)_slow.spef; own=$$?; \
+	  $(MAKE) -k own_checks FINAL_STAGE=final FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v \
+	    FINAL_SPEF=$(abspath $(VIEWS))/$(TOP)_slow.spef; own=$$?; \
 	  echo "make signoff: flow $$built, sign-off $$judged, own checks $$own"; \
 	  [ $$built -eq 0 ] && [ $$judged -eq 0 ] && [ $$own -eq 0 ]
