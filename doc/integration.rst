@@ -7,11 +7,11 @@ port on the east edge, and takes its clocks and resets at the southwest corner,
 beside the chip's clock pad. Its ports and registers are described in
 :doc:`interface`.
 
-The layout figures on this page come from run r08d, the routed layout that the
-release build is expected to reproduce exactly, and each names that run. Run r08d has not been through
-sign-off yet. The figures that only sign-off gives (static IR drop, whole-block
-power and the mean clock arrival at the port flops) are still those of run r07,
-the last layout that sign-off passed, and are marked so.
+The layout figures on this page come from run r08d, and each names that run.
+The release build in a fresh clone reproduced its DEF and netlist byte for
+byte, and the figures that only sign-off gives (static IR drop, whole-block
+power and the mean clock arrival at the port flops) come from the sign-off of
+that release build, marked "release".
 
 Hand-off files
 --------------
@@ -126,12 +126,10 @@ The outermost stripe of each net on each side belongs to the ring. Feed them
 from horizontal TopMetal2 straps that cross the whole block and drop onto every
 stripe, because the block's IR figure assumes that feed.
 
-Sign-off's static analysis of run r07, on its earlier die of 2808.96 x
-2259.18 um, took every TopMetal1 stripe as an ideal source over its whole length
-and found a worst drop of 2.14 mV (0.18%) on ``VDD`` and 0.62 mV (0.05%) on
-``VSS`` at 1.20 V, with the 65.8 mW of the full-rate workload at the typical
-corner. It has not been repeated on run r08d. That figure holds only for a feed
-along every stripe. The drop of your grid up to the stripes adds to it, and the
+Sign-off's static analysis of the release layout took the 38 ``VDD`` and 39
+``VSS`` TopMetal1 pin shapes as ideal sources and found a worst drop of 1.17 mV
+(0.10%) at 1.20 V, with the 59.4 mW of the full-rate workload at the typical
+corner. That figure holds only for a feed along every stripe. The drop of your grid up to the stripes adds to it, and the
 3% limit covers both.
 
 TopMetal2 stays free for the chip. The abstract has no shape on TopMetal2, and
@@ -303,9 +301,9 @@ Ports                         Clock      Counted from       Input delay  Output 
 ============================= ========== ================== ============ ============
 
 The core and control budgets count from the mean clock arrival at the block's
-port flops. Sign-off measured it without derates on run r07 as 2.649 ns after
-the ``core_clk`` edge at its port and 2.508 ns after the ``aclk`` edge at the
-slow corner, and 1.221 and 1.144 ns at the fast corner. Measured from the clock
+port flops. Sign-off measured it without derates on the release layout as
+2.890 ns after the ``core_clk`` edge at its port and 2.442 ns after the ``aclk``
+edge at the slow corner, and 1.323 and 1.123 ns at the fast corner. Measured from the clock
 ports instead, ``ev_valid`` is valid 4.02 ns after the ``core_clk`` edge at the
 slow corner and holds until 1.66 ns after it at the fast corner, and an
 ``s_axi_wdata`` bit must be held for 1.77 ns after the ``aclk`` edge at the slow
@@ -367,9 +365,9 @@ Power
 =========================== ========== ====================== ================================= =====
 Load                        Power      Corner                 Source                            Run
 =========================== ========== ====================== ================================= =====
-Full-rate workload          65.8 mW    typical, 1.20 V, 25 C  sign-off, whole block with SRAMs  r07
-                                                              (7.9 mW) and clock network
-                                                              (37.6 mW)
+Full-rate workload          59.4 mW    typical, 1.20 V, 25 C  sign-off, whole block with SRAMs  release
+                                                              (7.4 mW) and clock network
+                                                              (32.0 mW)
 Full-rate workload          64.8 mW    slow, 1.08 V, 125 C    standard cells only (clock        r08d
                                                               network 36.2 mW), idle power
                                                               check
@@ -406,8 +404,12 @@ These points are open on run r08d:
   clock (+0.050 ns at slow and +0.121 ns at fast, from the flow's timer on run
   r08d), and its timing models carry the late clock, so your timer sees it at
   the ports.
-- Run r08d has not been through sign-off. The IR drop, DRC and LVS and the
-  whole-block power on this page are those of run r07.
+- Sign-off of the release layout failed its clocks check: three of 114 port
+  registers are clocked 0.594 ns from the mean arrival, against 0.5 ns
+  (``u_dispatch.claim_tile[0][20]`` at 3.485 ns against 2.89 ns), from the same
+  tree. Your port budgets count from that mean.
+- Sign-off's record of the main figures still holds run r07's figures, so its
+  record check failed; the figures moved with the ingest gates.
 - Scan capture is neither constrained nor simulated.
 - The six clock and reset pins named above reach 0.5 um beyond the outline.
 - The kit's SRAM layouts hold empty placeholder cells for their bit cells, which

@@ -27,7 +27,8 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r08_ingest_gates` r08a                         9       global    n/a       n/a      n/a       92       n/a n/a     n/a
 :doc:`r08_ingest_gates` r08b                         9       routed    -0.582    -37.7    +0.110    0        n/a n/a     n/a
 :doc:`r08_ingest_gates` r08c                         9       routed    -0.948    -80.9    n/a       0        n/a n/a     n/a
-:doc:`r08_ingest_gates` r08d                         9       routed    +0.050    0        +0.121    0        0   n/a     n/a
+:doc:`r08_ingest_gates` r08d                         9       routed    +0.050    0        +0.121    0        0   110,620 2.09 mm2
+:doc:`r08_ingest_gates` release sign-off             9       routed    +0.050    0        +0.121    0        0   110,620 2.38 mm2
 :doc:`r08_ingest_gates` r08e                         9       routed    -0.354    -6.23    +0.047    0        n/a n/a     n/a
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
@@ -38,6 +39,7 @@ to the lockup latches (:doc:`r07_scan_joint_exceptions`).
 command recorded them with ``--record``, so that later runs are compared with
 them.
 
-:doc:`r07_handoff_views` reads the hand-off views of run r07 back as the chip
-does. ``clock_report_r07.txt`` is the clock report of the same layout, as
-``make clock_report`` wrote it.
+:doc:`r08d_handoff_views` reads the hand-off views of run r08d back as the chip
+does, and :doc:`r07_handoff_views` those of run r07. ``clock_report_r08d.txt``
+and ``clock_report_r07.txt`` are the clock reports of those layouts, as ``make
+clock_report`` wrote them. ``signoff.csv`` still holds the figures of run r07.

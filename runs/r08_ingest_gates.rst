@@ -98,3 +98,54 @@ r08d hold fast   ``u_dispatch.claim_tile[8][74]``                        ``u_dis
 
 The worst paths were read from the routed databases with the flow's timer and
 the corner SPEF files.
+
+Release run
+-----------
+
+The release run took a fresh clone of commit ``ba34682`` (the configuration of
+r08d) with an empty build folder through ``make signoff``, in 4,724 s: the
+flow, the clock report, a whole sign-off and the own checks. Its final DEF and
+netlist have the same sha256 as those of r08d.
+
+Sign-off (``make signoff``, 55 minutes) printed::
+
+    FAIL  clocks       27 of 28 items passed, 2166 s
+            fail port_skew/func/slow_1p08V_125C/core_clk: 0.59414 ns (at most 0.5), u_dispatch.claim_tile[0][20]$_DFFE_PP_/CLK at 3.485, mean 2.89; 3 of 114 port registers over
+    FAIL  record       14 of 18 items passed, 0 s
+            fail bench_workload_window_start_ns: 10631, recorded as 10098 (within 202)
+            fail cell_area_um2: 2.3772e+06, recorded as 2.3243e+06 (within 4.65e+04)
+            fail excepted_endpoints: 394, recorded as 390 (within 0.02)
+            fail power_mw: 59.399, recorded as 65.767 (within 1.32)
+    SIGNOFF FAIL wuppertal_tee (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, among them slack, equiv, bench, coverage, mutants (28
+of 30 drawn, 17 of 20 in control logic), DRC, LVS, antenna, IR drop (1.17 mV,
+0.10%) and power (59.4 mW at the typical corner). Worst slack in sign-off:
+
+======= ========== ========== ==========
+Mode    Corner     Setup (ns) Hold (ns)
+======= ========== ========== ==========
+func    slow       +0.050     +0.247
+func    fast       +2.556     +0.121
+func    typical    +1.944     +0.207
+shift   slow       +6.270     +0.247
+shift   fast       +7.221     +0.121
+======= ========== ========== ==========
+
+The record check failed because the main figures moved with the ingest gates;
+a sign-off run with ``--record`` renews them, and none was run on this layout.
+The clock report failed as on r08d (insertion 3.750 ns, skew 1.255 ns).
+
+The own checks of ``make signoff`` ran on the stitched design instead of the
+routed one, because the sub-make took the stitch stage's DEF and netlist from
+the environment (idle power 5.4% there, without clock trees); that is fixed in
+the Makefile. Run again on the routed design of the release build, they gave
+the results of r08d: scan shift through 16 chains and 17,664 flops, the X
+check, 97.6% gated flops, idle power and the gate probe.
+
+The mutants that survived are 12 (``~engine_idle`` stuck at 1 in an engine's
+gate enable) and 15 (a lane macro's write clock inverted), and in control logic
+94 (``s3_waited``), 105 (``snapshot_new`` in the closed-lane term of the busy
+term) and 106 (``pair_due`` stuck at 1). Mutants 12, 105 and 106 change only
+when a gate is open; the bench cannot see them at the ports, and the gate probe
+reads the busy term from the RTL itself. No better test was written for them.
