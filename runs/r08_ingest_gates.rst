@@ -132,6 +132,15 @@ shift   slow       +6.270     +0.247
 shift   fast       +7.221     +0.121
 ======= ========== ========== ==========
 
+On the same build, ``signoff run signoff/wuppertal_tee.toml --release`` took
+50 minutes and printed the same verdict, with the port skew marked as listed
+open::
+
+    SIGNOFF FAIL wuppertal_tee (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules were not run, as sign-off does not run them on a
+release of over 10,000 cells. Both runs gave the same figures.
+
 The record check failed because the main figures moved with the ingest gates;
 a sign-off run with ``--record`` renews them, and none was run on this layout.
 The clock report failed as on r08d (insertion 3.750 ns, skew 1.255 ns).
