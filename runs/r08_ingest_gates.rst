@@ -158,3 +158,15 @@ gate enable) and 15 (a lane macro's write clock inverted), and in control logic
 term) and 106 (``pair_due`` stuck at 1). Mutants 12, 105 and 106 change only
 when a gate is open; the bench cannot see them at the ports, and the gate probe
 reads the busy term from the RTL itself. No better test was written for them.
+
+``make handoff`` on the release build then listed the hand-off files (sizes in
+bytes), among them::
+
+    build/wuppertal_tee/views/wuppertal_tee.lef               199383  031de11f183c...
+    build/wuppertal_tee/views/wuppertal_tee_slow.lib         1196249  08ce2afecb07...
+    build/wuppertal_tee/views/wuppertal_tee_fast.lib         1199312  c97774e2b3f1...
+    build/wuppertal_tee/views/wuppertal_tee.v               28672423  b20efb947eeb...
+    build/wuppertal_tee/final.gds                          197961988  70b3ded8eda7...
+    build/wuppertal_tee/reports/clock_report.txt                7545  b3c037e68188...
+
+The clock report among them carries its two failing lines.
