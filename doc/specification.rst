@@ -131,7 +131,10 @@ flush, or by a flush command. The engine then becomes closing. The dispatcher
 clears every tile that the track claimed, through port B of the tile-map banks
 that no hit writes in that cycle, at most one clear per bank per cycle. Each
 bank's next clear is chosen a cycle ahead from the clears that are due, so the
-first clear of a track is issued on the second cycle after its close. An
+first clear of a track is issued on the second cycle after its close. The
+chosen clear's tile is registered with the choice. A closing engine takes no
+new claim, so the registered tile equals the claim that the choice names for as
+long as that claim is pending. An
 engine becomes free when its clears have all landed and its event has been
 taken by the packer.
 
@@ -460,7 +463,7 @@ RTL freeze
 
 The RTL was frozen at commit ``57060ec``. A later change to the RTL needs a
 reason from a report, a review finding or a failing test, which its commit
-message gives. Two such changes followed:
+message gives. Three such changes followed:
 
 ============================================ ==========================================
 Change                                       Reason
@@ -469,6 +472,11 @@ Five ingest gates and their busy term        The idle power check of run r07 rea
                                              of full load against 15%
 Defined reads of the clear candidate past    The equivalence check needed a pinned copy
 the last engine                              of the RTL, which left those reads x
+The clear candidate's tile registered with   The setup reports of runs r08c and r08e,
+its choice                                   whose worst paths (up to -0.95 ns) read the
+                                             candidate's tile from the claim lists
+                                             behind the candidate register, 7.52 ns of
+                                             the 7.843 ns period
 ============================================ ==========================================
 
 The outline was fixed on the frozen RTL. The die is 2816.16 x 2252.88 um

@@ -613,6 +613,8 @@ module tee_dispatch
   // both are reductions over masks, so that they map as trees.
   logic [3:0][N-1:0][ENGINE_W-1:0]    local_engine;
   logic [3:0][N-1:0][CLAIM_IDX_W-1:0] local_claim;
+  logic [3:0][N-1:0][11:0]            local_tile;
+  logic [3:0][11:0]                   pick_tile;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -625,8 +627,10 @@ module tee_dispatch
         end
         local_engine[b][i] = ENGINE_W'(i);
         local_claim[b][i] = '0;
+        local_tile[b][i] = '0;
         for (int k = 0; k < CLAIMS; k++) begin
           local_claim[b][i] = local_claim[b][i] | ({CLAIM_IDX_W{claim_first[b][i][k]}} & CLAIM_IDX_W'(k));
+          local_tile[b][i] = local_tile[b][i] | ({12{claim_first[b][i][k]}} & claim_tile[i][k]);
         end
       end
       for (int i = 0; i < N; i++) begin
@@ -635,9 +639,11 @@ module tee_dispatch
       pick_valid[b] = |engine_due[b];
       pick_engine[b] = '0;
       pick_claim[b] = '0;
+      pick_tile[b] = '0;
       for (int i = 0; i < N; i++) begin
         pick_engine[b] = pick_engine[b] | ({ENGINE_W{engine_first[b][i]}} & local_engine[b][i]);
         pick_claim[b] = pick_claim[b] | ({CLAIM_IDX_W{engine_first[b][i]}} & local_claim[b][i]);
+        pick_tile[b] = pick_tile[b] | ({12{engine_first[b][i]}} & local_tile[b][i]);
       end
     end
   end
@@ -655,6 +661,7 @@ module tee_dispatch
       if (pick_valid[b]) begin
         candidate_engine[b] <= pick_engine[b];
         candidate_claim[b] <= pick_claim[b];
+        candidate_tile[b] <= pick_tile[b];
       end
     end
   end
@@ -675,12 +682,12 @@ module tee_dispatch
     end
   end
 
-  // Read the candidate's tile and the neighbours of its word behind the
-  // register. They are ready long before the incoming hit, so the guard
-  // against it needs no address arithmetic.
+  // Find the neighbours of the candidate's word behind the register. They are
+  // ready long before the incoming hit, so the guard against it needs no
+  // address arithmetic. The tile itself is registered with the pick, since a
+  // closing engine's claims never change.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      candidate_tile[b] = claim_tile[candidate_index[b]][candidate_claim[b]];
       candidate_row_below[b] = candidate_tile[b][11:7] - 5'd1;
       candidate_row_above[b] = candidate_tile[b][11:7] + 5'd1;
       candidate_col_below[b] = candidate_tile[b][5:2] - 4'd1;
@@ -1435,6 +1442,18 @@ module tee_dispatch
     (candidate_live & ~{engine_closing[candidate_engine[3]], engine_closing[candidate_engine[2]],
                         engine_closing[candidate_engine[1]], engine_closing[candidate_engine[0]]}) == '0)
     else $error("clear candidate of an engine that is not closing");
+
+  // the registered candidate tile is the claim that it names
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (candidate_live[0] ? candidate_tile[0] == claim_tile[candidate_index[0]][candidate_claim[0]] : 1'b1)
+    && (candidate_live[1] ? candidate_tile[1] == claim_tile[candidate_index[1]][candidate_claim[1]] : 1'b1)
+    && (candidate_live[2] ? candidate_tile[2] == claim_tile[candidate_index[2]][candidate_claim[2]] : 1'b1)
+    && (candidate_live[3] ? candidate_tile[3] == claim_tile[candidate_index[3]][candidate_claim[3]] : 1'b1))
+    else $error("registered clear candidate tile differs from its claim");
+
+  // no claim is written to a closing engine
+  assert property (@(posedge clk) disable iff (!rst_n) !(new_claim && (update_engine & engine_closing) != '0))
+    else $error("claim written to a closing engine");
 
   // engine states are exclusive
   assert property (@(posedge clk) disable iff (!rst_n) (engine_open & engine_closing) == '0);
