@@ -18,5 +18,12 @@ WORKLOAD_SIM = $(NETLIST_SIM) -initreg random:1 --top tb_wuppertal_tee --top wor
 WORKLOAD_ACTIVITY = $(WORKLOAD_SIM) --activity $(abspath $(OWN))/power/full.saif --activity-scope tb_wuppertal_tee.dut --activity-from
 IDLE_ACTIVITY = $(NETLIST_SIM) -initreg random:1 --top tb_idle --activity $(abspath $(OWN))/power/idle.saif --activity-scope tb_idle.dut --activity-from
 
+# Bench on the RTL with assertions
+# The simulator checks concurrent assertions unless --no-assert is given. The build is only
+# elaborated, so that a build error is told apart from a failing run.
+ASSERTION_SIM = $(NETLIST_SIM) --build-threads $(OWN_THREADS) --top $(BENCH_TOP) --top assertions_after_reset
+ASSERTION_BUILD = $(ASSERTION_SIM) --lint-only
+ASSERTION_FAILURE = ^(ERROR|FATAL):|assertion failed
+
 # Layout checks from DEF
 OWN_LAYOUT = openroad -threads $(OWN_THREADS) -no_splash -exit
