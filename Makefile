@@ -231,14 +231,19 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+# Time limit of each bench run on the RTL in seconds. The longest run takes about 4 s.
+ASSERTION_RUN_SECONDS ?= 120
+
 include tools/own_checks.mk
 
 export FINAL_DEF FINAL_NETLIST FINAL_SPEF KIT_MODELS
 export OWN_DIR = $(abspath $(OWN))
 
-.PHONY: own_checks scan_shift xcheck gated_share idle_power gate_probe
+.PHONY: own_checks scan_shift xcheck gated_share idle_power gate_probe rtl_assertions
 
-own_checks: scan_shift xcheck gated_share idle_power gate_probe
+own_checks: scan_shift xcheck gated_share idle_power gate_probe rtl_assertions
 
 scan_shift:
 	@SCAN_SIM="$(SCAN_SIM)" OWN_LAYOUT="$(OWN_LAYOUT)" tests/scan/scan_shift.sh
@@ -248,6 +253,10 @@ xcheck:
 
 gate_probe:
 	@GATE_PROBE_SIM="$(GATE_PROBE_SIM)" tests/gates/gate_probe.sh
+
+rtl_assertions:
+	@ASSERTION_BUILD="$(ASSERTION_BUILD)" ASSERTION_SIM="$(ASSERTION_SIM)" ASSERTION_FAILURE="$(ASSERTION_FAILURE)" \
+	  ASSERTION_RUN_SECONDS=$(ASSERTION_RUN_SECONDS) tests/assertions/rtl_assertions.sh
 
 gated_share:
 	@mkdir -p $(OWN)
