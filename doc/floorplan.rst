@@ -190,15 +190,42 @@ outputs. The aclk trunk follows the core trunk to the control unit in the
 northeast, so that core_clk to aclk paths keep their skew within 0.6 ns. The rx clocks get local trees at their
 lanes, within 2.7 ns.
 
-The dispatcher's gate drives about 1,700 sinks across its channel through a
-tree 1.6 ns deep, and its clear paths launch behind local gates and end at free
-flops of the same tree. On the routed layout these paths missed setup by up to
-0.1 ns after sizing. The routed repair therefore also puts clock pads ahead of a
-flop that misses setup, or ahead of the local gate of its flops, where every
-path that they launch keeps the pads' delay and 0.1 ns of slack, and their
-inputs keep it over the hold margin. Copying the dispatcher's gate into four
-parts by area made these paths worse, because they run between the parts (run
-:doc:`../runs/r08_ingest_gates`).
+The dispatcher's sinks lie along the whole channel and beside the engines they
+serve, from x = 360 to 2,215 um, and one tree over its 1,718 flops was 1.6 ns
+deep on the routed layout of run r08d, against about 1.0 ns under an engine's
+gate. The dispatcher's gate is therefore copied over eight compact groups. The
+trunk script halves the widest group of the gate's sinks along the longer side
+of its box, until there are eight groups or every group spans 400 um or less
+(width and height added), and puts each copy at the centre of its group. All
+eight copies share the one enable flop, and hang on one hub buffer near the
+root, which branches out to them as the trunk branches out to the gates. The
+clear paths that run between copies then share the clock up to the hub, and
+only the hub's branches, the gates and their trees differ. The lanes' read-side
+gates are copied the same way into six groups each, because each also drives a
+few status flops beside the control unit, 900 um from its FIFO. Their copies are
+tapped from the trunk like any other gate.
+
+The trunk stage pads every gate input and tap to the latest gate input. The tree
+stage then trims the outputs of the 13 gates of the 0.2 ns target, and balances
+the trees at their sinks: pads behind the gates of the shallower trees bring
+their mean sink arrival to that of the deepest, and the ungated taps get pads
+ahead of them until their sinks meet the gated sinks. A flop on a tree with
+local gates gets a pad of its own when the flops behind the local gates come
+0.06 ns or more later, so that gated and free flops are balanced at the flops.
+The routed repair trims once more on the extracted wires. The 13 gates of the
+target are trimmed by their outputs, as above. The other gates, their copies
+among them, and the taps are trimmed by their sinks: pads ahead of them go or
+come until their mean sink arrival meets the mean of the target gates' sinks,
+and none of their sinks comes after the insertion aim of 2.95 ns.
+
+The clear paths of the dispatcher read the candidate's tile from the claim
+lists behind the candidate register, 7.52 ns of the 7.843 ns period, and
+missed setup by up to 0.95 ns on the split trees of runs r08c and r08e. The
+tile is now registered with the candidate (see :doc:`specification`, RTL
+freeze), which takes the claim list read off these paths. The routed repair
+also puts clock pads ahead of a flop that misses setup, or ahead of the local
+gate of its flops, where every path that they launch keeps the pads' delay and
+0.1 ns of slack, and their inputs keep it over the hold margin.
 
 The SRAM read paths are the tightest in the block, because a macro's
 clock-to-output is 6.4 to 6.6 ns of the 7.843 ns period at the slow corner. The

@@ -180,6 +180,63 @@ if {[llength $other_gates]} {
   say "  other regional gates: none"
 }
 
+# List the sinks of each gate and tap
+# A deep tree below a gate or tap shows here as a late latest sink beside an early output.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]
+          || [$master getName] eq $::clock_gate_cell} {
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+            lappend nets [$next getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$master isBlock]
+                || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+say "\nSinks below each regional gate and tap at slow (ns)"
+say [format "  %-36s %9s %6s %9s %9s  %s" root output sinks earliest latest "latest sink"]
+set roots {}
+foreach inst [concat $target_gates $other_gates] {
+  lappend roots [list [region_name $inst] $inst GCLK]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tap_(\d+_\d+|aclk)$} [$inst getName]]} {
+    lappend roots [list [$inst getName] $inst X]
+  }
+}
+foreach root $roots {
+  lassign $root label inst pin
+  set net [[$inst findITerm $pin] getNet]
+  set arrivals {}
+  foreach sink [tree_sinks $net] {
+    set arrival [late $sink]
+    if {$arrival eq ""} {
+      missing "arrival at $sink"
+    }
+    lappend arrivals [list $arrival $sink]
+  }
+  if {![llength $arrivals]} {
+    missing "sinks of $label"
+  }
+  set sorted [lsort -real -index 0 $arrivals]
+  say [format "  %-36s %9.3f %6d %9.3f %9.3f  %s" $label [late [pin_name $inst $pin]] [llength $sorted] \
+    [lindex $sorted 0 0] [lindex $sorted end 0] [string map {\\ ""} [lindex $sorted end 1]]]
+}
+
 # Check the gating slacks
 # Every clock gate is held to its enable setup and hold checks, the regional ones by name.
 say "\nClock-gating checks"

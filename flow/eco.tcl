@@ -94,24 +94,46 @@ proc add_pad_ahead {root pin} {
 
 # Even out the regional gate outputs and pull late taps in
 # The tree stage trimmed on estimated wires, and the extracted trunk reaches the gates up to
-# 0.6 ns later and unevenly. The latest gate output that no pad removal can bring down sets
-# the aim, later gates lose pads down to it, and gates more than the window ahead of it get
-# pads. Padding every gate up to the latest output instead cost run r06 0.3 ns of insertion
-# delay. A pad that the tree stage put behind a padded gate moves ahead of it, so that its
-# sinks keep their arrival, and one behind a gate whose sinks come after the insertion aim
-# goes. A core_clk tap whose sinks come later than the gated sinks or the aim loses pads
-# ahead of it, and the aclk tap loses pads down to its own aim.
+# 0.6 ns later and unevenly. Among the gates of the 0.2 ns target, the latest output that no
+# pad removal can bring down sets the aim, later gates lose pads down to it, and gates more
+# than the window ahead of it get pads. Padding every gate up to the latest output instead
+# cost run r06 0.3 ns of insertion delay. A pad that the tree stage put behind a padded gate
+# moves ahead of it, so that its sinks keep their arrival, and one behind a gate whose sinks
+# come after the insertion aim goes. The other gates and the core_clk taps are trimmed by
+# their sinks: pads ahead of them go or come until their mean sink arrival meets that of the
+# target gates, within the insertion aim. The aclk tap loses pads down to its own aim.
+proc in_named_region {inst} {
+  regsub {\.u_gate\.u_cell$} [string map {\\ ""} [$inst getName]] "" region
+  foreach pattern $::named_gate_regions {
+    if {[regexp $pattern $region]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sink_arrivals {net} {
+  lmap pin [clock_sinks $net] {get_property [get_pins $pin] arrival_max_rise}
+}
+
 proc trim_clock_roots {round} {
   global block regional_gate_pattern clock_gate_cell eco_pad_delay eco_gate_window eco_insertion_aim
   global eco_aclk_insertion_aim
   global gate_spread_target gate_spread_aim
   set touched {}
+  set all_gates {}
   set gates {}
+  set other_gates {}
   set taps {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match $regional_gate_pattern $name]} {
-      lappend gates $inst
+      lappend all_gates $inst
+      if {[in_named_region $inst]} {
+        lappend gates $inst
+      } else {
+        lappend other_gates $inst
+      }
     } elseif {[regexp {^clock_tap_(\d+_\d+|aclk)$} $name]} {
       lappend taps $inst
     }
@@ -155,7 +177,7 @@ proc trim_clock_roots {round} {
 
   # Take pads from behind gates whose latest sinks come after the insertion aim
   set behind_pads 0
-  foreach gate $gates {
+  foreach gate $all_gates {
     set pins [clock_sinks [[$gate findITerm GCLK] getNet]]
     if {![llength $pins]} continue
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
@@ -176,12 +198,39 @@ proc trim_clock_roots {round} {
   }
   note [format "round %d: %d pads removed behind gates with late sinks" $round $behind_pads]
 
-  # Pull in late taps
+  # Trim the other gates by their sinks
   set gated_pins {}
   foreach gate $gates {
     lappend gated_pins {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
   }
   set gated_mean [mean_arrival $gated_pins]
+  set other_removed 0
+  set other_added 0
+  foreach gate $other_gates {
+    set arrivals [sink_arrivals [[$gate findITerm GCLK] getNet]]
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set count [expr {max(int(floor(($mean - $gated_mean) / $eco_pad_delay + 0.5)),
+                         int(ceil(($latest - $eco_insertion_aim) / $eco_pad_delay)))}]
+    if {$count > 0} {
+      set pads [pads_ahead $gate CLK]
+      foreach pad [lrange $pads 0 [expr {min($count, [llength $pads]) - 1}]] {
+        lappend touched [remove_pad $pad]
+        incr other_removed
+      }
+    } elseif {$count < 0} {
+      set count [expr {min(-$count, int(floor(($eco_insertion_aim - $latest) / $eco_pad_delay)))}]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        lappend touched [add_pad_ahead $gate CLK]
+        incr other_added
+      }
+    }
+  }
+  note [format "round %d: target gates' sinks mean %.3f ns, other gates: %d pads removed, %d added" \
+    $round $gated_mean $other_removed $other_added]
+
+  # Pull in late taps
   set tap_pads 0
   foreach tap $taps {
     set pins [clock_sinks [output_net $tap]]
@@ -209,8 +258,7 @@ proc trim_clock_roots {round} {
 # A clock pad ahead of a flop, or of the local gate of its flops, moves the capture later.
 # It goes in only where every path that those flops launch keeps the pad delay and a margin
 # of setup slack, and their inputs and the gate's enable keep the pad delay over the hold
-# margin. Sizing alone cannot close the clear paths of the dispatcher, which launch behind
-# local gates and end at free flops of the same regional tree.
+# margin. No register's clock is moved past the insertion aim.
 proc register_inputs {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -224,6 +272,7 @@ proc register_inputs {inst} {
 
 proc skew_late_captures {round} {
   global block clock_gate_cell pad_cell eco_pad_delay eco_hold_margin eco_skew_endpoints eco_skew_margin
+  global eco_insertion_aim
   set touched {}
   set pads 0
   set seen {}
@@ -261,8 +310,13 @@ proc skew_late_captures {round} {
     foreach pin $hold_pins {
       set hold_room [expr {min($hold_room, [get_property $pin slack_min])}]
     }
+    set clock_arrival 0.0
+    foreach register $registers {
+      set clock_arrival [expr {max($clock_arrival, [get_property [get_pins [$register getName]/CLK] arrival_max_rise])}]
+    }
     while {$count > 0 && ($launch_room < $count * $eco_pad_delay + $eco_skew_margin
-                          || $hold_room < $count * $eco_pad_delay + $eco_hold_margin)} {
+                          || $hold_room < $count * $eco_pad_delay + $eco_hold_margin
+                          || $clock_arrival + $count * $eco_pad_delay > $eco_insertion_aim)} {
       incr count -1
     }
     if {$count == 0} continue
@@ -308,7 +362,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Legalize only the new and changed cells
+  # Every cell that the round left as it was is locked, so that legalizing moves only the
+  # cells that the round added or resized.
+  set repaired [cell_state]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [dict get $repaired $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   # Free the wires of the touched nets
@@ -358,12 +429,27 @@ for {set pass 1} {$pass <= $antenna_passes && $antennas > 0} {incr pass} {
 }
 
 # Count router violations
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set stream [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
+proc router_violations {} {
+  set violations 0
+  if {[file exists $::report_dir/eco_drc.rpt]} {
+    set stream [open $::report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  return $violations
 }
+
+# Route again while the router leaves violations
+# The antenna passes route the whole block again, and on run r09a the last one left five
+# shorts and spacing misses in the dispatcher channel. Another pass starts from those.
+set clean_passes 3
+set violations [router_violations]
+for {set pass 1} {$pass <= $clean_passes && $violations > 0} {incr pass} {
+  note "clean pass $pass: $violations router violations before"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [router_violations]
+}
+set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 note "routed repair: $violations router violations"
 note "routed repair: $antennas antenna violations"
 

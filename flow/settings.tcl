@@ -161,6 +161,22 @@ set pad_cell sg13g2_buf_2
 set trunk_spacing 900.0
 set branch_spacing 900.0
 set regional_gate_pattern *.u_gate.u_cell
+# Regions whose gate outputs are held within the 0.2 ns target. The other regional gates
+# are trimmed by the arrival at their sinks, as the taps are.
+set named_gate_regions {{^gen_engine\[\d+\]\.u_gate$} ^u_map_gate_01$ ^u_map_gate_23$ ^u_lut_gate$ ^u_out_gate$}
+# The sinks of the dispatcher and of the lanes' read sides lie across the die, and one tree
+# over them was 1.5 to 1.6 ns deep. Each of these gates is copied over compact groups, up to
+# the given number. The widest group is halved first, until every group spans no more than
+# the set span (um, width and height added). The dispatcher's copies are fed from one hub
+# buffer near the root, so that its clear paths between copies share the clock up to the
+# hub. The lanes' copies include a few status flops beside the control unit, and are tapped
+# from the trunk like any other gate.
+set hub_gates {
+  u_dispatch_gate.u_gate.u_cell 8 hub
+  u_lane0_gate.u_gate.u_cell 6 trunk
+  u_lane1_gate.u_gate.u_cell 6 trunk
+}
+set hub_part_span 400.0
 set tap_grid {4 4}
 set trunk_layers Metal4-Metal5
 # Trunk wires are three tracks wide with double spacing, since their resistance set most
@@ -184,7 +200,7 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 # Flops on a tree with local gates are padded when the gated flops come this much later.
 set direct_pad_cell sg13g2_buf_1
-set direct_pad_threshold 0.12
+set direct_pad_threshold 0.06
 # Only the larger buffers build the trees: with the smaller ones the builder made trees of
 # up to five levels under a regional gate, and setup slack after the tree was 0.17 ns worse.
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}

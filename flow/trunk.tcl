@@ -134,6 +134,10 @@ proc grow {net point leaves} {
   }
 }
 
+proc output_net_of {name} {
+  [[[ord::get_db_block] findInst $name] findITerm X] getNet
+}
+
 # Returns the driving cell behind buffers and inverters, and those in between.
 proc driver_source {net} {
   set between {}
@@ -259,8 +263,96 @@ puts "Local clock gates split: $split_gates, copies added: $gate_copies"
 set core_net [[$block findBTerm core_clk] getNet]
 set aclk_net [[$block findBTerm aclk] getNet]
 
+# Copy the hub gates over compact groups
+# The widest group of a hub gate's sinks is halved along the longer side of its box, until
+# the gate has its number of parts or every group spans no more than the set span. Every
+# copy shares the gate's enable and test inputs and stands at the centre of its group.
+proc group_span {sinks} {
+  lassign [sink_span $sinks] span_x span_y
+  expr {$span_x + $span_y}
+}
+
+proc halve_sinks {sinks parts} {
+  global hub_part_span dbu
+  set groups [list $sinks]
+  while {[llength $groups] < $parts} {
+    set widest -1
+    set widest_span [expr {$hub_part_span * $dbu}]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[llength $group] > 1 && [group_span $group] > $widest_span} {
+        set widest $index
+        set widest_span [group_span $group]
+      }
+    }
+    if {$widest < 0} break
+    set group [lindex $groups $widest]
+    lassign [sink_span $group] span_x span_y
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set keyed [lmap iterm $group {list [lindex [pin_centre $iterm] $axis] $iterm}]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set middle [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups $widest $widest [lrange $sorted 0 [expr {$middle - 1}]] \
+      [lrange $sorted $middle end]]
+  }
+  return $groups
+}
+
+set hub_parts {}
+set hub_of [dict create]
+set hub_points [dict create]
+set trunk_fed [dict create]
+foreach {hub_gate parts feed} $hub_gates {
+  set hub_inst [$block findInst $hub_gate]
+  if {$hub_inst eq "NULL"} {
+    error "hub gate $hub_gate not found"
+  }
+  set hub_sinks {}
+  foreach iterm [[[$hub_inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend hub_sinks $iterm
+    }
+  }
+  regsub {\.u_gate\.u_cell$} $hub_gate "" hub_region
+  set part 0
+  set copies {}
+  foreach group [halve_sinks $hub_sinks $parts] {
+    if {$part == 0} {
+      set gate $hub_inst
+    } else {
+      set gate [odb::dbInst_create $block [$hub_inst getMaster] ${hub_region}_part_${part}.u_gate.u_cell]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$hub_inst findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block ${hub_region}_part_${part}_gclk]
+      $gated setSigType CLOCK
+      [$gate findITerm GCLK] connect $gated
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+    }
+    lassign [inside_core {*}[centroid $group]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend copies $gate
+    if {$feed eq "hub"} {
+      dict set hub_of [$gate getName] $hub_gate
+    }
+    puts [format "Gate %s part %d at (%.1f, %.1f) with %d sinks" $hub_region $part [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [llength $group]]
+    incr part
+  }
+  if {$feed eq "hub"} {
+    dict set hub_points $hub_gate [centroid $copies]
+  } else {
+    dict lappend trunk_fed $hub_gate {*}[lmap copy $copies {$copy getName}]
+  }
+}
+
 # Find the regional gates and their enable flops
 set leaves {}
+set hub_leaves [dict create]
 set taken {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
@@ -286,16 +378,35 @@ foreach inst [$block getInsts] {
       lappend gated_pins $iterm
     }
   }
-  lassign [inside_core {*}[centroid $gated_pins]] x y
-  $inst setLocation $x $y
-  set beside [expr {$x + [[$inst getMaster] getWidth] + 2 * $dbu}]
-  $enable setLocation $beside $y
-  foreach cell $between {
-    $cell setLocation $beside [expr {$y + 4 * $dbu}]
-  }
   set sinks [list [$inst findITerm CLK]]
   lappend taken [$inst getName]
-  lappend leaves [list clock_gate_leaf_[llength $leaves] $x $y gate $sinks $name]
+  if {[dict exists $hub_of [$inst getName]]} {
+    set hub_gate [dict get $hub_of [$inst getName]]
+    lassign [$inst getLocation] x y
+    dict lappend hub_leaves $hub_gate [list clock_gate_leaf_[llength $leaves] $x $y gate $sinks $name]
+    lappend leaves [lindex [dict get $hub_leaves $hub_gate] end]
+    if {[$inst getName] ne $hub_gate} continue
+    lassign [dict get $hub_points $hub_gate] x y
+  } else {
+    lassign [inside_core {*}[centroid $gated_pins]] x y
+    $inst setLocation $x $y
+  }
+  set copy_of_trunk_fed 0
+  dict for {original copies} $trunk_fed {
+    if {[$inst getName] ne $original && [lsearch -exact $copies [$inst getName]] >= 0} {
+      set copy_of_trunk_fed 1
+    }
+  }
+  if {!$copy_of_trunk_fed} {
+    set beside [expr {$x + [[$inst getMaster] getWidth] + 2 * $dbu}]
+    $enable setLocation $beside $y
+    foreach cell $between {
+      $cell setLocation $beside [expr {$y + 4 * $dbu}]
+    }
+  }
+  if {![dict exists $hub_of [$inst getName]]} {
+    lappend leaves [list clock_gate_leaf_[llength $leaves] $x $y gate $sinks $name]
+  }
   puts [format "Regional gate %s at (%.1f, %.1f) with %d sinks, enable %s" $name \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $gated_pins] [string map {\\ ""} [$enable getName]]]
 }
@@ -354,7 +465,27 @@ puts [format "Trunk root at (%.1f, %.1f) after %d buffers" [expr {[lindex $root 
   [expr {[lindex $root 1] / double($dbu)}] [llength $clock_buffers]]
 
 # Branch out to the gates and taps
-grow $net $root $leaves
+# The copies of each hub gate hang on one hub buffer, which the branches reach as a single
+# leaf. The hub then branches out to the copies in the same way, so that paths between the
+# copies share the clock up to the hub.
+set grow_leaves {}
+foreach leaf $leaves {
+  if {![dict exists $hub_of [lindex $leaf 5]]} {
+    lappend grow_leaves $leaf
+  }
+}
+dict for {hub_gate point} $hub_points {
+  regsub {\.u_gate\.u_cell$} $hub_gate "" hub_region
+  lappend grow_leaves [list clock_hub_$hub_region {*}$point hub {} "hub $hub_region"]
+}
+grow $net $root $grow_leaves
+dict for {hub_gate point} $hub_points {
+  regsub {\.u_gate\.u_cell$} $hub_gate "" hub_region
+  grow [output_net_of clock_hub_$hub_region] $point [dict get $hub_leaves $hub_gate]
+  puts [format "Hub clock_hub_%s at (%.1f, %.1f) feeds %d gate copies" $hub_region \
+    [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] \
+    [llength [dict get $hub_leaves $hub_gate]]]
+}
 
 # Build the aclk trunk beside the core trunk
 # aclk leaves the pad with core_clk, so its trunk takes the same way and buffers to the
