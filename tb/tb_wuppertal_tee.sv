@@ -2509,6 +2509,7 @@ module tb_wuppertal_tee;
 
   task automatic test_forward();
     tb_epoch ep;
+    tb_epoch flowing;
     longint key;
     real at;
     int place;
@@ -2587,10 +2588,73 @@ module tb_wuppertal_tee;
     end
     epochs.push_back(ep);
 
+    flowing = new("clears against flowing reads");
+    flowing.mark(MARK_CORE_RESET, 0.0, real'(CORE_RESET_CYCLES) * period_ns);
+    add_flowing_clears(flowing, 50, 64'h0008_0000);
+    epochs.push_back(flowing);
+
     fill_lut_random();
     run_model();
     load_lut(1'b0);
     launch_epoch(ep);
+    settle();
+    run_flowing_clears(flowing);
+  endtask
+
+  // Pairs of six-hit tracks in the tiles (4k + 1, r) and (4k + 2, r). The second track's first hit
+  // closes the first track, and its later hits read the first track's tile as their horizontal
+  // neighbour while that tile's clear is due, so every pair offers a clear against a read in flight.
+  function automatic void add_flowing_clears(tb_epoch ep, int pairs, longint key);
+    real at;
+    int lane;
+    int row;
+    int column;
+    int label;
+    at = 500.0;
+    lane = 0;
+    for (int p = 0; p < pairs; p++) begin
+      row = 8 * (2 + 4 * ((p / 16) % 16)) + 5;
+      for (int track = 0; track < 2; track++) begin
+        column = 8 * (4 * (p % 16) + 1 + track) + 1;
+        label = new_label();
+        for (int i = 0; i < 6; i++) begin
+          void'(ep.add(column, row, 30 + 10 * i, key + i, lane, at, label));
+          lane = 1 - lane;
+          at = at + 5.0;
+        end
+        key = key + 300;
+      end
+    end
+  endfunction
+
+  // The hits wait in both lanes during the map clear that follows the core reset. The merge then
+  // pops one a cycle, and a clear that meets a read must wait instead of the read, so HITS must grow
+  // by one every core cycle of the drain.
+  task automatic run_flowing_clears(tb_epoch ep);
+    bit [31:0] hits_start;
+    bit [31:0] hits_end;
+    longint cycle_start;
+    longint cycle_end;
+    int popped;
+    int cycles;
+    launch_epoch(ep);
+    wait_until(ep.base_ns + ep.marks[0].length_ns + 20.0);
+    set_flush_cycles(512);
+    wait_map_clear();
+
+    // count the pops over 400 cycles of the drain
+    read_register(REG_HITS, hits_start);
+    cycle_start = cycle;
+    wait_ns(400.0 * period_ns);
+    read_register(REG_HITS, hits_end);
+    cycle_end = cycle;
+    popped = hits_end - hits_start;
+    cycles = cycle_end - cycle_start;
+    note($sformatf("%s: %0d hits popped in %0d cycles, from hit %0d of %0d", ep.name, popped, cycles, hits_start, ep.hits.size()));
+    if (hits_end >= ep.hits.size()) fail($sformatf("%s: the backlog ran out inside the window", ep.name));
+
+    // Each read can sample HITS up to two aclk cycles from where it returns, so four cycles are allowed.
+    if (popped + 4 < cycles) fail($sformatf("%s: the ingest took %0d hits in %0d cycles, not one a cycle", ep.name, popped, cycles));
   endtask
 
   function automatic void forward_hit(tb_epoch ep, int column, int row, int tot, ref longint key, ref real at, input int label);
