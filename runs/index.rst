@@ -30,6 +30,7 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r08_ingest_gates` r08d                         9       routed    +0.050    0        +0.121    0        0   110,620 2.09 mm2
 :doc:`r08_ingest_gates` release sign-off             9       routed    +0.050    0        +0.121    0        0   110,620 2.38 mm2
 :doc:`r08_ingest_gates` r08e                         9       routed    -0.354    -6.23    +0.047    0        n/a n/a     n/a
+:doc:`r09_clock_hub` r09a                            9       routed    +0.001    0        +0.103    0        0   110,780 2.09 mm2
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed
@@ -42,4 +43,6 @@ them.
 :doc:`r08d_handoff_views` reads the hand-off views of run r08d back as the chip
 does, and :doc:`r07_handoff_views` those of run r07. ``clock_report_r08d.txt``
 and ``clock_report_r07.txt`` are the clock reports of those layouts, as ``make
-clock_report`` wrote them. ``signoff.csv`` still holds the figures of run r07.
+clock_report`` wrote them, and ``clock_report_r09a.txt`` is that of run r09a.
+``signoff.csv`` holds the figures of the record run on r09a's layout
+(:doc:`r09_clock_hub`).
