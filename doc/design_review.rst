@@ -115,3 +115,38 @@ G3  medium   A register behind a local gate whose enable is   Every clock gate, 
              a write decode would not shift, since only the   ``scan_en`` on its test enable.                  16 chains on the routed netlist
              regional gates were said to open in shift.
 === ======== ================================================ ================================================ =====================================
+
+Hub gates and the registered clear tile
+---------------------------------------
+
+The copies of the dispatcher's and the lanes' gates and the registered clear
+tile (see :doc:`specification`, RTL freeze, and :doc:`floorplan`, Clock trunk)
+change the clocking and the RTL after the freeze, so the changed text of both
+documents was reviewed alone against the requirements in the same way.
+
+=== ======== ================================================ ================================================ =====================================
+ID  Severity Failing case                                     Fix                                              Covered by
+=== ======== ================================================ ================================================ =====================================
+H1  high     On the split trees of r08c and r08e the clear    The copies hang on one hub near the root, and    Clock report of r09a: core_clk skew
+             paths missed by 0.95 ns, which only 0.64 ns or   the routed repair trims them by their sinks.     0.551 ns over all sinks; sign-off of
+             more of clock difference between copies can      The registered tile takes the claim read off     its layout: setup +0.005 ns
+             explain, and the plan gave no copy skew.         the clear paths.
+H2  medium   Useful skew in the routed repair could move a    A clock pad goes in only while the register's    Clock report of r09a; the skew bound
+             clock past the 3.0 ns insertion and the 0.6 ns   clock stays within the 2.95 ns aim. No skew      is not enforced by the repair, and
+             skew limits.                                     bound was added.                                 insertion stays missed (3.306 ns)
+H3  medium   The repair caps aclk from above only, so aclk    None in the flow.                                Clock report of r09a: core_clk to
+             sinks could lie more than 0.6 ns before the                                                       aclk skew 0.326 ns over 251 paths
+             control registers' sinks.
+H4  low      The tap trim pulls a tap that feeds only SRAM    None. On r09a the SRAM clock pins hang on the    Not covered; the worst setup path of
+             clock pins back to the gated mean and takes      regional trees and taps together.                r09a is a tile-map read (+0.005 ns)
+             away the macro clock lead.
+H5  low      "A closing engine takes no new claim" is false   None needed for the tile: a claim's tile is      ``make rtl_assertions`` (the
+             at the close edge, when a flush closes an        written on that edge, and its pending bit, which assertions on the registered tile and
+             engine whose hit at S3 writes a claim.           the choice reads, loads one edge later. The hit  on claims of closing engines); the
+                                                              itself then joins a closed track, which the      flush at S3 is not tested
+                                                              specification does not describe.
+H6  low      The specification still named one enable flop    The specification and the floorplan document     This page
+             beside each of 18 gates, and the floorplan said  describe the copies and their shared enable,
+             900 um for the lane status flops.                and give the copies' tree depth.
+=== ======== ================================================ ================================================ =====================================
+

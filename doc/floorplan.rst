@@ -202,8 +202,11 @@ root, which branches out to them as the trunk branches out to the gates. The
 clear paths that run between copies then share the clock up to the hub, and
 only the hub's branches, the gates and their trees differ. The lanes' read-side
 gates are copied the same way into six groups each, because each also drives a
-few status flops beside the control unit, 900 um from its FIFO. Their copies are
-tapped from the trunk like any other gate.
+few status flops beside the control unit, up to 2 mm from its FIFO. Their copies
+are tapped from the trunk like any other gate. On run r09a every group still
+spanned more than 400 um when the count was reached, so the counts set the
+groups, and the copies' trees were 0.9 to 1.3 ns deep on the routed layout,
+against the 1.0 ns of the budget below.
 
 The trunk stage pads every gate input and tap to the latest gate input. The tree
 stage then trims the outputs of the 13 gates of the 0.2 ns target, and balances

@@ -335,9 +335,12 @@ for each tile-map bank pair, one for the lookup table and one for the output.
 Five more, the ingest gates, serve the units that run whenever a hit or a
 control access is in the block: one for the read side of each lane FIFO, one
 for the merge, one for the dispatcher and one for the control registers. Each
-gate's enable comes from a flop beside it on the ungated clock, loaded one cycle
-ahead. Registers with a load enable are behind local gates that synthesis
-inserts.
+gate's enable comes from a flop on the ungated clock, loaded one cycle ahead.
+The layout copies the dispatcher's gate and each lane's read-side gate over
+compact groups of their registers (see :doc:`floorplan`, Clock trunk). The
+copies share their gate's enable flop, so they open and close on the same
+edges as one gate. Registers with a load enable are behind local gates that
+synthesis inserts.
 
 ======================= ======================================================
 Regional gate           Enabled when
