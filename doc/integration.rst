@@ -7,11 +7,11 @@ port on the east edge, and takes its clocks and resets at the southwest corner,
 beside the chip's clock pad. Its ports and registers are described in
 :doc:`interface`.
 
-The layout figures on this page come from run r08d, and each names that run.
+The layout figures on this page come from run r09a, and each names that run.
 The release build in a fresh clone reproduced its DEF and netlist byte for
 byte, and the figures that only sign-off gives (static IR drop, whole-block
-power and the mean clock arrival at the port flops) come from the sign-off of
-that release build, marked "release".
+power and the mean clock arrival at the port flops) and the read-back of the
+views come from that release build, marked "release".
 
 Hand-off files
 --------------
@@ -19,7 +19,7 @@ Hand-off files
 ``make handoff`` builds these files in ``build/wuppertal_tee/`` and lists each
 with its size and sha256 in ``build/wuppertal_tee/handoff.txt``.
 ``make handoff_check`` reads the views back as the chip reads them (see
-:doc:`../runs/r08d_handoff_views`).
+:doc:`../runs/r09_clock_hub`, Release run).
 
 =================================== =====================================================
 File                                Content
@@ -39,20 +39,20 @@ File                                Content
                                     insertion and skew per clock
 =================================== =====================================================
 
-The clock report of run r08d misses two core_clk targets (see What is open) and
-exits with an error, so ``make handoff`` writes no list on this layout.
-``make views gds`` builds the files themselves.
+The clock report of run r09a misses the core_clk insertion target (see What is
+open) and exits with an error. ``make handoff`` lists the files all the same,
+the report among them.
 
 The timing models give the block's arcs without the 5% derate of its
 constraints. Apply that derate to the model as your timer applies it to any
-cell. Read that way, the models came within 8 ps of the routed timing of run
-r08d. The SDC views name pins inside the block, so read them with the netlist,
+cell. Read that way, the models came within 7 ps of the routed timing of the
+release build. The SDC views name pins inside the block, so read them with the netlist,
 not with the model.
 
 Outline and pins
 ----------------
 
-The outline is 2816.16 x 2252.88 um (1.25:1, run r08d), with its origin at the
+The outline is 2816.16 x 2252.88 um (1.25:1, run r09a), with its origin at the
 lower left corner. The core inside it is 5783 sites by 584 rows (2775.84 x
 2207.52 um). Signal pins lie on Metal2 on the north and south edges and on
 Metal3 on the east edge. The west edge has no pins. The tables below are
@@ -115,7 +115,7 @@ Net     Layer     Stripes Width (um) Pitch (um) x (um)           y (um)
 
 Six pins (``core_clk``, ``core_rst_n``, ``aclk``, ``aresetn``, ``rx0_clk`` and
 ``rx1_clk``) reach 0.5 um beyond the outline, because the floorplan centres
-their 1 um shapes on the edge (run r08d). Keep that strip free beside them.
+their 1 um shapes on the edge (run r09a). Keep that strip free beside them.
 
 Supplies
 --------
@@ -127,8 +127,8 @@ from horizontal TopMetal2 straps that cross the whole block and drop onto every
 stripe, because the block's IR figure assumes that feed.
 
 Sign-off's static analysis of the release layout took the 38 ``VDD`` and 39
-``VSS`` TopMetal1 pin shapes as ideal sources and found a worst drop of 1.17 mV
-(0.10%) at 1.20 V, with the 59.4 mW of the full-rate workload at the typical
+``VSS`` TopMetal1 pin shapes as ideal sources and found a worst drop of 1.0 mV
+(0.08%) at 1.20 V, with the 63.4 mW of the full-rate workload at the typical
 corner. That figure holds only for a feed along every stripe. The drop of your grid up to the stripes adds to it, and the
 3% limit covers both.
 
@@ -143,35 +143,35 @@ Clocks
 is ``core_clk`` divided by two at the chip, and its rising edges must fall on
 rising edges of ``core_clk`` at the block's ports, because every path between the
 two clocks is timed as a single-cycle path. The worst core_clk and aclk
-crossing slacks of run r08d bound the skew that you may leave between the two
+crossing slacks of the release build bound the skew that you may leave between the two
 edges at the ports:
 
 ============================ ========== ========== ========== ==========
 Crossing                     Setup slow Hold slow  Setup fast Hold fast
 ============================ ========== ========== ========== ==========
-``core_clk`` to ``aclk``     1.524 ns   0.910 ns   2.556 ns   0.335 ns
-``aclk`` to ``core_clk``     0.880 ns   0.855 ns   5.141 ns   0.251 ns
+``core_clk`` to ``aclk``     1.481 ns   1.018 ns   2.531 ns   0.384 ns
+``aclk`` to ``core_clk``     1.120 ns   0.865 ns   5.179 ns   0.216 ns
 ============================ ========== ========== ========== ==========
 
 An ``aclk`` edge that comes late takes hold slack from the ``core_clk`` to
 ``aclk`` paths, and one that comes early takes it from the ``aclk`` to
 ``core_clk`` paths. Keep the two edges within 0.2 ns of each other at the ports
-(0.335 ns late and 0.251 ns early were left on run r08d).
+(0.384 ns late and 0.216 ns early were left on the release build).
 
 The insertion delays of the block at the slow corner are:
 
 ========== ============= =========== ======================
 Clock      Earliest sink Latest sink Model clock tree path
 ========== ============= =========== ======================
-core_clk   2.495 ns      3.750 ns    2.344 to 3.539 ns
-aclk       2.556 ns      2.593 ns    2.399 to 2.437 ns
-rx0_clk    0.966 ns      1.125 ns    0.857 to 1.009 ns
-rx1_clk    0.752 ns      0.888 ns    0.625 to 0.754 ns
+core_clk   2.755 ns      3.306 ns    2.591 to 3.117 ns
+aclk       2.584 ns      2.627 ns    2.428 to 2.470 ns
+rx0_clk    0.963 ns      1.113 ns    0.846 to 0.988 ns
+rx1_clk    0.709 ns      0.848 ns    0.573 to 0.705 ns
 ========== ============= =========== ======================
 
-The sink arrivals are from the clock report of run r08d, with the 5% late
+The sink arrivals are from the clock report of run r09a, with the 5% late
 derate. The last column is the slow model's range for a sharp rising clock edge,
-before derates. The latest core_clk sinks are 0.75 ns beyond the specification's
+before derates. The latest core_clk sinks are 0.31 ns beyond the specification's
 3.0 ns (see What is open). The model gives the insertion of each clock pin in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` groups, and counts every
 clock-to-output arc and every setup and hold constraint from the clock pin, so
@@ -187,10 +187,12 @@ the rx clock at the block's pin.
 Inside the block, ``core_clk`` reaches its logic through 18 regional clock
 gates. Thirteen serve the track units (the nine engines, the two tile-map bank
 pairs, the lookup table and the output), and five ingest gates serve the read
-sides of the two lanes, the merge, the dispatcher and the control registers. On
-run r08d the 18 gate outputs lie within 0.110 ns of each other at the slow
-corner, and every gating check is met at both corners (worst setup slack
-0.050 ns at slow, worst hold slack 0.162 ns at fast).
+sides of the two lanes, the merge, the dispatcher and the control registers.
+The layout copies the dispatcher's gate eight times and each lane's six times,
+so the netlist holds 35 regional gate cells. On run r09a the 13 track-unit gate
+outputs lie within 0.102 ns of each other at the slow corner, and every gating
+check is met at both corners (worst setup slack 0.173 ns at slow, worst hold
+slack 0.228 ns at fast).
 
 The ingest gates close while the block holds no hit and no control access, and
 open on the first core edge after the block sees the next hit or control
@@ -246,13 +248,14 @@ Scan
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
 no inversion between them. They were stitched by location after the first
-placement and hold 17,664 flops in run r08d, 1,104 in each chain:
+placement and hold 17,704 flops in run r09a, 1,106 or 1,107 in each chain:
 
 ========= ====== ========================================================
 Chains    Length Domains, in shift order
 ========= ====== ========================================================
-0 to 14   1,104  ``core_clk``
-15        1,104  ``core_clk`` (705 flops), ``aclk`` (111), ``rx0_clk``
+0 to 7    1,107  ``core_clk``
+8 to 14   1,106  ``core_clk``
+15        1,106  ``core_clk`` (707 flops), ``aclk`` (111), ``rx0_clk``
                  (144), ``rx1_clk`` (144)
 ========= ====== ========================================================
 
@@ -268,7 +271,7 @@ shift simulation (``make scan_shift``) runs the routed netlist without delays in
 this way: one 40 ns clock on the four clock ports, the reset ports high,
 ``scan_in`` changed on the falling edge, a random pattern and its inverse
 shifted through, ``scan_out`` compared after every shift and every flop compared
-after one and two chain lengths. All 16 chains passed on run r08d.
+after one and two chain lengths. All 16 chains passed on the release build.
 
 The shift mode's constraints give the scan ports 10 ns (a quarter of the shift
 period) on either side. ``scan_out[0]`` to ``scan_out[14]`` are timed on
@@ -302,13 +305,13 @@ Ports                         Clock      Counted from       Input delay  Output 
 
 The core and control budgets count from the mean clock arrival at the block's
 port flops. Sign-off measured it without derates on the release layout as
-2.890 ns after the ``core_clk`` edge at its port and 2.442 ns after the ``aclk``
-edge at the slow corner, and 1.323 and 1.123 ns at the fast corner. Measured from the clock
-ports instead, ``ev_valid`` is valid 4.02 ns after the ``core_clk`` edge at the
-slow corner and holds until 1.66 ns after it at the fast corner, and an
-``s_axi_wdata`` bit must be held for 1.77 ns after the ``aclk`` edge at the slow
-corner and 0.91 ns at the fast corner (run r08d, from the routed timing and the
-models alike). The reset ports are bounded at one core period from the port to
+2.794 ns after the ``core_clk`` edge at its port and 2.469 ns after the ``aclk``
+edge at the slow corner, and 1.261 and 1.109 ns at the fast corner. Measured from the clock
+ports instead, ``ev_valid`` is valid 4.21 ns after the ``core_clk`` edge at the
+slow corner and holds until 1.65 ns after it at the fast corner, and an
+``s_axi_wdata`` bit must be held for 1.81 ns after the ``aclk`` edge at the slow
+corner and 0.90 ns at the fast corner (release build, from the routed timing and
+the models alike). The reset ports are bounded at one core period from the port to
 every flop that they clear, and ``scan_en`` and ``scan_mode`` are constants in
 each mode.
 
@@ -351,7 +354,7 @@ shift ``set_false_path -hold``                      the same                    
 ===== ============================================= ============================= =============================================
 
 The table follows ``constraints/func.sdc`` and ``constraints/shift.sdc`` of run
-r08d. The scan-joint exceptions start at the latches, so they cover the two
+r09a. The scan-joint exceptions start at the latches, so they cover the two
 joints of chain 15 and no functional path between ``aclk`` and the lane clocks
 (:doc:`../runs/r07_scan_joint_exceptions`). The functional SDC sets them only
 where it finds the latches, which exist from scan stitching on. The
@@ -365,22 +368,22 @@ Power
 =========================== ========== ====================== ================================= =====
 Load                        Power      Corner                 Source                            Run
 =========================== ========== ====================== ================================= =====
-Full-rate workload          59.4 mW    typical, 1.20 V, 25 C  sign-off, whole block with SRAMs  release
+Full-rate workload          63.4 mW    typical, 1.20 V, 25 C  sign-off, whole block with SRAMs  release
                                                               (7.4 mW) and clock network
-                                                              (32.0 mW)
-Full-rate workload          64.8 mW    slow, 1.08 V, 125 C    standard cells only (clock        r08d
-                                                              network 36.2 mW), idle power
+                                                              (36.0 mW)
+Full-rate workload          68.8 mW    slow, 1.08 V, 125 C    standard cells only (clock        release
+                                                              network 40.2 mW), idle power
                                                               check
-Idle, lanes clocked, no     5.83 mW    slow, 1.08 V, 125 C    standard cells only (clock        r08d
-hits                                                          network 4.2 mW), idle power check
+Idle, lanes clocked, no     6.42 mW    slow, 1.08 V, 125 C    standard cells only (clock        release
+hits                                                          network 4.8 mW), idle power check
 =========================== ========== ====================== ================================= =====
 
 The full-rate workload is the testbench's ``workload`` run, which carries
-127.5 M hits/s. The idle power check runs it on the routed netlist of run r08d
+127.5 M hits/s. The idle power check runs it on the routed netlist of the release build
 and reads its activity over 22.5 us of full load and over 20 us of an idle
 period with the lanes clocked and no hits, and times both with the slow SPEF of
 the same layout. The activity comes from a simulation without cell delays, so
-glitch power is left out. Idle power is 9.0% of full load (run r08d), within the
+glitch power is left out. Idle power is 9.3% of full load (release), within the
 specification's 15%, because the ingest gates stop the clock of the lanes' read
 sides, the merge, the dispatcher and the control registers. Run r07, without
 them, read 33.7%.
@@ -388,28 +391,19 @@ them, read 33.7%.
 What is open
 ------------
 
-These points are open on run r08d:
+These points are open on run r09a:
 
-- The core_clk insertion delay is 3.750 ns against 3.0 ns, at
-  ``u_dispatch.candidate_claim[7]``. The latest sinks are behind the
-  dispatcher's ingest gate, whose one tree of 1,718 sinks spans the dispatcher
-  channel (gate output 1.9 ns, sinks up to 3.75 ns). Copying the gate into four
-  parts by area shortened the trees, but the clear paths between the parts then
-  missed setup by 0.95 ns (run r08c) and by 0.35 ns after a round of the routed
-  repair (run r08e). See :doc:`../runs/r08_ingest_gates`.
-- The core_clk skew is 1.255 ns against 0.6 ns, from the same tree. The earliest
-  sink is a reset synchronizer on an ungated tap (``u_core_reset.meta``, 2.495
-  ns), and the latest is behind the dispatcher's gate.
-- Both misses stay inside the block. Its setup and hold are met with this
-  clock (+0.050 ns at slow and +0.121 ns at fast, from the flow's timer on run
-  r08d), and its timing models carry the late clock, so your timer sees it at
-  the ports.
-- Sign-off of the release layout failed its clocks check: three of 114 port
-  registers are clocked 0.594 ns from the mean arrival, against 0.5 ns
-  (``u_dispatch.claim_tile[0][20]`` at 3.485 ns against 2.89 ns), from the same
-  tree. Your port budgets count from that mean.
-- Sign-off's record of the main figures still holds run r07's figures, so its
-  record check failed; the figures moved with the ingest gates.
+- The core_clk insertion delay is 3.306 ns against 3.0 ns, at
+  ``u_dispatch.last_toa[3][20]``. The latest sinks are behind two of the
+  dispatcher gate's copies, whose trees are 1.2 to 1.3 ns deep, and behind the
+  output gate. Three attempts at the dispatcher's tree (runs r08c, r08e and
+  r09a) did not close it. See :doc:`../runs/r09_clock_hub`.
+- The miss stays inside the block. Its setup and hold are met with this clock
+  (+0.005 ns at slow and +0.103 ns at fast in sign-off), its core_clk skew is
+  0.551 ns and the skew at its port registers 0.233 ns, and its timing models
+  carry the late clock, so your timer sees it at the ports.
+- Setup at the slow corner has 5 ps to spare, on a tile-map read path, so the
+  layout has no room for a change that lengthens it.
 - Scan capture is neither constrained nor simulated.
 - The six clock and reset pins named above reach 0.5 um beyond the outline.
 - The kit's SRAM layouts hold empty placeholder cells for their bit cells, which

@@ -31,6 +31,7 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r08_ingest_gates` release sign-off             9       routed    +0.050    0        +0.121    0        0   110,620 2.38 mm2
 :doc:`r08_ingest_gates` r08e                         9       routed    -0.354    -6.23    +0.047    0        n/a n/a     n/a
 :doc:`r09_clock_hub` r09a                            9       routed    +0.001    0        +0.103    0        0   110,780 2.09 mm2
+:doc:`r09_clock_hub` release sign-off                9       routed    +0.0048   0        +0.103    0        0   110,780 2.39 mm2
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed

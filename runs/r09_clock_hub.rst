@@ -149,6 +149,58 @@ control logic, DRC, LVS, antennas, equivalence, bench, coverage and gate-level
 simulation passed. Setup at the slow corner has 5 ps to spare, so the layout has
 no margin for a change that lengthens a tile-map read path.
 
+Release run
+-----------
+
+The release run took a fresh clone of commit ``f1d70c8`` with an empty build
+folder through ``make signoff`` in 89 minutes: the flow, the clock report, a
+whole sign-off and the own checks. Its cts, route and final DEF and its final
+netlist have the same sha256 as those of r09a. It printed::
+
+    SIGNOFF PASS wuppertal_tee: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS scan shift: 16 chains, 17704 flops
+    PASS X check: every control output known after reset
+    PASS gated flop share: 97.6% (target 90%)
+    PASS idle power: 9.3% of full load (limit 15%)
+    PASS gate probe: idle and control with every regional gate probed
+    PASS RTL assertions: 12 runs, every assertion held
+    make signoff: flow 2, sign-off 0, own checks 0
+
+``make signoff`` still exits with an error, because the flow's last step, the
+clock report, fails on the core_clk insertion delay (3.306 ns against 3.0 ns).
+The sign-off figures are those of the record run, except the mutants: with the
+new check in the ``forward`` run, 28 of 30 and 18 of 20 in control logic were
+caught (mutant 94 now is). Idle power, on the routed netlist at the slow corner,
+is 6.42 mW against 68.8 mW at full load (clock network 4.79 and 40.2 mW).
+``clock_report_release.txt`` is the clock report of this build, as ``make
+clock_report`` wrote it; below its first line it is the same as that of r09a.
+
+``make handoff`` on the release build listed the hand-off files (sizes in
+bytes), among them::
+
+    build/wuppertal_tee/views/wuppertal_tee.lef                    207390  d1f2e1617ecc
+    build/wuppertal_tee/views/wuppertal_tee_slow.lib              1186732  6d4e25abc018
+    build/wuppertal_tee/views/wuppertal_tee_fast.lib              1192142  2a39d1b58e9b
+    build/wuppertal_tee/views/wuppertal_tee.v                    28973783  4c22e06e0f63
+    build/wuppertal_tee/final.gds                               203150882  7124f180d263
+    build/wuppertal_tee/reports/clock_report.txt                    18985  10f30bd2533d
+
+On the same build, ``signoff run signoff/wuppertal_tee.toml --release --out
+build/signoff/release`` took 44 minutes, started while the own checks of ``make
+signoff`` were ending, and passed::
+
+    SIGNOFF PASS wuppertal_tee: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules were not run, as sign-off does not run them on a
+release of over 10,000 cells. ``make handoff_check`` on the release build passed
+13 of 13 checks; every model figure came within 0.02 ns of the routed timing
+(the largest difference 7 ps, ``s_axi_wdata`` hold at the slow corner).
+
+The block is signed off by sign-off, and its own checks pass. The clock report
+still fails one target, the core_clk insertion delay (3.306 ns against
+3.0 ns), which stays in ``signoff/pending``. The hand-off views were built by
+the release build; ``make handoff`` was run there after ``make signoff``.
+
 Not run
 -------
 
