@@ -4241,7 +4241,12 @@ module tb_wuppertal_tee;
   // ---------------------------------------------------------------------
   // Top sequence
 
+  bit test_started;
+  bit test_ended;
+
   initial begin
+    test_started = 1'b0;
+    test_ended = 1'b0;
     errors = 0;
     core_resets = 0;
     control_running = 1'b0;
@@ -4296,21 +4301,112 @@ module tb_wuppertal_tee;
     if (test_name != "reset_start") power_on();
 
     case (test_name)
-      "workload": test_workload();
-      "sustained": test_sustained();
-      "engines": test_engines();
-      "tiles": test_tiles();
-      "merge": test_merge();
-      "forward": test_forward();
-      "backpressure": test_backpressure();
-      "control": test_control();
-      "resets": test_resets();
-      "reset_start": test_reset_start();
-      "edges": test_edges();
-      "idle": test_idle();
+      "workload", "sustained", "engines", "tiles", "merge", "forward",
+      "backpressure", "control", "resets", "reset_start", "edges", "idle": ;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
+    test_started = 1'b1;
+    wait (test_ended);
     finish_run();
+  end
+
+  // Run each test in an initial block of its own
+  // Verilator turns an initial block and the tasks that it calls into one C++ function, and a
+  // single block that called every test took the C++ compiler 15 minutes at -O1.
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sustained") begin
+      test_sustained();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "engines") begin
+      test_engines();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "tiles") begin
+      test_tiles();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "merge") begin
+      test_merge();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "forward") begin
+      test_forward();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "control") begin
+      test_control();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_start") begin
+      test_reset_start();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "edges") begin
+      test_edges();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle") begin
+      test_idle();
+      test_ended = 1'b1;
+    end
   end
 
   // watchdog
