@@ -8,10 +8,10 @@ fail() {
   exit 1
 }
 
-for variable in TOP NUM_ENGINES RTL_FILES MACROS NETLIST STAGES EQUIV_DIR THREADS WALL_S PDK_ROOT FLOW_HOME; do
+for variable in TOP NUM_ENGINES RTL_FILES MACROS STITCHED NETLIST STAGES EQUIV_DIR THREADS WALL_S PDK_ROOT FLOW_HOME; do
   [ -n "${!variable:-}" ] || fail "$variable is not set"
 done
-for file in "$NETLIST" $RTL_FILES; do
+for file in "$STITCHED" "$NETLIST" $RTL_FILES; do
   [ -f "$file" ] || fail "$file is missing"
 done
 [ -f "$STAGES/hints.lec" ] || fail "the synthesis stages in $STAGES are missing"
@@ -32,14 +32,36 @@ for file in $libraries; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
-# Work in the real folder with the inputs one level below
+# Work in real folders with the inputs one level below
 # eqcheck refuses a path through a symbolic link and inputs in its working folder.
-mkdir -p "$EQUIV_DIR/inputs"
+mkdir -p "$EQUIV_DIR/rtl/inputs" "$EQUIV_DIR/layout/inputs"
 work=$(realpath "$EQUIV_DIR")
+stitched=$(realpath "$STITCHED")
 netlist=$(realpath "$NETLIST")
 stages=$(realpath "$STAGES")
 cd "$work" || fail "cannot enter $work"
-rm -rf inputs/* job.yaml reference.log eqcheck.out eqcheck.log report.json verdict.txt
+rm -rf inputs job.yaml eqcheck.out eqcheck.log report.json rtl/inputs/* layout/inputs/* rtl/job.yaml layout/job.yaml \
+  reference.log rtl/eqcheck.out rtl/eqcheck.log rtl/report.json layout/eqcheck.out layout/eqcheck.log layout/report.json verdict.txt
+liberty_list="[$(printf "'%s', " $libraries | sed 's/, $//')]"
+
+# Run one job and keep its verdict
+prove() {
+  local name="$1"
+  local what="$2"
+  local start=$SECONDS
+  local status
+  echo "Proving $what on $THREADS threads, at most $WALL_S s"
+  (cd "$work/$name" && eqcheck --config job.yaml > eqcheck.out 2>&1)
+  status=$?
+  grep -E "Found difference|suspect:|Verdict:" "$work/$name/eqcheck.out" | sed 's/^.*\[eqcheck\] //'
+  grep "Verdict:" "$work/$name/eqcheck.out" | sed "s/^.*\[eqcheck\] /$name: /" >> verdict.txt
+  echo "eqcheck ended with exit $status after $((SECONDS - start)) s"
+  if [ $status -ne 0 ]; then
+    grep -q "^$name: Verdict:" verdict.txt || tail -20 "$work/$name/eqcheck.out"
+    fail "$name: exit $status, where only 0 passes (see $work/$name/eqcheck.out)"
+  fi
+  grep -q "^$name: Verdict: EQUIVALENT (exit 0)" verdict.txt || fail "$name: no verdict of equivalence in $work/$name/eqcheck.out"
+}
 
 # Write the reference without the scan outputs
 echo "Writing the reference of $TOP from the RTL"
@@ -48,30 +70,29 @@ for file in $libraries; do
   lib_options="$lib_options --lib $file"
 done
 if ! gatesyn ref --top "$TOP" -G NUM_ENGINES="$NUM_ENGINES" $lib_options --remove-port scan_out \
-  --threads "$THREADS" --findings inputs/findings.txt -o inputs/ref.v $RTL_FILES > reference.log 2>&1; then
+  --threads "$THREADS" --findings rtl/inputs/findings.txt -o rtl/inputs/ref.v $RTL_FILES > reference.log 2>&1; then
   grep -E "rror|stop" reference.log | head -20
   fail "the reference was not written (see $work/reference.log)"
 fi
 
-# Copy the netlist without the scan outputs
+# Copy the stitched netlist without the scan outputs
 # The chains are stitched in the layout and the RTL ties scan_out low, so the port
-# becomes an inner wire of the copy. Fill and antenna cells stay, because eqcheck
-# drops cells without outputs and lets off cells that only load a net.
-echo "Copying $netlist without its scan outputs"
+# becomes an inner wire of the copy.
+echo "Copying $stitched without its scan outputs"
 sed -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-  -e 's/^\( *\)scan_in,$/\1scan_in);/' -e '/^ *scan_out);$/d' "$netlist" > inputs/net.v
-[ "$(grep -c '^ *wire \[15:0\] scan_out;' inputs/net.v)" -eq 1 ] || fail "no scan_out port in $netlist"
-grep -q '^ *scan_in);' inputs/net.v || fail "the port list of $netlist does not end in scan_in, scan_out"
-cp -r "$stages" inputs/stages
+  -e 's/^\( *\)scan_in,$/\1scan_in);/' -e '/^ *scan_out);$/d' "$stitched" > rtl/inputs/net.v
+[ "$(grep -c '^ *wire \[15:0\] scan_out;' rtl/inputs/net.v)" -eq 1 ] || fail "no scan_out port in $stitched"
+grep -q '^ *scan_in);' rtl/inputs/net.v || fail "the port list of $stitched does not end in scan_in, scan_out"
+cp -r "$stages" rtl/inputs/stages
 
-# Write the job
+# Write the job of the RTL against the stitched netlist
 {
   echo "input_paths:"
   echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"
   echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"
   echo "verilog_design1_top: '$TOP'"
   echo "verilog_design2_top: '$TOP'"
-  echo "liberty_files: [$(printf "'%s', " $libraries | sed 's/, $//')]"
+  echo "liberty_files: $liberty_list"
   # Every power-up of the netlist must act as one of the RTL, which has no reset values to hold it to.
   echo "mode: replace"
   echo "golden_x: free"
@@ -89,20 +110,33 @@ cp -r "$stages" inputs/stages
   echo "log_file: 'eqcheck.log'"
   echo "threads: $THREADS"
   echo "budget_wall_s: $WALL_S"
-} > job.yaml
+} > rtl/job.yaml
 
-# Prove the netlist equal to the reference
+# Write the job of the stitched netlist against the last one
+# Fill and antenna cells stay in the last netlist, because eqcheck drops cells without
+# outputs and lets off cells that only load a net.
+cp "$stitched" layout/inputs/stitched.v
+cp "$netlist" layout/inputs/net.v
+{
+  echo "input_paths: ['inputs/stitched.v', 'inputs/net.v']"
+  echo "verilog_design1_top: '$TOP'"
+  echo "verilog_design2_top: '$TOP'"
+  echo "liberty_files: $liberty_list"
+  # The layout keeps every register and its name, so registers pair one to one.
+  echo "registers: paired"
+  # The clock trunk copies clock gates for their sinks.
+  echo "cloned_gates: allow"
+  echo "clock_gates: as_enables"
+  echo "clock: ['core_clk', 'aclk', 'rx0_clk', 'rx1_clk']"
+  echo "control_rule: off"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  echo "threads: $THREADS"
+  echo "budget_wall_s: $WALL_S"
+} > layout/job.yaml
+
+# Prove the stitched netlist equal to the RTL, then the last netlist equal to the stitched one
 # With the control rule off, glitches on clocks and resets are not judged here.
-echo "Proving $netlist against the RTL on $THREADS threads, at most $WALL_S s"
-start=$SECONDS
-eqcheck --config job.yaml > eqcheck.out 2>&1
-status=$?
-grep -E "Found difference|suspect:|Verdict:" eqcheck.out | sed 's/^.*\[eqcheck\] //'
-grep "Verdict:" eqcheck.out | sed 's/^.*\[eqcheck\] //' > verdict.txt
-echo "eqcheck ended with exit $status after $((SECONDS - start)) s"
-if [ $status -ne 0 ]; then
-  [ -s verdict.txt ] || tail -20 eqcheck.out
-  fail "exit $status, where only 0 passes (see $work/eqcheck.out)"
-fi
-grep -q "^Verdict: EQUIVALENT (exit 0)" verdict.txt || fail "no verdict of equivalence in $work/eqcheck.out"
-echo "PASS equivalence: $(basename "$netlist") equals the RTL"
+prove rtl "$(basename "$stitched") against the RTL"
+prove layout "$(basename "$netlist") against $(basename "$stitched"), register by register"
+echo "PASS equivalence: $(basename "$netlist") equals $(basename "$stitched"), which equals the RTL"
