@@ -4311,8 +4311,8 @@ module tb_wuppertal_tee;
   end
 
   // Run each test in an initial block of its own
-  // Verilator turns an initial block and the tasks that it calls into one C++ function, and a
-  // single block that called every test took the C++ compiler 15 minutes at -O1.
+  // Each initial block and the tasks that it calls become one C++ function in the sign-off
+  // bench, and a single block that called every test took the C++ compiler 15 minutes at -O1.
   initial begin
     wait (test_started);
     if (test_name == "workload") begin
