@@ -290,5 +290,6 @@ signoff:
 	  signoff run signoff/wuppertal_tee.toml; judged=$$?; \
 	  $(MAKE) -k own_checks FINAL_STAGE=final FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v \
 	    FINAL_SPEF=$(abspath $(VIEWS))/$(TOP)_slow.spef; own=$$?; \
-	  echo "make signoff: flow $$built, sign-off $$judged, own checks $$own"; \
-	  [ $$built -eq 0 ] && [ $$judged -eq 0 ] && [ $$own -eq 0 ]
+	  $(MAKE) equiv; proved=$$?; \
+	  echo "make signoff: flow $$built, sign-off $$judged, own checks $$own, equivalence $$proved"; \
+	  [ $$built -eq 0 ] && [ $$judged -eq 0 ] && [ $$own -eq 0 ] && [ $$proved -eq 0 ]

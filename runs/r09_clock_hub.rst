@@ -205,6 +205,13 @@ Not run
 -------
 
 The whole bench with assertions enabled (``make rtl_assertions``) passed on the
-changed RTL, and the plain bench passed all twelve runs. Sign-off, mutants,
-coverage and ``make equiv`` on this layout are in the sign-off runs of the
-release.
+changed RTL, and the plain bench passed all twelve runs. Sign-off, mutants and
+coverage on this layout are in the sign-off runs of the release.
+
+``make equiv`` was not part of ``make signoff`` then and was not run on the
+release build. Its first run on this layout, in CI, ended INCONCLUSIVE after
+768 s: the one job from the RTL to ``final.v`` found no relation once the trunk
+had copied the regional gates. The step now proves the stitched netlist against
+the RTL and ``final.v`` against the stitched netlist, and on the r09a build both
+jobs gave EQUIVALENT in 135 s (``tools/README.rst``, Equivalence).
+``make signoff`` runs it after the own checks.
