@@ -8,13 +8,21 @@ fail() {
   exit 1
 }
 
-for variable in TOP NUM_ENGINES RTL_FILES MACROS STITCHED NETLIST STAGES EQUIV_DIR THREADS WALL_S PDK_ROOT FLOW_HOME; do
+for variable in TOP NUM_ENGINES RTL_FILES MACROS STITCHED NETLIST STAGES EQUIV_DIR EQUIV_JOBS THREADS WALL_S PDK_ROOT FLOW_HOME; do
   [ -n "${!variable:-}" ] || fail "$variable is not set"
 done
-for file in "$STITCHED" "$NETLIST" $RTL_FILES; do
+for job in $EQUIV_JOBS; do
+  case "$job" in
+    rtl | layout) ;;
+    *) fail "unknown job $job (rtl, layout)" ;;
+  esac
+done
+needed="$STITCHED"
+case " $EQUIV_JOBS " in *" rtl "*) needed="$needed $RTL_FILES $STAGES/hints.lec" ;; esac
+case " $EQUIV_JOBS " in *" layout "*) needed="$needed $NETLIST" ;; esac
+for file in $needed; do
   [ -f "$file" ] || fail "$file is missing"
 done
-[ -f "$STAGES/hints.lec" ] || fail "the synthesis stages in $STAGES are missing"
 command -v gatesyn >/dev/null 2>&1 || fail "gatesyn is not installed"
 command -v eqcheck >/dev/null 2>&1 || fail "eqcheck is not installed"
 
@@ -34,14 +42,11 @@ done
 
 # Work in real folders with the inputs one level below
 # eqcheck refuses a path through a symbolic link and inputs in its working folder.
-mkdir -p "$EQUIV_DIR/rtl/inputs" "$EQUIV_DIR/layout/inputs"
+mkdir -p "$EQUIV_DIR"
 work=$(realpath "$EQUIV_DIR")
 stitched=$(realpath "$STITCHED")
-netlist=$(realpath "$NETLIST")
-stages=$(realpath "$STAGES")
 cd "$work" || fail "cannot enter $work"
-rm -rf inputs job.yaml eqcheck.out eqcheck.log report.json rtl/inputs/* layout/inputs/* rtl/job.yaml layout/job.yaml \
-  reference.log rtl/eqcheck.out rtl/eqcheck.log rtl/report.json layout/eqcheck.out layout/eqcheck.log layout/report.json verdict.txt
+rm -rf inputs job.yaml eqcheck.out eqcheck.log report.json reference.log verdict.txt
 liberty_list="[$(printf "'%s', " $libraries | sed 's/, $//')]"
 
 # Run one job and keep its verdict
@@ -54,89 +59,98 @@ prove() {
   (cd "$work/$name" && eqcheck --config job.yaml > eqcheck.out 2>&1)
   status=$?
   grep -E "Found difference|suspect:|Verdict:" "$work/$name/eqcheck.out" | sed 's/^.*\[eqcheck\] //'
-  grep "Verdict:" "$work/$name/eqcheck.out" | sed "s/^.*\[eqcheck\] /$name: /" >> verdict.txt
+  grep "Verdict:" "$work/$name/eqcheck.out" | sed 's/^.*\[eqcheck\] //' > "$work/$name/verdict.txt"
   echo "eqcheck ended with exit $status after $((SECONDS - start)) s"
   if [ $status -ne 0 ]; then
-    grep -q "^$name: Verdict:" verdict.txt || tail -20 "$work/$name/eqcheck.out"
+    [ -s "$work/$name/verdict.txt" ] || tail -20 "$work/$name/eqcheck.out"
     fail "$name: exit $status, where only 0 passes (see $work/$name/eqcheck.out)"
   fi
-  grep -q "^$name: Verdict: EQUIVALENT (exit 0)" verdict.txt || fail "$name: no verdict of equivalence in $work/$name/eqcheck.out"
+  grep -q "^Verdict: EQUIVALENT (exit 0)" "$work/$name/verdict.txt" || fail "$name: no verdict of equivalence in $work/$name/eqcheck.out"
 }
-
-# Write the reference without the scan outputs
-echo "Writing the reference of $TOP from the RTL"
-lib_options=""
-for file in $libraries; do
-  lib_options="$lib_options --lib $file"
-done
-if ! gatesyn ref --top "$TOP" -G NUM_ENGINES="$NUM_ENGINES" $lib_options --remove-port scan_out \
-  --threads "$THREADS" --findings rtl/inputs/findings.txt -o rtl/inputs/ref.v $RTL_FILES > reference.log 2>&1; then
-  grep -E "rror|stop" reference.log | head -20
-  fail "the reference was not written (see $work/reference.log)"
-fi
-
-# Copy the stitched netlist without the scan outputs
-# The chains are stitched in the layout and the RTL ties scan_out low, so the port
-# becomes an inner wire of the copy.
-echo "Copying $stitched without its scan outputs"
-sed -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-  -e 's/^\( *\)scan_in,$/\1scan_in);/' -e '/^ *scan_out);$/d' "$stitched" > rtl/inputs/net.v
-[ "$(grep -c '^ *wire \[15:0\] scan_out;' rtl/inputs/net.v)" -eq 1 ] || fail "no scan_out port in $stitched"
-grep -q '^ *scan_in);' rtl/inputs/net.v || fail "the port list of $stitched does not end in scan_in, scan_out"
-cp -r "$stages" rtl/inputs/stages
-
-# Write the job of the RTL against the stitched netlist
-{
-  echo "input_paths:"
-  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"
-  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"
-  echo "verilog_design1_top: '$TOP'"
-  echo "verilog_design2_top: '$TOP'"
-  echo "liberty_files: $liberty_list"
-  # Every power-up of the netlist must act as one of the RTL, which has no reset values to hold it to.
-  echo "mode: replace"
-  echo "golden_x: free"
-  # The reference is written in word-level cells.
-  echo "coarse_cells: true"
-  echo "clock: ['core_clk', 'aclk', 'rx0_clk', 'rx1_clk']"
-  # Four clocks need the control rule off.
-  echo "control_rule: off"
-  # Only the functional mode is compared.
-  echo "constants: {scan_en: 0, scan_mode: 0}"
-  # Synthesis turns the register enables into clock gates.
-  echo "clock_gates: as_enables"
-  echo "hints: ['inputs/stages']"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'eqcheck.log'"
-  echo "threads: $THREADS"
-  echo "budget_wall_s: $WALL_S"
-} > rtl/job.yaml
-
-# Write the job of the stitched netlist against the last one
-# Fill and antenna cells stay in the last netlist, because eqcheck drops cells without
-# outputs and lets off cells that only load a net.
-cp "$stitched" layout/inputs/stitched.v
-cp "$netlist" layout/inputs/net.v
-{
-  echo "input_paths: ['inputs/stitched.v', 'inputs/net.v']"
-  echo "verilog_design1_top: '$TOP'"
-  echo "verilog_design2_top: '$TOP'"
-  echo "liberty_files: $liberty_list"
-  # The layout keeps every register and its name, so registers pair one to one.
-  echo "registers: paired"
-  # The clock trunk copies clock gates for their sinks.
-  echo "cloned_gates: allow"
-  echo "clock_gates: as_enables"
-  echo "clock: ['core_clk', 'aclk', 'rx0_clk', 'rx1_clk']"
-  echo "control_rule: off"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'eqcheck.log'"
-  echo "threads: $THREADS"
-  echo "budget_wall_s: $WALL_S"
-} > layout/job.yaml
 
 # Prove the stitched netlist equal to the RTL, then the last netlist equal to the stitched one
 # With the control rule off, glitches on clocks and resets are not judged here.
-prove rtl "$(basename "$stitched") against the RTL"
-prove layout "$(basename "$netlist") against $(basename "$stitched"), register by register"
-echo "PASS equivalence: $(basename "$netlist") equals $(basename "$stitched"), which equals the RTL"
+for job in $EQUIV_JOBS; do
+  rm -rf "$job"
+  mkdir -p "$job/inputs"
+  if [ "$job" = rtl ]; then
+    # Write the reference without the scan outputs
+    echo "Writing the reference of $TOP from the RTL"
+    lib_options=""
+    for file in $libraries; do
+      lib_options="$lib_options --lib $file"
+    done
+    if ! gatesyn ref --top "$TOP" -G NUM_ENGINES="$NUM_ENGINES" $lib_options --remove-port scan_out \
+      --threads "$THREADS" --findings rtl/inputs/findings.txt -o rtl/inputs/ref.v $RTL_FILES > rtl/reference.log 2>&1; then
+      grep -E "rror|stop" rtl/reference.log | head -20
+      fail "the reference was not written (see $work/rtl/reference.log)"
+    fi
+
+    # Copy the stitched netlist without the scan outputs
+    # The chains are stitched in the layout and the RTL ties scan_out low, so the port
+    # becomes an inner wire of the copy.
+    echo "Copying $stitched without its scan outputs"
+    sed -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+      -e 's/^\( *\)scan_in,$/\1scan_in);/' -e '/^ *scan_out);$/d' "$stitched" > rtl/inputs/net.v
+    [ "$(grep -c '^ *wire \[15:0\] scan_out;' rtl/inputs/net.v)" -eq 1 ] || fail "no scan_out port in $stitched"
+    grep -q '^ *scan_in);' rtl/inputs/net.v || fail "the port list of $stitched does not end in scan_in, scan_out"
+    cp -r "$(realpath "$STAGES")" rtl/inputs/stages
+
+    # Write the job of the RTL against the stitched netlist
+    {
+      echo "input_paths:"
+      echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"
+      echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"
+      echo "verilog_design1_top: '$TOP'"
+      echo "verilog_design2_top: '$TOP'"
+      echo "liberty_files: $liberty_list"
+      # Every power-up of the netlist must act as one of the RTL, which has no reset values to hold it to.
+      echo "mode: replace"
+      echo "golden_x: free"
+      # The reference is written in word-level cells.
+      echo "coarse_cells: true"
+      echo "clock: ['core_clk', 'aclk', 'rx0_clk', 'rx1_clk']"
+      # Four clocks need the control rule off.
+      echo "control_rule: off"
+      # Only the functional mode is compared.
+      echo "constants: {scan_en: 0, scan_mode: 0}"
+      # Synthesis turns the register enables into clock gates.
+      echo "clock_gates: as_enables"
+      echo "hints: ['inputs/stages']"
+      echo "report_json: 'report.json'"
+      echo "log_file: 'eqcheck.log'"
+      echo "threads: $THREADS"
+      echo "budget_wall_s: $WALL_S"
+    } > rtl/job.yaml
+    prove rtl "$(basename "$stitched") against the RTL"
+  else
+    # Write the job of the stitched netlist against the last one
+    # Fill and antenna cells stay in the last netlist, because eqcheck drops cells without
+    # outputs and lets off cells that only load a net.
+    cp "$stitched" layout/inputs/stitched.v
+    cp "$(realpath "$NETLIST")" layout/inputs/net.v
+    {
+      echo "input_paths: ['inputs/stitched.v', 'inputs/net.v']"
+      echo "verilog_design1_top: '$TOP'"
+      echo "verilog_design2_top: '$TOP'"
+      echo "liberty_files: $liberty_list"
+      # The layout keeps every register and its name, so registers pair one to one.
+      echo "registers: paired"
+      # The clock trunk copies clock gates for their sinks.
+      echo "cloned_gates: allow"
+      echo "clock_gates: as_enables"
+      echo "clock: ['core_clk', 'aclk', 'rx0_clk', 'rx1_clk']"
+      echo "control_rule: off"
+      echo "report_json: 'report.json'"
+      echo "log_file: 'eqcheck.log'"
+      echo "threads: $THREADS"
+      echo "budget_wall_s: $WALL_S"
+    } > layout/job.yaml
+    prove layout "$(basename "$NETLIST") against $(basename "$stitched"), register by register"
+  fi
+done
+case "$EQUIV_JOBS" in
+  *rtl*layout*) echo "PASS equivalence: $(basename "$NETLIST") equals $(basename "$stitched"), which equals the RTL" ;;
+  *rtl*) echo "PASS equivalence: $(basename "$stitched") equals the RTL" ;;
+  *) echo "PASS equivalence: $(basename "$NETLIST") equals $(basename "$stitched")" ;;
+esac
