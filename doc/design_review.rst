@@ -140,11 +140,12 @@ H3  medium   The repair caps aclk from above only, so aclk    None in the flow. 
 H4  low      The tap trim pulls a tap that feeds only SRAM    None. On r09a the SRAM clock pins hang on the    Not covered; the worst setup path of
              clock pins back to the gated mean and takes      regional trees and taps together.                r09a is a tile-map read (+0.005 ns)
              away the macro clock lead.
-H5  low      "A closing engine takes no new claim" is false   None needed for the tile: a claim's tile is      ``make rtl_assertions`` (the
-             at the close edge, when a flush closes an        written on that edge, and its pending bit, which assertions on the registered tile and
-             engine whose hit at S3 writes a claim.           the choice reads, loads one edge later. The hit  on claims of closing engines); the
-                                                              itself then joins a closed track, which the      flush at S3 is not tested
-                                                              specification does not describe.
+H5  low      "A closing engine takes no new claim" is false   None needed for the tile: a claim's tile is      ``control`` run (48 flushes at one
+             at the close edge, when a flush closes an        written on that edge, and its pending bit, which hit a cycle, every event checked
+             engine whose hit at S3 writes a claim.           the choice reads, loads one edge later. The hit  against its run of hits) and
+                                                              itself then joins a closed track, which the      ``make rtl_assertions`` (the
+                                                              specification does not describe.                 assertions on claims of closing
+                                                                                                               engines)
 H6  low      The specification still named one enable flop    The specification and the floorplan document     This page
              beside each of 18 gates, and the floorplan said  describe the copies and their shared enable,
              900 um for the lane status flops.                and give the copies' tree depth.

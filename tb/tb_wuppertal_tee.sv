@@ -4239,14 +4239,357 @@ module tb_wuppertal_tee;
   endtask
 
   // ---------------------------------------------------------------------
+  // Flush commands in dense traffic
+
+  localparam int FLUSH_EPOCHS = 48;
+  localparam int FLUSH_STREAM_HITS = 360;
+  localparam int FLUSH_STRANDS = 3;
+  localparam int FLUSH_BLOCKS = 3;
+  localparam int FLUSH_WINDOW = 10;
+  localparam int FLUSH_IDLE_CYCLES = 100;
+  localparam int FLUSH_PHASES = 32;
+  localparam int FLUSH_CUT_SEARCH = 12;
+  localparam real FLUSH_AT_NS = 1400.0;
+
+  tb_track flush_tracks[$];
+  int flush_hit_track[$];
+  int flush_hit_position[$];
+
+  function automatic int start_along(int step, int pixels);
+    if (step > 0) return rng.range(0, 16 - pixels);
+    if (step < 0) return rng.range(pixels - 1, 15);
+    return rng.range(0, 15);
+  endfunction
+
+  // A straight line of 3 to 8 pixels in the centre two tiles of a block, with a deposit that falls
+  // along it. The walk of any run of its hits then goes from the first hit to the last, so the event
+  // shows where the run starts and ends.
+  function automatic tb_track block_line(int block);
+    tb_track t;
+    int pixels;
+    int direction;
+    int column;
+    int row;
+    int tot;
+    int fall;
+    t = new();
+    t.label = new_label();
+    pixels = rng.range(3, 8);
+    direction = rng.below(8);
+    column = 80 + 128 * (block % 3) + start_along(STEP_DC[direction], pixels);
+    row = 80 + 128 * (block / 3) + start_along(STEP_DR[direction], pixels);
+    tot = rng.range(120, 400);
+    fall = rng.range(6, 14);
+    for (int i = 0; i < pixels; i++) t.add(column + i * STEP_DC[direction], row + i * STEP_DR[direction], tot - i * fall, i);
+    return t;
+  endfunction
+
+  // The strands take turns hit by hit, and each strand moves through blocks of its own, so that no
+  // two tracks share a neighbourhood and each block's tiles are claimed again by a later track once
+  // the track before has expired. The offset of each hit is its place in the stream.
+  function automatic void build_flush_stream();
+    tb_track plan[FLUSH_STRANDS];
+    int current[FLUSH_STRANDS];
+    int turns[FLUSH_STRANDS];
+    int strand;
+    int position;
+    tb_track t;
+    for (int s = 0; s < FLUSH_STRANDS; s++) turns[s] = 0;
+    for (int i = 0; i < FLUSH_STREAM_HITS; i++) begin
+      strand = i % FLUSH_STRANDS;
+      if (plan[strand] == null || flush_tracks[current[strand]].size() == plan[strand].size()) begin
+        plan[strand] = block_line(strand + FLUSH_STRANDS * (turns[strand] % FLUSH_BLOCKS));
+        turns[strand]++;
+        t = new();
+        t.label = plan[strand].label;
+        flush_tracks.push_back(t);
+        current[strand] = flush_tracks.size() - 1;
+      end
+      t = flush_tracks[current[strand]];
+      position = t.size();
+      t.add(plan[strand].columns[position], plan[strand].rows[position], plan[strand].tots[position], i);
+      flush_hit_track.push_back(current[strand]);
+      flush_hit_position.push_back(position);
+    end
+  endfunction
+
+  function automatic longint flush_key(int index);
+    return 64'h1000_0000 + 64'h0001_0000 * index;
+  endfunction
+
+  // Both lanes send a hit on every rx edge, above the ingest rate, and the flush moves by one and a
+  // half core periods from one epoch to the next.
+  function automatic tb_epoch flush_epoch(int index);
+    tb_epoch ep;
+    tb_track t;
+    int position;
+    ep = new($sformatf("flush %0d", index));
+    ep.window = FLUSH_WINDOW;
+    for (int i = 0; i < FLUSH_STREAM_HITS; i++) begin
+      t = flush_tracks[flush_hit_track[i]];
+      position = flush_hit_position[i];
+      void'(ep.add(t.columns[position], t.rows[position], t.tots[position], flush_key(index) + i, i % 2, 5.0 * real'(i), t.label));
+    end
+    void'(ep.mark(MARK_FLUSH, FLUSH_AT_NS + 1.5 * real'(index) * period_ns, 0.0));
+    return ep;
+  endfunction
+
+  // the event of hits first to last of a stream track
+  function automatic bit [63:0] segment_event(tb_track t, int first, int last, int index, bit early);
+    tee_track track;
+    tee_hit h;
+    tee_event e;
+    track = new();
+    track.first_toa = 32'(flush_key(index) + t.offsets[first]);
+    track.early = early;
+    for (int p = first; p <= last; p++) begin
+      h = new();
+      h.column = t.columns[p];
+      h.row = t.rows[p];
+      h.tot = t.tots[p];
+      h.toa = 32'(flush_key(index) + t.offsets[p]);
+      model.grow(track, h);
+    end
+    e = model.evaluate(track);
+    return e.data;
+  endfunction
+
+  // mark the table entries of every run of hits that a cut can leave
+  function automatic void flush_lookups();
+    foreach (flush_tracks[k]) begin
+      for (int first = 0; first < flush_tracks[k].size(); first++) begin
+        for (int last = first; last < flush_tracks[k].size(); last++) void'(segment_event(flush_tracks[k], first, last, 0, 1'b0));
+      end
+    end
+  endfunction
+
+  // the model's events for the epoch with the flush just before hit cut
+  function automatic tee_model cut_model(tb_epoch ep, int cut);
+    tee_model trial;
+    trial = new(num_engines);
+    trial.lut = model.lut;
+    trial.window = FLUSH_WINDOW;
+    trial.bin_th = model.bin_th;
+    foreach (ep.hits[i]) begin
+      if (i == cut) trial.flush(0.0);
+      trial.push(ep.hits[i], ep.hits[i].release_ns);
+    end
+    trial.flush(0.0);
+    return trial;
+  endfunction
+
+  // differences between the model's events and the received ones, as messages
+  function automatic int event_differences(tee_model trial, bit [63:0] got[$], real got_ns[$], ref string lines[$]);
+    int expected[bit [63:0]];
+    int count;
+    count = 0;
+    foreach (trial.events[i]) begin
+      if (expected.exists(trial.events[i].data)) expected[trial.events[i].data]++;
+      else expected[trial.events[i].data] = 1;
+    end
+    foreach (got[i]) begin
+      if (expected.exists(got[i]) && expected[got[i]] > 0) expected[got[i]]--;
+      else begin
+        count++;
+        lines.push_back($sformatf("unexpected event at %0.1f ns: %s", got_ns[i], describe(got[i])));
+      end
+    end
+    foreach (trial.events[i]) begin
+      if (expected[trial.events[i].data] > 0) begin
+        expected[trial.events[i].data]--;
+        count++;
+        lines.push_back($sformatf("missing event: %s (track %0d, %0d hits)", describe(trial.events[i].data),
+                                  trial.events[i].track.label, trial.events[i].track.hits));
+      end
+    end
+    return count;
+  endfunction
+
+  // wait until the epoch's hits are in, every engine is free and every event is out
+  task automatic drain_flush_epoch(tb_epoch ep, longint hits_total);
+    bit [31:0] hits;
+    bit [31:0] status;
+    bit [31:0] events;
+    real deadline;
+    wait_lanes_sent();
+    wait_until(ep.base_ns + ep.marks[0].at_ns + 500.0);
+    deadline = $realtime + 20000.0;
+    do begin
+      read_register(REG_HITS, hits);
+    end while (hits != hits_total[31:0] && $realtime < deadline);
+    if (hits != hits_total[31:0]) fail($sformatf("%s: HITS reads %0d, %0d hits were sent", ep.name, hits, hits_total));
+    do begin
+      read_register(REG_STATUS, status);
+      read_register(REG_EVENTS, events);
+    end while ((status[11:8] != 0 || status[19:16] != 0 || events != received.size() - received_at_core_reset) && $realtime < deadline);
+    if (status[11:8] != 0 || status[19:16] != 0)
+      fail($sformatf("%s: STATUS 0x%08h, the engines did not come free within 20 us", ep.name, status));
+    if (events != received.size() - received_at_core_reset)
+      fail($sformatf("%s: EVENTS reads %0d, %0d events received", ep.name, events, received.size() - received_at_core_reset));
+  endtask
+
+  // Check that the epoch's events hold every hit exactly once, and find the cut of the flush. Every
+  // event must be a run of consecutive hits of one stream track, from its first toa up to the hit
+  // before the track's next event, and the runs of each track must cover all of it. The model then
+  // runs with the flush before each hit that starts a run, and the events must equal one such run.
+  task automatic check_flush_epoch(tb_epoch ep, int index, ref int cuts[$]);
+    bit [63:0] got[$];
+    real got_ns[$];
+    int event_at[int];
+    int starts[$];
+    int later[$];
+    bit [31:0] base_toa;
+    int first_split;
+    int offset;
+    int runs;
+    int last;
+    int split_tracks;
+    int best;
+    int best_count;
+    int count;
+    bit [63:0] expected;
+    string lines[$];
+    string best_lines[$];
+    tb_track t;
+    tee_model trial;
+    tee_model best_trial;
+
+    for (int i = ep.received_at_launch; i < received.size(); i++) begin
+      got.push_back(received[i]);
+      got_ns.push_back(received_ns[i]);
+    end
+
+    // place each event at the hit of its first toa
+    base_toa = 32'(flush_key(index));
+    first_split = FLUSH_STREAM_HITS;
+    foreach (got[i]) begin
+      offset = int'(got[i][31:0] - base_toa);
+      if ($isunknown(got[i]) || got[i][33:32] != 2'b00 || offset < 0 || offset >= FLUSH_STREAM_HITS) begin
+        fail($sformatf("%s: event at %0.1f ns starts at no hit of the epoch: %s", ep.name, got_ns[i], describe(got[i])));
+      end else if (event_at.exists(offset)) begin
+        fail($sformatf("%s: two events start at hit %0d (toa 0x%08h): %s at %0.1f ns and %s at %0.1f ns", ep.name, offset,
+                       got[i][31:0], describe(got[event_at[offset]]), got_ns[event_at[offset]], describe(got[i]), got_ns[i]));
+      end else begin
+        event_at[offset] = i;
+        if (flush_hit_position[offset] > 0 && offset < first_split) first_split = offset;
+      end
+    end
+
+    // every hit in exactly one event
+    split_tracks = 0;
+    foreach (flush_tracks[k]) begin
+      t = flush_tracks[k];
+      if (!event_at.exists(t.offsets[0])) begin
+        fail($sformatf("%s: the first hit of track %0d (hit %0d, toa 0x%08h) starts no event", ep.name, t.label, t.offsets[0],
+                       base_toa + 32'(t.offsets[0])));
+        continue;
+      end
+      runs = 0;
+      for (int p = 0; p < t.size(); p++) begin
+        if (!event_at.exists(t.offsets[p])) continue;
+        runs++;
+        last = p;
+        while (last + 1 < t.size() && !event_at.exists(t.offsets[last + 1])) last++;
+        expected = segment_event(t, p, last, index, got[event_at[t.offsets[p]]][35]);
+        if (got[event_at[t.offsets[p]]] != expected)
+          fail($sformatf("%s: track %0d, hits %0d to %0d (toa 0x%08h to 0x%08h): received %s at %0.1f ns, expected %s", ep.name,
+                         t.label, t.offsets[p], t.offsets[last], base_toa + 32'(t.offsets[p]), base_toa + 32'(t.offsets[last]),
+                         describe(got[event_at[t.offsets[p]]]), got_ns[event_at[t.offsets[p]]], describe(expected)));
+      end
+      if (runs > 1) split_tracks++;
+    end
+
+    // Try the run starts just before the first split first, then the others. A flush that splits
+    // no track falls between tracks and leaves the events as they are without it.
+    if (first_split == FLUSH_STREAM_HITS) starts.push_back(FLUSH_STREAM_HITS);
+    foreach (event_at[start]) begin
+      if (start <= first_split && start >= first_split - FLUSH_CUT_SEARCH) starts.push_back(start);
+      else later.push_back(start);
+    end
+    starts.rsort();
+    foreach (later[i]) starts.push_back(later[i]);
+    best = -1;
+    best_count = 1 << 30;
+    foreach (starts[i]) begin
+      lines.delete();
+      trial = cut_model(ep, starts[i]);
+      count = event_differences(trial, got, got_ns, lines);
+      if (count < best_count) begin
+        best = starts[i];
+        best_count = count;
+        best_lines = lines;
+        best_trial = trial;
+      end
+      if (count == 0) break;
+    end
+    if (best_count != 0) begin
+      fail($sformatf("%s: no flush point gives the received events, the nearest is before hit %0d with %0d differences", ep.name, best, best_count));
+      foreach (best_lines[i]) if (i < 8) fail($sformatf("%s: %s", ep.name, best_lines[i]));
+    end
+    if (best_trial == null) return;
+
+    // keep the events of the found cut for the checks at the end of the run
+    foreach (best_trial.events[i]) begin
+      best_trial.events[i].epoch = index;
+      model.events.push_back(best_trial.events[i]);
+    end
+    model.hits_processed += best_trial.hits_processed;
+    model.hits_since_reset += best_trial.hits_since_reset;
+    model.early_closes += best_trial.early_closes;
+    model.ambiguous += best_trial.ambiguous;
+    if (best_trial.max_open > model.max_open) model.max_open = best_trial.max_open;
+    if (best == FLUSH_STREAM_HITS) begin
+      note($sformatf("%s: the flush fell between tracks, %0d events", ep.name, got.size()));
+      return;
+    end
+    cuts.push_back(best);
+    note($sformatf("%s: flush before hit %0d (track %0d, pixel %0d), %0d tracks split, %0d events", ep.name, best,
+                   flush_tracks[flush_hit_track[best]].label, flush_hit_position[best], split_tracks, got.size()));
+  endtask
+
+  // The control test ends with a core reset and no hit after it, so HITS and EVENTS count the sweep
+  // alone and the checks at the end of the run hold for it.
+  task automatic flush_sweep();
+    tb_epoch ep;
+    int cuts[$];
+    int phases[int];
+    bit [31:0] hits_before;
+    longint hits_total;
+    identify();
+    hits_exact = 1'b1;
+    read_register(REG_HITS, hits_before);
+    hits_total = hits_before;
+    set_flush_cycles(FLUSH_IDLE_CYCLES);
+    build_flush_stream();
+    fill_lut_random();
+    flush_lookups();
+    load_lut(1'b0);
+    note($sformatf("flush sweep: %0d epochs of %0d hits on %0d tracks, %0d strands in turn", FLUSH_EPOCHS, FLUSH_STREAM_HITS,
+                   flush_tracks.size(), FLUSH_STRANDS));
+    for (int index = 0; index < FLUSH_EPOCHS; index++) begin
+      ep = flush_epoch(index);
+      launch_epoch(ep);
+      hits_total += ep.hits.size();
+      drain_flush_epoch(ep, hits_total);
+      check_flush_epoch(ep, index, cuts);
+    end
+    foreach (cuts[i]) phases[cuts[i]] = 1;
+    cuts.sort();
+    if (cuts.size() > 0) note($sformatf("flush sweep: the cuts fell before %0d different hits, from hit %0d to %0d", phases.num(), cuts[0], cuts[cuts.size() - 1]));
+    if (phases.num() < FLUSH_PHASES) fail($sformatf("flush sweep: the cuts fell before %0d different hits, at least %0d needed", phases.num(), FLUSH_PHASES));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Top sequence
 
   bit test_started;
   bit test_ended;
+  bit control_done;
 
   initial begin
     test_started = 1'b0;
     test_ended = 1'b0;
+    control_done = 1'b0;
     errors = 0;
     core_resets = 0;
     control_running = 1'b0;
@@ -4373,8 +4716,15 @@ module tb_wuppertal_tee;
     wait (test_started);
     if (test_name == "control") begin
       test_control();
-      test_ended = 1'b1;
+      control_done = 1'b1;
     end
+  end
+
+  // The flush sweep ends the control run, in a block of its own to keep the C++ function small
+  initial begin
+    wait (control_done);
+    flush_sweep();
+    test_ended = 1'b1;
   end
 
   initial begin
