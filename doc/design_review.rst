@@ -142,10 +142,10 @@ H4  low      The tap trim pulls a tap that feeds only SRAM    None. On r09a the 
              away the macro clock lead.
 H5  low      "A closing engine takes no new claim" is false   None needed for the tile: a claim's tile is      ``control`` run (48 flushes at one
              at the close edge, when a flush closes an        written on that edge, and its pending bit, which hit a cycle, every event checked
-             engine whose hit at S3 writes a claim.           the choice reads, loads one edge later. The hit  against its run of hits) and
-                                                              itself then joins a closed track, which the      ``make rtl_assertions`` (the
-                                                              specification does not describe.                 assertions on claims of closing
-                                                                                                               engines)
+             engine whose hit at S3 writes a claim.           the choice reads, loads with the closing state.  against its run of hits) and
+                                                              That hit is in the closed track's event. The     ``make rtl_assertions`` (the
+                                                              next hit starts a new track. The specification   assertions on claims of closing
+                                                              (Track close and tile clears) now says so.       engines)
 H6  low      The specification still named one enable flop    The specification and the floorplan document     This page
              beside each of 18 gates, and the floorplan said  describe the copies and their shared enable,
              900 um for the lane status flops.                and give the copies' tree depth.

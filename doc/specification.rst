@@ -133,10 +133,16 @@ that no hit writes in that cycle, at most one clear per bank per cycle. Each
 bank's next clear is chosen a cycle ahead from the clears that are due, so the
 first clear of a track is issued on the second cycle after its close. The
 chosen clear's tile is registered with the choice. A closing engine takes no
-new claim, so the registered tile equals the claim that the choice names for as
-long as that claim is pending. An
-engine becomes free when its clears have all landed and its event has been
-taken by the packer.
+new claim after its close edge, so the registered tile equals the claim that the
+choice names for as long as that claim is pending. An engine becomes free when
+its clears have all landed and its event has been taken by the packer.
+
+A flush closes every open engine in one cycle. The hit at S3 one cycle earlier
+is the last hit of its track and is in that track's event. Its claim is written
+on the close edge and its pending bit loads on the same edge as the closing
+state, so the tile is cleared with the others. The hit at S3 in the flush cycle
+finds no live entry and starts a new track, and where its tile still names the
+closing engine, its claim cancels that engine's clear of the tile.
 
 The idle flush closes every open track after ``FLUSH_CYCLES`` consecutive core
 cycles in which both lane FIFOs (with their prefetch registers) and the stages
