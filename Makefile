@@ -125,7 +125,9 @@ $(BUILD)/route.odb: $(call stamp,route,$(BUILD)/cts.odb flow/route.tcl flow/extr
 # Repair on the routed wires
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(call stamp,eco,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
+$(BUILD)/route_slow.spef $(BUILD)/route_fast.spef: $(BUILD)/route.odb ;
+
+$(BUILD)/eco.odb: $(call stamp,eco,$(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/extract.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
 	$(LAYOUT) -log $(LOGS)/eco.log flow/eco.tcl
 
 # Fill, final database and GDS

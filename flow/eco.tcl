@@ -351,7 +351,14 @@ set eco_setup_options {}
 run_hook eco_repair_options
 set eco_pads 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  extract_routed eco
+  # Time the first round on the route stage's extraction, which is of the same layout
+  if {$round == 1} {
+    foreach {corner scale} $::wire_cap_scale {
+      read_spef -corner $corner $build_dir/route_$corner.spef
+    }
+  } else {
+    extract_routed eco
+  }
   timing_summary "routed, before round $round"
   set before [cell_state]
   global_route -start_incremental
