@@ -47,3 +47,7 @@ and ``clock_report_r07.txt`` are the clock reports of those layouts, as ``make
 clock_report`` wrote them, and ``clock_report_r09a.txt`` is that of run r09a.
 ``signoff.csv`` holds the figures of the record run on r09a's layout
 (:doc:`r09_clock_hub`).
+
+:doc:`r09_ci_and_equivalence` gives the CI runs, the two-job equivalence proof,
+the bench build and the flush sweep on the layout of r09a, with ``make signoff``
+and sign-off of the sources run again on it.
