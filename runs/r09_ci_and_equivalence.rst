@@ -55,7 +55,12 @@ clean passes. The README (Continuous integration) gives the steps. Its final DEF
 and netlist have the same sha256 as those of r09a.
 
 Since that run, the equivalence job of the RTL runs beside the flow as soon as
-the design is stitched, and only the 11 s layout job follows the flow.
+the design is stitched, only the layout job follows the flow, and the routed
+repair's first round reads the route stage's extraction (below). CI of commit
+``b12cc0a`` then passed every step in 1,938 s, with the routed repair from 9 to
+31 minutes (its third round 14), the proof of the stitched netlist ended after
+9 minutes beside the flow, and the layout job in 8 s. Its final DEF has the same
+sha256 as that of r09a.
 
 make signoff
 ------------
