@@ -43,6 +43,11 @@ module tb_gate_probe (
     pulses = tb_wuppertal_tee.gate_pulses[index] - pulses_before;
     pulses_before = tb_wuppertal_tee.gate_pulses[index];
     tb_wuppertal_tee.gate_enable[index] = enable === 1'b1;
+
+    // The enable flop resets to 1, so the gate stays open through a reset
+    if (rst_n === 1'b0 && enable !== 1'b1)
+      tb_wuppertal_tee.gate_fault(index, $sformatf("enable %b in reset", enable));
+
     if (judged && rst_n === 1'b1) begin
       if (pulses != longint'(pulse_due))
         tb_wuppertal_tee.gate_fault(index, $sformatf("%0d gated edges where the latch held %b", pulses, pulse_due));
