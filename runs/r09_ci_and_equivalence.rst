@@ -99,8 +99,10 @@ specification (Track close and tile clears) now describes the flush edge.
 
 The sign-off of the sources at commit ``c1ec5cb`` passed in 1,041 s: bench 18
 of 18 items, coverage 3 of 3, and mutants 27 of 30 (one more proved equivalent)
-and 18 of 20 in control logic. Mutant 10 of that draw is new and survives, and
-the README (Mutants) gives the reason that no test can catch it.
+and 18 of 20 in control logic. Mutant 10 of that draw is new and survives the
+bench, because the ports cannot show it. The gate probe catches it on a copy of
+the RTL, and now also checks that every regional gate's enable is 1 in reset
+(README, Mutants).
 
 Sign-off's gate-level simulation with the flush sweep (``--only gatesim`` on the
 r09a build) passed 24 of 24 items in 1,288 s. The ``control`` run reaches 1 ms
