@@ -102,7 +102,9 @@ of 18 items, coverage 3 of 3, and mutants 27 of 30 (one more proved equivalent)
 and 18 of 20 in control logic. Mutant 10 of that draw is new and survives the
 bench, because the ports cannot show it. The gate probe catches it on a copy of
 the RTL, and now also checks that every regional gate's enable is 1 in reset
-(README, Mutants).
+(README, Mutants). The own checks at commit ``3d8ff74``, with that check, all
+passed on the r09a build (scan shift, X check, gated share 97.6%, idle power
+9.3%, gate probe, and the twelve runs with the design's assertions).
 
 Sign-off's gate-level simulation with the flush sweep (``--only gatesim`` on the
 r09a build) passed 24 of 24 items in 1,288 s. The ``control`` run reaches 1 ms
