@@ -59,8 +59,9 @@ the design is stitched, only the layout job follows the flow, and the routed
 repair's first round reads the route stage's extraction (below). CI of commit
 ``b12cc0a`` then passed every step in 1,938 s, with the routed repair from 9 to
 31 minutes (its third round 14), the proof of the stitched netlist ended after
-9 minutes beside the flow, and the layout job in 8 s. Its final DEF has the same
-sha256 as that of r09a.
+9 minutes beside the flow, and the layout job in 8 s. CI of commit ``d582c01``,
+which changes no file that CI reads, passed in 1,790 s. Both final DEFs have
+the same sha256 as that of r09a.
 
 make signoff
 ------------
