@@ -13,12 +13,12 @@ for variable in TOP NUM_ENGINES RTL_FILES MACROS STITCHED NETLIST STAGES EQUIV_D
 done
 for job in $EQUIV_JOBS; do
   case "$job" in
-    rtl | layout) ;;
-    *) fail "unknown job $job (rtl, layout)" ;;
+    rtl | layout | final) ;;
+    *) fail "unknown job $job (rtl, layout, final)" ;;
   esac
 done
 needed="$STITCHED"
-case " $EQUIV_JOBS " in *" rtl "*) needed="$needed $RTL_FILES $STAGES/hints.lec" ;; esac
+case " $EQUIV_JOBS " in *" rtl "* | *" final "*) needed="$needed $RTL_FILES $STAGES/hints.lec" ;; esac
 case " $EQUIV_JOBS " in *" layout "*) needed="$needed $NETLIST" ;; esac
 for file in $needed; do
   [ -f "$file" ] || fail "$file is missing"
@@ -73,7 +73,10 @@ prove() {
 for job in $EQUIV_JOBS; do
   rm -rf "$job"
   mkdir -p "$job/inputs"
-  if [ "$job" = rtl ]; then
+  if [ "$job" = rtl ] || [ "$job" = final ]; then
+    # The final job proves the last netlist itself against the RTL, as after an ECO
+    source_netlist=$stitched
+    [ "$job" = final ] && source_netlist=$(realpath "$NETLIST")
     # Write the reference without the scan outputs
     echo "Writing the reference of $TOP from the RTL"
     lib_options=""
@@ -81,20 +84,20 @@ for job in $EQUIV_JOBS; do
       lib_options="$lib_options --lib $file"
     done
     if ! gatesyn ref --top "$TOP" -G NUM_ENGINES="$NUM_ENGINES" $lib_options --remove-port scan_out \
-      --threads "$THREADS" --findings rtl/inputs/findings.txt -o rtl/inputs/ref.v $RTL_FILES > rtl/reference.log 2>&1; then
-      grep -E "rror|stop" rtl/reference.log | head -20
-      fail "the reference was not written (see $work/rtl/reference.log)"
+      --threads "$THREADS" --findings $job/inputs/findings.txt -o $job/inputs/ref.v $RTL_FILES > $job/reference.log 2>&1; then
+      grep -E "rror|stop" $job/reference.log | head -20
+      fail "the reference was not written (see $work/$job/reference.log)"
     fi
 
     # Copy the stitched netlist without the scan outputs
     # The chains are stitched in the layout and the RTL ties scan_out low, so the port
     # becomes an inner wire of the copy.
-    echo "Copying $stitched without its scan outputs"
+    echo "Copying $source_netlist without its scan outputs"
     sed -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-      -e 's/^\( *\)scan_in,$/\1scan_in);/' -e '/^ *scan_out);$/d' "$stitched" > rtl/inputs/net.v
-    [ "$(grep -c '^ *wire \[15:0\] scan_out;' rtl/inputs/net.v)" -eq 1 ] || fail "no scan_out port in $stitched"
-    grep -q '^ *scan_in);' rtl/inputs/net.v || fail "the port list of $stitched does not end in scan_in, scan_out"
-    cp -r "$(realpath "$STAGES")" rtl/inputs/stages
+      -e 's/^\( *\)scan_in,$/\1scan_in);/' -e '/^ *scan_out);$/d' "$source_netlist" > $job/inputs/net.v
+    [ "$(grep -c '^ *wire \[15:0\] scan_out;' $job/inputs/net.v)" -eq 1 ] || fail "no scan_out port in $source_netlist"
+    grep -q '^ *scan_in);' $job/inputs/net.v || fail "the port list of $source_netlist does not end in scan_in, scan_out"
+    cp -r "$(realpath "$STAGES")" $job/inputs/stages
 
     # Write the job of the RTL against the stitched netlist
     {
@@ -117,12 +120,14 @@ for job in $EQUIV_JOBS; do
       # Synthesis turns the register enables into clock gates.
       echo "clock_gates: as_enables"
       echo "hints: ['inputs/stages']"
+      # The clock trunk copies clock gates for their sinks.
+      [ "$job" = final ] && echo "cloned_gates: allow"
       echo "report_json: 'report.json'"
       echo "log_file: 'eqcheck.log'"
       echo "threads: $THREADS"
       echo "budget_wall_s: $WALL_S"
-    } > rtl/job.yaml
-    prove rtl "$(basename "$stitched") against the RTL"
+    } > $job/job.yaml
+    prove $job "$(basename "$source_netlist") against the RTL"
   else
     # Write the job of the stitched netlist against the last one
     # Fill and antenna cells stay in the last netlist, because eqcheck drops cells without
@@ -150,6 +155,7 @@ for job in $EQUIV_JOBS; do
   fi
 done
 case "$EQUIV_JOBS" in
+  final) echo "PASS equivalence: $(basename "$NETLIST") equals the RTL" ;;
   *rtl*layout*) echo "PASS equivalence: $(basename "$NETLIST") equals $(basename "$stitched"), which equals the RTL" ;;
   *rtl*) echo "PASS equivalence: $(basename "$stitched") equals the RTL" ;;
   *) echo "PASS equivalence: $(basename "$NETLIST") equals $(basename "$stitched")" ;;

@@ -14,6 +14,7 @@ NETLIST_SIM = poppy sim -nospecify +define+FUNCTIONAL --threads $(OWN_THREADS)
 SCAN_SIM = $(NETLIST_SIM) --top tb_scan_shift -I $(abspath $(OWN))/scan
 XCHECK_SIM = $(NETLIST_SIM) --top tb_xcheck
 GATE_PROBE_SIM = $(NETLIST_SIM) --top tb_wuppertal_tee
+STALLS_WRAP_SIM = $(NETLIST_SIM) --top tb_wuppertal_tee --top tb_stalls_wrap
 WORKLOAD_SIM = $(NETLIST_SIM) -initreg random:1 --top tb_wuppertal_tee --top workload_end
 WORKLOAD_ACTIVITY = $(WORKLOAD_SIM) --activity $(abspath $(OWN))/power/full.saif --activity-scope tb_wuppertal_tee.dut --activity-from
 IDLE_ACTIVITY = $(NETLIST_SIM) -initreg random:1 --top tb_idle --activity $(abspath $(OWN))/power/idle.saif --activity-scope tb_idle.dut --activity-from
