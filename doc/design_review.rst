@@ -194,3 +194,135 @@ J8  low      The budget gives no row to the local gate and    The tree row ends 
              the pad beside it.                               pins, behind the local gates, and says so.
 === ======== ================================================ ================================================ =====================================
 
+Stall counter ECO
+-----------------
+
+Release 1.2 adds the register OUT_STALLS at 0x0040, which counts the core cycles
+in which ``ev_valid`` is 1 and ``ev_ready`` is 0, and makes ID bits 15:8 the
+register map's revision (0x02). The change is made as an ECO on the routed
+database of release 1.1. The counter runs on the output gate's clock, the
+control registers read it, and a netlist patch adds the new cells to the
+placed, clocked, stitched and routed design. The plan of the change was reviewed
+alone against the requirements in the same way, before its first run.
+
+The cases were worked on the patched RTL, on the release's synthesis of the
+release 1.1 RTL and of the patched RTL, and on the stitched layout, whose chains
+are the same in runs r09a and r10c. Each fix is a change to the plan. A row
+whose fix reads "None needed" is a case that was worked and holds, and the
+``stalls`` run is the bench test of the counter (no stall, a single stall, long
+stalls, an empty and a full FIFO, a core reset in between and a read while
+counting).
+
+=== ======== ================================================ ================================================ =====================================
+ID  Severity Failing case                                     Fix                                              Covered by
+=== ======== ================================================ ================================================ =====================================
+K1  high     Synthesis ties the test enable of the gates that The ECO ties the test enable of every new clock  ``make scan_shift`` on the ECO
+             it infers low, and the plan reties none. The     gate to ``scan_en``, as the release's scan step  netlist once it also shifts with
+             counter gets seven inferred gates whose enable   did for its 3,663 inferred gates, and fails      ``ev_ready`` at 1; open until then
+             is ``ev_ready`` inverted. In shift with          where a gate's test enable is on a tie.
+             ``ev_ready`` at 1 they pass no edge, so the two
+             counter flops in every chain hold and all 16
+             chains lose their data. The scan shift
+             simulation ties ``ev_ready`` to 0, which opens
+             the gates, so it passes with the fault.
+K2  high     The netlist patch is not local. The release's    The patch takes new logic only for the registers The ECO's patch report (cells added
+             synthesis gives the same netlist on every run,   of the changed modules (u_axi and u_out_fifo):   and removed), its comparison report,
+             but the patched RTL changes the mapping across   an input whose logic differs in a simulation of  and the proof of the ECO netlist
+             the block. Matched by structural signature       65,536 vectors, or that reads a new register,    against the patched RTL, which shows
+             (buffers passed, inverter pairs removed, drive   gets the changed synthesis's logic, which reuses that nothing else changed
+             strength ignored), 8,539 of 17,704 registers get released nets that synthesis made and that give
+             a new D-input signature, 6,068 of them in the    the same values. Every other register keeps its
+             unchanged engines, and 14,739 a new clock pin    released logic.
+             signature. The patch would rebuild most of the
+             logic, not a few hundred cells.
+K3  medium   The bench still expects revision 0x01. Every run The ECO's bench patch expects 0x7EE002NN, adds   ``control`` run and the ID read at
+             reads ID first and stops on 0x7EE00209, and the  OUT_STALLS to the reset and read-only checks,    the start of every run
+             ``control`` run expects DECERR at 0x0040 among   and takes 0x0040 out of the unlisted addresses.
+             the unlisted addresses and in its late reads.
+             The plan changes no existing test.
+K4  medium   Synthesis gives seven gates of four or five      The ECO takes the gates as synthesized and hangs Clock report of the ECO layout (skew,
+             counter flops, with ``ev_ready`` inverted as     each on its own leaf of the output trees, one    insertion, sinks per tree), sign-
+             enable and ``ev_valid`` in the sum, not one gate with a spare load that arrives by 2.52 ns. Idle  off's electrical check and ``make
+             on ``out_valid`` and ``ev_ready``. The plan      power is unchanged, because the output gate is   gated_share``
+             hangs one gate on one leaf, and seven clock pins closed in idle and passes no edge to the new
+             on a leaf with two loads or more exceed the      gates.
+             fanout limit of 8. Each gate adds about 0.25 ns
+             at slow, and the earliest core_clk sink is the
+             output FIFO's read macro at 2.225 ns, so a leaf
+             later than 2.52 ns takes the skew past the
+             flow's 0.55 ns bound.
+K5  medium   The 32 flops sit together, so they share the     Each new reset and scan-enable pin joins the     The ECO's routed report, sign-off's
+             nearest released flop, and its reset and scan-   nearest released net of its kind that has taken  electrical check and hold in both
+             enable nets take 32 more pins each (33 to 40     fewer than four new pins, and each new clock     modes
+             loads against 8). The plan has no repair step. A gate a leaf of its own. A repair of the new and
+             short shift link into a counter flop, which is   changed nets only, with every released cell
+             one gate delay late, keeps about 0.04 ns of hold held, fixes slew, capacitance, setup and hold at
+             at the fast corner before any difference between global route and again on the routed extraction.
+             the two leaves, while the output trees spread
+             their registers over 0.16 ns.
+K6  medium   Two counter flops go into every chain at its     The 32 flops go into chain 0 beside the output   ``make check_floorplan`` (balance),
+             nearest link. With the counter anywhere between  FIFO, whose nearest link is 27 um away, and each ``make scan_shift``, sign-off's shift
+             the output FIFO and the control registers, chain later chain starts earlier, by 30 flops for      hold and electrical check; the domain
+             10's nearest link lies 1.7 to 2.4 mm away, so    chain 1 and two fewer for each chain after it.   order is open
+             each of its two new links puts 0.30 to 0.42 pF   Every new link is then short and within
+             on a scan flop output rated for 0.3 pF, across   core_clk, and the chains stay within one flop of
+             the tile-map rows where runs r10a and r10b ran   each other.
+             out of tracks. Chain 15's nearest link joins two
+             aclk flops, which puts two core_clk flops in its
+             aclk stretch with no lockup latch.
+K7  medium   The plan judges timing at placement and global   The ECO is judged after its detailed route, on   Sign-off timing and the clock report
+             route only. On run r10c the repaired global      the extraction at both corners and in both       of the ECO layout
+             route read -0.015 ns and the detailed route      modes, with the clock report, before its own
+             -1.189 ns, and release 1.1 keeps +0.082 ns of    sign-off.
+             setup and +0.097 ns of hold. The ECO routes nets
+             of the output FIFO's own paths again
+             (``ev_ready``, ``ev_valid``, clock leaves, reset
+             and scan enable).
+K8  low      A read of OUT_STALLS during a stall returns N or The interface document gives the outcome at the  ``stalls`` run: read while counting,
+             N+1, and the bench cannot tell which is right.   ports. The count is taken on one core edge       checked against the bench's counts at
+             The interface document gives the count up to the between the read address handshake and the read  both handshakes
+             cycle in which the core takes the read, but that response, so a stall in that span may or may not
+             is one core edge after the request when the      be counted.
+             ingest gates are open and two when they are
+             closed, which the ports do not show.
+K9  none     An event written into an empty FIFO on edge e is None needed.                                     ``stalls`` run: single and long
+             held from e+2 and raises ``ev_valid`` on e+3.                                                     stalls, empty and full FIFO, on the
+             With ``ev_ready`` low from that edge, the stall                                                   RTL and the netlists
+             is counted on e+4, which the gate passes,
+             because the held event made the FIFO non-empty
+             in the cycle before. A stall in any cycle
+             follows a cycle with the event held or shown. In
+             and just after reset the enable is 1 and
+             ``ev_valid`` is 0.
+K10 none     With 200 events held, ``ev_ready`` low and no    None needed.                                     ``stalls`` run: read while counting,
+             hits, the ingest gates close while the output                                                     with no hits
+             gate counts. A read request opens the control
+             gate on the next edge, and the registers load
+             the count on their own edge, from 32 flops that
+             change on one core edge, over a timed single-
+             cycle path. No read samples while the gate is
+             closed, and the count is current, because no
+             stall can occur while the output gate is closed.
+K11 none     A core reset clears the counter and ``ev_valid`` None needed.                                     ``stalls`` run: core reset in
+             together and asynchronously. No event reaches                                                     between; an ``aclk`` reset alone
+             the output before the 512-cycle map clear, and                                                    during a read of OUT_STALLS is open
+             the first access comes two ``aclk`` edges after
+             the release, so it reads 0. An ``aclk`` reset
+             alone leaves the counter counting, and a read in
+             flight is withdrawn and started afresh. The
+             counter clears without a clock, so the 16-cycle
+             minimum covers it.
+K12 none     The counter adds in 32 bits and wraps to 0 after None needed.                                     The equivalence check of the ECO
+             2^32 stall cycles, 33.7 s at 127.5 MHz, which no                                                  netlist; the wrap at the ports is
+             simulation reaches. ID reads 0x7EE00209 with                                                      open
+             nine engines, and no register offset has changed
+             since the first RTL, so revision 0x01 stands for
+             releases 1.0 and 1.1.
+K13 none     ``ev_ready`` reaches the new gates about 5.9 ns  None needed.                                     Clock report gating checks at both
+             after the edge (3.1 ns after the mean register                                                    corners, ``make idle_power`` and
+             clock, plus the port buffer and an inverter),                                                     ``make check_floorplan``
+             about 3.7 ns before the next edge latches them.
+             In idle the output gate is closed, so the new
+             gates see no edge. Two more flops in each chain
+             of 1,106 or 1,107 keep the balance.
+=== ======== ================================================ ================================================ =====================================

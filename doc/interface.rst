@@ -93,7 +93,8 @@ DECERR, with read data 0.
 ====== =============== ===== ========== ==========================================
 Offset Name            Type  Reset      Function
 ====== =============== ===== ========== ==========================================
-0x0000 ID              RO    0x7EE001NN NN is ``NUM_ENGINES``
+0x0000 ID              RO    0x7EE002NN bits 15:8 register map revision (0x02),
+                                        bits 7:0 ``NUM_ENGINES``
 0x0004 CONTROL         WO    0          bit 0 FLUSH (writing 1 closes every open
                                         track), reads 0
 0x0008 STATUS          RO               bit 0 map clear running, bits 11:8 open
@@ -108,6 +109,8 @@ Offset Name            Type  Reset      Function
 0x0034 LANE1_DROPS     RO    0          hits dropped by lane 1 (wraps at 2^16)
 0x0038 HITS            RO    0          hits popped by the merge (wraps)
 0x003C EVENTS          RO    0          events written to the output FIFO (wraps)
+0x0040 OUT_STALLS      RO    0          core cycles in which ``ev_valid`` is 1
+                                        and ``ev_ready`` is 0 (wraps at 2^32)
 0x8000 LUT             RW    kept       lookup-table window, 0x8000 to 0x9FFF
 ====== =============== ===== ========== ==========================================
 
@@ -123,6 +126,14 @@ can reorder hits for that long.
 The reset values of WINDOW, MERGE_HOLD, FLUSH_CYCLES and the thresholds take
 effect at a core reset. A reset of ``aclk`` alone leaves every register as it
 is.
+
+OUT_STALLS tells you how long the output framer has held the block back. The
+core reset clears it, as it clears HITS and EVENTS.
+
+Bits 15:8 of ID give the revision of the register map, so that your software
+can tell which registers the block has. Revision 0x02 is the map in the table
+above. Revision 0x01 is the map of releases 1.0 and 1.1, which has no
+OUT_STALLS, and there a read of 0x0040 gets DECERR.
 
 Control port timing
 -------------------
@@ -159,6 +170,9 @@ Two engines at the lookup table  Round-robin order, one a cycle.
 Two engines at the packer        Round-robin order, one a cycle.
 Read and write of one register   One access at a time, the write first when both
                                  wait.
+Read of HITS, EVENTS or          The read returns the count up to the core cycle
+OUT_STALLS while it counts       in which the core takes the read, all 32 bits
+                                 from that one cycle.
 Full output FIFO                 The packer and the engines hold their events,
                                  and the ingest waits once no engine is free. No
                                  event is lost.

@@ -221,6 +221,13 @@ throughput. While the FIFO is full, the packer and the output registers hold
 their events, the engines that own them stay closing, and the ingest waits when
 it needs a free engine.
 
+The output FIFO counts the core cycles in which ``ev_valid`` is 1 and
+``ev_ready`` is 0 in a 32-bit counter, which you read as OUT_STALLS. The counter
+runs on the output's gated clock and is reset with the FIFO by the output's reset
+synchronizer, so the core reset clears it. The control registers sample it on
+the edge on which a read starts, over a timed single-cycle path between two gated
+branches of ``core_clk``.
+
 Ingest pipeline
 ---------------
 
@@ -473,8 +480,8 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``57060ec``. A later change to the RTL needs a
-reason from a report, a review finding or a failing test, which its commit
-message gives. Three such changes followed:
+reason from a report, a review finding, a failing test or a change of this
+specification, which its commit message gives. Four such changes followed:
 
 ============================================ ==========================================
 Change                                       Reason
@@ -488,7 +495,28 @@ its choice                                   whose worst paths (up to -0.95 ns) 
                                              candidate's tile from the claim lists
                                              behind the candidate register, 7.52 ns of
                                              the 7.843 ns period
+OUT_STALLS at 0x0040, and register map       A change of this specification, because
+revision 0x02 in bits 15:8 of ID             the firmware needs to see how long the
+                                             output framer holds the block back
 ============================================ ==========================================
+
+The last change is made as an ECO on the layout of release 1.1. The RTL and
+scripts of that release stay as they are, and the build applies the change as a
+patch to a copy of the RTL. ID reads 0x7EE002NN from this change on, and 0x01 in
+bits 15:8 marks the register map of releases 1.0 and 1.1, without OUT_STALLS.
+
+The counter's 32 flops sit under the output regional gate (``u_out_gate``),
+behind local gates that synthesis infers from the counter's enable. Synthesis of
+the changed RTL puts them behind seven gates of at most five flops each, which
+are enabled while ``ev_ready`` is 0, and leaves ``ev_valid`` in the counter's
+data input. The output gate is open on every edge that counts a stall. A stall
+cycle needs ``ev_valid`` at 1, and ``ev_valid`` is 1 only when the event was in
+the FIFO's hold register or already at the port in the cycle before. The FIFO
+did not read empty in that cycle, so the gate's enable flop loads a 1 on the
+edge that starts the stall cycle, and the gate passes the edge that ends it.
+With the lanes clocked and no hits, ``ev_valid`` stays 0 and the output FIFO is
+empty, so the output gate stays closed and the counter's flops get no clock
+edge in the idle power check.
 
 The outline was fixed on the frozen RTL. The die is 2816.16 x 2252.88 um
 (6,344,471 um2) at 1.25:1, with a core of 5783 sites by 584 rows (2775.84 x
