@@ -4,8 +4,11 @@ import re
 import sys
 from pathlib import Path
 
-build = Path(sys.argv[1] if len(sys.argv) > 1 else "build/wuppertal_tee")
-pending_file = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
+arguments = [argument for argument in sys.argv[1:] if argument != "--eco"]
+eco_build = "--eco" in sys.argv[1:]
+build = Path(arguments[0] if arguments else "build/wuppertal_tee")
+pending_file = Path(arguments[1] if len(arguments) > 1 else "signoff/pending")
+design = "wuppertal_tee_eco" if eco_build else "wuppertal_tee"
 failures = []
 
 
@@ -37,22 +40,26 @@ def read(name):
 
 # Read the routing summary
 print(f"Checking the routed flow in {build}")
-route = read("route.txt")
-eco = read("touchup.txt")
-
-# Check overflow and router violations
-match = re.search(r"^global route: (\d+) overflowing gcells", route, re.M)
-if not match:
-    failures.append("no global-route overflow figure in route.txt")
-elif int(match.group(1)) != 0:
-    failures.append(f"global route overflows in {match.group(1)} gcells")
+# An ECO build routes only its changed nets, on the released routes, and reports them apart
+if eco_build:
+    eco = read("eco_route.txt")
 else:
-    print("global route: no overflow")
+    route = read("route.txt")
+    eco = read("touchup.txt")
+
+    # Check overflow and router violations
+    match = re.search(r"^global route: (\d+) overflowing gcells", route, re.M)
+    if not match:
+        failures.append("no global-route overflow figure in route.txt")
+    elif int(match.group(1)) != 0:
+        failures.append(f"global route overflows in {match.group(1)} gcells")
+    else:
+        print("global route: no overflow")
 
 match = re.search(r"^routed repair: (\d+) router violations", eco, re.M)
 if not match:
     failures.append("no router violation count in touchup.txt")
-elif int(match.group(1)) != 0 and not listed("wuppertal_tee:routing"):
+elif int(match.group(1)) != 0 and not listed(f"{design}:routing"):
     failures.append(f"{match.group(1)} router violations")
 else:
     print(f"routed repair: {match.group(1)} router violations")
@@ -60,17 +67,17 @@ else:
 match = re.search(r"^routed repair: (\d+) antenna violations", eco, re.M)
 if not match:
     failures.append("no antenna count in touchup.txt")
-elif int(match.group(1)) != 0 and not listed("wuppertal_tee:antenna"):
+elif int(match.group(1)) != 0 and not listed(f"{design}:antenna"):
     failures.append(f"{match.group(1)} antenna violations")
 else:
     print(f"routed repair: {match.group(1)} antenna violations")
 
 # Check slack against the pending list
 checks = [
-    ("setup", "slow", "wuppertal_tee:slack:setup/func/slow_1p08V_125C"),
-    ("setup", "fast", "wuppertal_tee:slack:setup/func/fast_1p32V_m40C"),
-    ("hold", "slow", "wuppertal_tee:slack:hold/func/slow_1p08V_125C"),
-    ("hold", "fast", "wuppertal_tee:slack:hold/func/fast_1p32V_m40C"),
+    ("setup", "slow", f"{design}:slack:setup/func/slow_1p08V_125C"),
+    ("setup", "fast", f"{design}:slack:setup/func/fast_1p32V_m40C"),
+    ("hold", "slow", f"{design}:slack:hold/func/slow_1p08V_125C"),
+    ("hold", "fast", f"{design}:slack:hold/func/fast_1p32V_m40C"),
 ]
 for kind, corner, key in checks:
     match = re.search(rf"^routed repair: worst {kind} slack at {corner} (-?[\d.]+) ns", eco, re.M)
@@ -84,11 +91,13 @@ for kind, corner, key in checks:
         print(f"{kind} slack at {corner}: {slack} ns" + (" (pending)" if slack < 0 else ""))
 
 # Check for unconstrained endpoints
-setup_check = read("place_check_setup.txt")
-if re.search(r"unconstrained", setup_check, re.I):
-    failures.append("check_setup reports unconstrained endpoints")
-else:
-    print("no unconstrained endpoint")
+# The ECO's check of the constraints is sign-off's, on its final netlist.
+if not eco_build:
+    setup_check = read("place_check_setup.txt")
+    if re.search(r"unconstrained", setup_check, re.I):
+        failures.append("check_setup reports unconstrained endpoints")
+    else:
+        print("no unconstrained endpoint")
 
 # Check the logs for constraints that match nothing
 for log in sorted((build / "logs").glob("*.log")):

@@ -1,0 +1,664 @@
+# Functional ECO on the routed database
+
+source [file dirname [info script]]/../flow/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/clock_trim.tcl
+
+set base_dir $::env(ECO_BASE)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set summary [open $report_dir/eco_layout.txt w]
+
+proc note {text} {
+  global summary
+  puts $summary $text
+  flush $summary
+  puts $text
+}
+
+proc timing_summary {stage} {
+  foreach path_delay {max min} {
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1 -sort_by_slack]
+      set worst [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      note "$stage: worst [expr {$path_delay eq "max" ? "setup" : "hold"}] slack at $corner $worst ns"
+    }
+  }
+  note "$stage: setup TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+  note "$stage: hold TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
+  note "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+}
+
+proc router_violations {} {
+  set violations 0
+  if {[file exists $::report_dir/eco_drc.rpt]} {
+    set stream [open $::report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  return $violations
+}
+
+# Load the released routed database
+read_corner_libraries
+read_db $base_dir/touchup.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+run_hook repair_options
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set released [cell_state]
+note "base: [dict size $released] cells in $base_dir/touchup.odb"
+
+source $::env(ECO_PATCH)
+
+# Net of a patch name, made when it is new
+proc patch_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+# Take out the released logic that the change leaves without loads
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] 1
+  }
+}
+set removed 0
+foreach name $patch_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "patch removes $name, which the base does not hold"
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+
+# Add the new cells and connect them
+set added {}
+foreach entry $patch_cells {
+  lassign $entry name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "the base already holds $name"
+  }
+  lappend added [odb::dbInst_create $block $master $name]
+}
+foreach entry $patch_pins {
+  lassign $entry name pin net_name
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$name has no pin $pin"
+  }
+  set net [patch_net $net_name]
+  $iterm connect $net
+  touch $net
+}
+
+# Move the changed inputs of released cells onto their new logic
+foreach entry $patch_endpoints {
+  lassign $entry name pin net_name
+  set iterm [[$block findInst $name] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [patch_net $net_name]
+  $iterm connect $net
+  touch $net
+}
+
+# Remove nets left without pins
+set emptied 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+note "patch: [llength $added] cells added, $removed removed, [llength $patch_endpoints] released inputs moved, $emptied nets emptied"
+
+# Place the new state elements
+# A new register starts at the centre of the released registers of its module, and a new
+# clock gate at the centre of the registers that it clocks.
+proc centre {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+set module_members [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]] || ![is_flop [[$inst getMaster] getName]]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set module [string range $name 0 [string last . $name]]
+  dict lappend module_members $module $inst
+}
+set gates {}
+foreach inst $added {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $clock_gate_cell} {
+    lappend gates $inst
+    continue
+  }
+  if {![is_flop $master_name]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set module [string range $name 0 [string last . $name]]
+  if {$module eq "" || ![dict exists $module_members $module]} {
+    error "no released register shares the module of $name"
+  }
+  $inst setLocation {*}[centre [dict get $module_members $module]]
+  $inst setPlacementStatus PLACED
+}
+foreach gate $gates {
+  set clocked {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate && [$iterm getInst] in $added} {
+      lappend clocked [$iterm getInst]
+    }
+  }
+  if {[llength $clocked] == 0} {
+    error "the new gate [$gate getName] clocks no new register"
+  }
+  $gate setLocation {*}[centre $clocked]
+  $gate setPlacementStatus PLACED
+}
+
+# Place the new logic at the mean of its neighbours
+# Each sweep moves every new logic cell to the mean of the cells on its nets, so that
+# the logic settles between the released cells and the new state elements.
+proc neighbour_mean {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+set logic {}
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    lappend logic $inst
+  }
+}
+for {set sweep 0} {$sweep < 30} {incr sweep} {
+  foreach inst $logic {
+    set place [neighbour_mean $inst]
+    if {$place ne ""} {
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "[$inst getName] has no placed neighbour"
+  }
+}
+
+# Join the pins that follow a released net
+# Each pin takes the net of the nearest released cell that has the same pin on the same
+# source, and a net takes at most a few new pins so that no leaf or reset branch is
+# overloaded.
+set follow_limit {CLK 1 RESET_B 4 SCE 4}
+set joined [dict create]
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / $::units}
+}
+proc join_nearest {inst pin candidates} {
+  global block joined follow_limit
+  set best ""
+  set best_distance 1e12
+  foreach candidate $candidates {
+    lassign $candidate cell_name cell_pin
+    set cell [$block findInst $cell_name]
+    if {$cell eq "NULL"} continue
+    set net [[$cell findITerm $cell_pin] getNet]
+    if {$net eq "NULL"} continue
+    set key [$net getName]
+    if {[dict exists $joined $key] && [dict get $joined $key] >= [dict get $follow_limit $pin]} continue
+    set d [distance $inst $cell]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "no net left for [$inst getName]/$pin"
+  }
+  [$inst findITerm $pin] connect $best
+  dict incr joined [$best getName]
+  touch $best
+  if {$best_distance > 100.0} {
+    note [format "follow: %s/%s joined %s %.1f um away" [$inst getName] $pin [$best getName] $best_distance]
+  }
+  return $best_distance
+}
+set farthest 0.0
+foreach entry $patch_follow {
+  lassign $entry name pin candidates
+  set d [join_nearest [$block findInst $name] $pin $candidates]
+  set farthest [expr {max($farthest, $d)}]
+}
+
+# Join the scan enables of the new scan flops
+set scan_candidates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $added $inst] < 0} {
+    lappend scan_candidates [list [$inst getName] SCE]
+  }
+}
+set new_flops {}
+foreach inst $added {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend new_flops $inst
+    set d [join_nearest $inst SCE [lsort -unique $scan_candidates]]
+    set farthest [expr {max($farthest, $d)}]
+  }
+}
+note [format "follow: %d pins joined released nets, farthest reference %.1f um" \
+  [expr {[llength $patch_follow] + [llength $new_flops]}] $farthest]
+
+# Legalize the new cells around the released ones
+# Every released cell is locked, so only the new cells take sites.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Trace the scan chains
+# A link runs from a flop's output through buffers and lockup latches to the next scan
+# input, and the last flop reaches its scan output through the port buffer.
+proc scan_targets {net latches} {
+  global lockup_latch
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName] $latches]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" && [string match sg13g2_sdf* $master_name]} {
+      lappend found [list flop $inst $latches]
+    } elseif {$pin eq "D" && $master_name eq $lockup_latch} {
+      lappend found {*}[scan_targets [[$inst findITerm Q] getNet] [expr {$latches + 1}]]
+    } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]
+              || [string match sg13g2_dlygate* $master_name]} {
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend found {*}[scan_targets $out $latches]
+      }
+    }
+  }
+  return $found
+}
+proc port_buffer {chain} {
+  global block
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "scan_out\[$chain\] has no driving buffer"
+}
+proc trace_chain {chain} {
+  global block
+  set targets [scan_targets [[$block findBTerm "scan_in\[$chain\]"] getNet] 0]
+  set flops {}
+  set latched {}
+  for {set steps 0} {$steps < 100000} {incr steps} {
+    if {[llength $targets] != 1} {
+      error "chain $chain forks or stops after [llength $flops] flops at [expr {[llength $flops] ? [[lindex $flops end] getName] : {its input}}]: $targets"
+    }
+    lassign [lindex $targets 0] kind target latches
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$chain\]"} {
+        error "chain $chain ends at $target"
+      }
+      return [list $flops $latched]
+    }
+    lappend flops $target
+    lappend latched $latches
+    set targets [scan_targets [[$target findITerm Q] getNet] 0]
+  }
+  error "chain $chain does not end"
+}
+proc move_pin {iterm net} {
+  touch [$iterm getNet]
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+  touch $net
+}
+proc scd {inst} {
+  $inst findITerm SCD
+}
+proc domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [output_driver $net]
+    if {$driver eq ""} {
+      return none
+    }
+    set next [$driver findITerm A]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm CLK]
+    }
+    if {$next eq "NULL"} {
+      return none
+    }
+    set net [$next getNet]
+  }
+  return none
+}
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set chains {}
+set lengths_before {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains [trace_chain $chain]
+  lappend lengths_before [llength [lindex $chains end 0]]
+}
+note "scan: chain lengths before [join $lengths_before { }]"
+
+# Stitch the new flops into the nearest link of one chain
+# The link must join two flops of one domain without a latch. The new flops follow each
+# other from the nearest one to the link's first flop onwards.
+lassign [list 0 0] sum_x sum_y
+foreach inst $new_flops {
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {$sum_x / double([llength $new_flops])}]
+set centre_y [expr {$sum_y / double([llength $new_flops])}]
+set best {}
+set best_distance 1e12
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [lindex $chains $chain] flops latched
+  set count [llength $flops]
+  for {set index 0} {$index < $count - 1} {incr index} {
+    if {[lindex $latched [expr {$index + 1}]] != 0} continue
+    set first [lindex $flops $index]
+    set second [lindex $flops [expr {$index + 1}]]
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    set d [expr {(abs(($x1 + $x2) / 2.0 - $centre_x) + abs(($y1 + $y2) / 2.0 - $centre_y)) / $units}]
+    if {$d < $best_distance} {
+      set best [list $chain $index]
+      set best_distance $d
+    }
+  }
+}
+lassign $best home link
+lassign [lindex $chains $home] flops latched
+set first [lindex $flops $link]
+set second [lindex $flops [expr {$link + 1}]]
+if {[domain $first] ne [domain $second]} {
+  error "the chosen link joins two domains"
+}
+set order {}
+set left $new_flops
+set here $first
+while {[llength $left] > 0} {
+  set nearest [lindex $left 0]
+  foreach inst $left {
+    if {[distance $here $inst] < [distance $here $nearest]} {
+      set nearest $inst
+    }
+  }
+  lappend order $nearest
+  set left [lsearch -all -inline -not -exact $left $nearest]
+  set here $nearest
+}
+set feed [[scd $second] getNet]
+foreach inst $order {
+  move_pin [scd $inst] $feed
+  set feed [[$inst findITerm Q] getNet]
+}
+move_pin [scd $second] $feed
+note [format "scan: %d new flops into chain %d after %s, %.1f um from their centre" \
+  [llength $order] $home [$first getName] $best_distance]
+
+# Shift flops across the chain boundaries to balance the chains
+# A chain ends where the next one starts, so the last flops of one chain become the first
+# of the next (or the other way), and only the links at the boundary change.
+set extra [llength $order]
+set share [expr {$extra / $scan_chains}]
+if {$extra % $scan_chains != 0} {
+  error "$extra new flops do not share out evenly over $scan_chains chains"
+}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains [trace_chain $chain]
+}
+proc shift_boundary {upper count} {
+  global chains
+  set lower [expr {$upper - 1}]
+  set lower_flops [lindex $chains $lower 0]
+  set upper_flops [lindex $chains $upper 0]
+  set lower_buffer [port_buffer $lower]
+  if {$count > 0} {
+    # The last flops of the lower chain go to the head of the upper chain
+    set moved [lrange $lower_flops end-[expr {$count - 1}] end]
+    set tail [lindex $lower_flops end-$count]
+    set head [lindex $upper_flops 0]
+    set check [concat $moved [list $tail $head]]
+    set into_lower [[scd [lindex $moved 0]] getNet]
+    set into_upper [[scd $head] getNet]
+    set out_lower [[$lower_buffer findITerm A] getNet]
+    move_pin [$lower_buffer findITerm A] $into_lower
+    move_pin [scd [lindex $moved 0]] $into_upper
+    move_pin [scd $head] $out_lower
+  } else {
+    # The first flops of the upper chain go to the end of the lower chain
+    set count [expr {-$count}]
+    set moved [lrange $upper_flops 0 [expr {$count - 1}]]
+    set head [lindex $upper_flops $count]
+    set tail [lindex $lower_flops end]
+    set check [concat $moved [list $tail $head]]
+    set into_upper [[scd [lindex $moved 0]] getNet]
+    set into_next [[scd $head] getNet]
+    set out_lower [[$lower_buffer findITerm A] getNet]
+    move_pin [scd $head] $into_upper
+    move_pin [scd [lindex $moved 0]] $out_lower
+    move_pin [$lower_buffer findITerm A] $into_next
+  }
+  set domains [lsort -unique [lmap inst $check {domain $inst}]]
+  if {[llength $domains] != 1} {
+    error "the boundary of chains $lower and $upper joins the domains $domains"
+  }
+}
+set flow 0
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+  # Flops that leave this chain for the next one (negative: come back from it)
+  set flow [expr {$flow - $share + ($chain == $home ? $extra : 0)}]
+  if {$flow != 0} {
+    shift_boundary [expr {$chain + 1}] $flow
+    note "scan: $flow flops across the boundary of chains $chain and [expr {$chain + 1}]"
+  }
+}
+set lengths_after {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend lengths_after [llength [lindex [trace_chain $chain] 0]]
+}
+note "scan: chain lengths after [join $lengths_after { }]"
+if {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_after] > 1} {
+  error "the chains are out of balance"
+}
+
+# Hold the released design
+# Released cells and the nets that the change leaves alone are marked do-not-touch while
+# the repairs below size and buffer the new logic only.
+set held_cells {}
+set held_nets {}
+proc hold_released {} {
+  global block touched held_cells held_nets
+  foreach inst [$block getInsts] {
+    if {[dict exists $::released [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+proc free_released {} {
+  global held_cells held_nets
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set held_cells {}
+  set held_nets {}
+}
+
+# Legalize the cells that a repair added and mark their nets as changed
+proc settle_new_cells {before} {
+  global block
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend fresh $inst
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $fresh $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  return [llength $fresh]
+}
+
+# Route the changed nets globally
+proc route_changed {} {
+  global block touched
+  global_route -start_incremental
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Buffer and size the new logic
+set before_repair [cell_state]
+hold_released
+estimate_parasitics -placement
+repair_design
+note "repair: [settle_new_cells $before_repair] buffers on the changed nets"
+route_changed
+estimate_parasitics -global_routing
+timing_summary "new logic routed globally"
+set before_repair [cell_state]
+hold_released
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+free_released
+note "repair: [settle_new_cells $before_repair] cells added by the setup and hold repairs"
+
+# Judge the change at global route
+route_changed
+note "route: [dict size $touched] nets routed again"
+estimate_parasitics -global_routing
+timing_summary "global route"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/eco_global_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/eco_global_hold_paths.txt
+save_stage eco_global
+
+# Record the changed nets and the released cells for the routing stage
+set stream [open $build_dir/eco_changed_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+set stream [open $build_dir/eco_released_cells.txt w]
+puts $stream [join [lsort [dict keys $released]] \n]
+close $stream
+close $summary

@@ -1,0 +1,238 @@
+# Detailed routing of the ECO's changed nets
+
+source [file dirname [info script]]/../flow/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/clock_trim.tcl
+
+load_corner_stage eco_global
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+set summary [open $report_dir/eco_route.txt w]
+
+proc note {text} {
+  global summary
+  puts $summary $text
+  flush $summary
+  puts $text
+}
+
+proc timing_summary {stage} {
+  foreach path_delay {max min} {
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1 -sort_by_slack]
+      set worst [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      note "$stage: worst [expr {$path_delay eq "max" ? "setup" : "hold"}] slack at $corner $worst ns"
+    }
+  }
+  note "$stage: setup TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+  note "$stage: hold TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
+  note "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+}
+
+proc router_violations {} {
+  set violations 0
+  if {[file exists $::report_dir/eco_drc.rpt]} {
+    set stream [open $::report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  return $violations
+}
+
+# Returns the nets at the router's violations and those of the cells within reach of one
+proc violation_nets {reach} {
+  global block
+  set names {}
+  set boxes {}
+  if {[file exists $::report_dir/eco_drc.rpt]} {
+    set stream [open $::report_dir/eco_drc.rpt]
+    set text [read $stream]
+    close $stream
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      lappend names $name
+    }
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+      lappend boxes [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    }
+  }
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area bx1 by1 bx2 by2
+      if {[$box xMin] / $units < $bx2 && [$box xMax] / $units > $bx1
+          && [$box yMin] / $units < $by2 && [$box yMax] / $units > $by1} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend names [[$iterm getNet] getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  lsort -unique $names
+}
+
+# Read the released cells, which keep their places
+set stream [open $build_dir/eco_released_cells.txt]
+set released [dict create]
+foreach name [split [string trim [read $stream]] \n] {
+  dict set released $name 1
+}
+close $stream
+
+# Legalize the cells that are not released, with every released cell locked
+proc legalize_new {} {
+  global block released
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route the nets that the global route left without wires
+# The router keeps the released wires. Where it still reports violations after a bounded
+# number of iterations, the nets at and near each one are freed and routed again.
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+set violations [router_violations]
+for {set pass 1} {$pass <= 3 && $violations > 0} {incr pass} {
+  global_route -start_incremental
+  set freed 0
+  foreach name [violation_nets 10.0] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  global_route -end_incremental
+  note "clean pass $pass: $violations router violations before, $freed nets routed again"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  set violations [router_violations]
+}
+set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  legalize_new
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  set violations [router_violations]
+  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+}
+note "route: $violations router violations"
+note "route: $antennas antenna violations"
+write_db $build_dir/eco_routed.odb
+extract_routed eco_routed
+timing_summary "routed"
+
+# Repair the new logic on the extracted wires
+# Released cells and the nets that the change left alone are held, so the repair sizes
+# and buffers the new logic and buffers the changed nets only.
+set stream [open $build_dir/eco_changed_nets.txt]
+set changed [dict create]
+foreach name [split [string trim [read $stream]] \n] {
+  dict set changed $name 1
+}
+close $stream
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set before [cell_state]
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set fresh {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend fresh $inst
+  }
+}
+note "routed repair: [llength $fresh] cells added"
+if {[llength $fresh] > 0} {
+  legalize_new
+
+  # Route the nets that the repair changed
+  set after [cell_state]
+  set rerouted [dict create]
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  note "routed repair: [dict size $rerouted] nets routed again"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  set violations [router_violations]
+  for {set pass 1} {$pass <= 3 && $violations > 0} {incr pass} {
+    global_route -start_incremental
+    set freed 0
+    foreach name [violation_nets 10.0] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    global_route -end_incremental
+    note "routed repair clean pass $pass: $violations router violations before, $freed nets routed again"
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+    set violations [router_violations]
+  }
+  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+}
+note "routed repair: $violations router violations"
+note "routed repair: $antennas antenna violations"
+
+save_stage touchup
+extract_routed touchup
+timing_summary "routed repair"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/eco_hold_paths.txt
+close $summary
