@@ -291,3 +291,67 @@ also puts clock pads ahead of a flop that misses setup, or ahead of the local
 gate of its flops, where every path that they launch keeps the pads' delay and
 0.1 ns of slack, their inputs keep it over the hold margin, and the clock stays
 within the insertion aim and the skew bound.
+
+Functional ECO
+--------------
+
+Release 1.2 adds the OUT_STALLS register (see :doc:`specification`, RTL freeze)
+as an ECO on the routed database of release 1.1. The release's RTL and scripts
+stay as they are, so ``make`` still builds release 1.1 in
+``build/wuppertal_tee``, and the ECO starts from that build's database after the
+final timing repair. No base netlist or DEF is committed: the flow gives the same
+database from the same files (the CI run of release 1.1 matched the release
+build's final DEF and netlist by sha256). The change's RTL and bench are the
+patch ``eco/out_stalls.patch``, which ``make`` applies to a copy of the sources in
+``build/wuppertal_tee_eco/src``. The ECO has its own sign-off configuration,
+``signoff/wuppertal_tee_eco.toml``, with the same limits and a ``[frozen]``
+table that holds the layout to the released one.
+
+The ECO runs in these steps:
+
+=============== ================================================================
+Step            What it does
+=============== ================================================================
+``eco_synth``   Synthesizes the patched copy with the release's script.
+``eco_patch``   ``eco/derive_patch.py`` compares the new synthesis with the
+                routed netlist and writes the netlist patch: cells added,
+                cells removed and inputs of released cells moved.
+``eco``         ``eco/layout.tcl`` applies the patch to the routed database,
+                places and clocks the new cells, stitches the new scan flops,
+                repairs the new logic and judges it at global route;
+                ``eco/route.tcl`` routes the changed nets, repairs the new logic
+                on the extraction and saves the database in place of the final
+                timing repair's.
+``eco_all``     Runs the release's final stage, GDS merge, views and clock
+                report on the ECO's database, in the patched copy.
+``eco_compare`` ``eco/compare.py`` compares the ECO's layout with the released
+                one.
+=============== ================================================================
+
+The patch is derived, not written by hand. Synthesis of the patched RTL maps
+much of the block differently from the release, so the two netlists cannot be
+compared cell by cell. The script instead simulates the routed netlist and the
+new synthesis on the same 65,536 vectors (random words of several densities,
+and words in which every bus holds one bit, so that single address decodes are
+reached) and compares the next state of each register of the changed modules
+(``u_axi`` and ``u_out_fifo``). A register input changes where the values
+differ or where its new logic reads a new register. Its new logic is copied
+from the new synthesis, and any net of that logic whose values a net of the
+routed design gives, and which synthesis made, is taken from there instead,
+unless it is more than twice as deep. Nets that read a new register are always
+copied. Released logic left without loads is removed. The random vectors can
+miss a difference, so the proof of the ECO's netlist against the patched RTL is
+what shows the patch complete.
+
+Every released cell keeps its place: the new cells are legalized with every
+released cell locked. New registers start at the centre of their module's
+released registers, new clock gates at the centre of their registers, and new
+logic at the mean of the cells on its nets. Each new clock gate joins its own
+leaf net of the output gate's tree, and each new reset and scan-enable pin the
+nearest net of its kind with fewer than four new pins. The 32 new scan flops go
+into the chain link nearest to them, and each chain boundary after it moves
+flops to the next chain, so that the 16 chains stay within one flop of each
+other and every new link is short. The repairs size and buffer only the new
+logic and the changed nets, with every released cell and every other net
+marked do-not-touch, and only the changed nets are routed again on the
+released wires.

@@ -406,6 +406,24 @@ def main():
         return candidate
 
     here = [None]
+    taps = {}
+
+    # Read a released net that already reaches far through a buffer of its own
+    # The buffer sits at the net's driver, so the released net gains one short load and its
+    # long paths keep their timing, whatever the new logic adds.
+    def tap(net):
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] not in places:
+            return net
+        far = [cell for cell, pin in routed.loads.get(net, [])
+               if cell in places and distance(places[cell], places[driver[0]]) > options.reach]
+        if not far:
+            return net
+        if net not in taps:
+            name = 'eco_tap_%d' % len(taps)
+            taps[net] = name + '_net'
+            added[name] = ('sg13g2_buf_2', {'A': net, 'X': taps[net]})
+        return taps[net]
 
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
@@ -429,7 +447,7 @@ def main():
             if name in new_cells:
                 result = place_state(name, pin)
             else:
-                result = routed.cells[released_name[name]][1][pin]
+                result = tap(routed.cells[released_name[name]][1][pin])
             resolved[net] = result
             return result
         value = changed.value(net, stimulus)
@@ -441,7 +459,7 @@ def main():
                     and distance(places[routed.driver[candidate][0]], here[0]) <= options.reach
                     and routed.depth(candidate) <= 2 * changed.depth(net) + 2]
             if near:
-                resolved[net] = min(near, key=routed.depth)
+                resolved[net] = tap(min(near, key=routed.depth))
                 return resolved[net]
         name, out_pin = changed.driver[net]
         master, pins = changed.cells[name]
@@ -578,6 +596,7 @@ def main():
         out.write('\nCells added: %d\n' % len(final_added))
         for master, count in sorted(Counter(m for m, _ in final_added.values()).items()):
             out.write('  %-22s %d\n' % (master, count))
+        out.write('Released nets read through a buffer of their own: %d\n' % len(taps))
         out.write('New state elements: %d\n' % len(new_cells))
         for name in sorted(new_cells):
             out.write('  %s\n' % name)

@@ -14,7 +14,7 @@ ECO_COPIED := rtl tb model tests flow tools constraints design.json Makefile
 # nothing else changed.
 ECO_SCOPE := u_axi,u_out_fifo
 
-.PHONY: eco_sources eco_synth eco_patch eco eco_final eco_all eco_compare eco_compare_bad_input eco_own_checks eco_equiv
+.PHONY: eco_sources eco_synth eco_patch eco eco_global eco_final eco_all eco_compare eco_compare_bad_input eco_own_checks eco_equiv
 
 # Patched copy of the sources
 eco_sources: $(ECO_SRC)/applied
@@ -48,6 +48,8 @@ $(ECO_BUILD)/patch.tcl: $(call stamp,eco_patch,$(ECO_BUILD)/synth/synth.v $(BUIL
 # Layout patch, judged at global route
 eco: $(ECO_BUILD)/touchup.odb
 
+eco_global: $(ECO_BUILD)/eco_global.odb
+
 $(ECO_BUILD)/eco_global.odb: $(call stamp,eco_layout,$(ECO_BUILD)/patch.tcl $(BUILD)/touchup.odb eco/layout.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
 	cp $(BUILD)/engine_regions.txt $(ECO_BUILD)/
 	BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(abspath $(ECO_BUILD))/patch.tcl \
@@ -74,9 +76,12 @@ eco_own_checks: eco_sources
 	  FINAL_NETLIST=$(abspath $(ECO_BUILD))/final.v FINAL_SPEF=$(abspath $(ECO_BUILD))/views/$(TOP)_slow.spef
 
 # Prove the patched layout's netlist equal to the patched RTL
+# ECO_PROOF_STAGE=eco_global proves the netlist of the global route, before the routing stage.
+ECO_PROOF_STAGE ?= final
+
 eco_equiv: eco_sources
-	$(ECO_MAKE) equiv EQUIV_JOBS=final EQUIV_NETLIST=$(abspath $(ECO_BUILD))/final.v \
-	  EQUIV_STITCHED=$(abspath $(ECO_BUILD))/final.v
+	$(ECO_MAKE) equiv EQUIV_JOBS=final EQUIV_NETLIST=$(abspath $(ECO_BUILD))/$(ECO_PROOF_STAGE).v \
+	  EQUIV_STITCHED=$(abspath $(ECO_BUILD))/$(ECO_PROOF_STAGE).v
 
 # Compare the patched layout with the released one
 eco_compare:

@@ -54,6 +54,11 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set released [cell_state]
 note "base: [dict size $released] cells in $base_dir/touchup.odb"
 
+# Time the released clock network on its extraction, for the choice of leaves below
+foreach {corner scale} $::wire_cap_scale {
+  read_spef -corner $corner $base_dir/touchup_$corner.spef
+}
+
 source $::env(ECO_PATCH)
 
 # Net of a patch name, made when it is new
@@ -138,6 +143,15 @@ foreach name [dict keys $touched] {
 }
 note "patch: [llength $added] cells added, $removed removed, [llength $patch_endpoints] released inputs moved, $emptied nets emptied"
 
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Place the new state elements
 # A new register starts at the centre of the released registers of its module, and a new
 # clock gate at the centre of the registers that it clocks.
@@ -190,8 +204,8 @@ foreach gate $gates {
 }
 
 # Place the new logic at the mean of its neighbours
-# Each sweep moves every new logic cell to the mean of the cells on its nets, so that
-# the logic settles between the released cells and the new state elements.
+# Each sweep moves every new logic cell to the mean of its inputs' drivers and of its
+# output's loads, so that the logic settles between the cells that it reads and feeds.
 proc neighbour_mean {inst} {
   set xs {}
   set ys {}
@@ -199,10 +213,17 @@ proc neighbour_mean {inst} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     if {[llength [$net getITerms]] > 40} continue
+    set cells {}
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} continue
-      lassign [$cell getLocation] x y
+      # An input looks to its driver, an output to its loads
+      if {[$iterm isOutputSignal] != [$other isOutputSignal]} {
+        lappend cells $cell
+      }
+    }
+    if {[llength $cells] > 0} {
+      lassign [centre $cells] x y
       lappend xs $x
       lappend ys $y
     }
@@ -211,6 +232,15 @@ proc neighbour_mean {inst} {
     return {}
   }
   list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+# Place each tap buffer at the driver of the released net that it reads
+foreach inst $added {
+  if {![string match eco_tap_* [$inst getName]]} continue
+  set driver [output_driver [[$inst findITerm A] getNet]]
+  if {$driver ne ""} {
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+  }
 }
 set logic {}
 foreach inst $added {
@@ -244,10 +274,31 @@ proc distance {a b} {
   lassign [$b getLocation] bx by
   expr {(abs($ax - $bx) + abs($ay - $by)) / $::units}
 }
+# Latest arrival at the driver of a clock net at the slow corner, or none
+proc clock_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} {
+          return $arrival
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# A new clock gate adds its own delay below the leaf, so it joins the nearest leaf that
+# arrives early enough to keep its registers within the latest released sink.
+set clock_leaf_aim 2.50
 proc join_nearest {inst pin candidates} {
-  global block joined follow_limit
+  global block joined follow_limit clock_leaf_aim
   set best ""
   set best_distance 1e12
+  set early ""
+  set early_arrival 1e12
   foreach candidate $candidates {
     lassign $candidate cell_name cell_pin
     set cell [$block findInst $cell_name]
@@ -257,10 +308,26 @@ proc join_nearest {inst pin candidates} {
     set key [$net getName]
     if {[dict exists $joined $key] && [dict get $joined $key] >= [dict get $follow_limit $pin]} continue
     set d [distance $inst $cell]
+    if {$pin eq "CLK"} {
+      set arrival [clock_arrival $net]
+      if {$arrival eq ""} continue
+      if {$d < 300.0 && $arrival < $early_arrival} {
+        set early $net
+        set early_arrival $arrival
+      }
+      if {$arrival > $clock_leaf_aim} continue
+    }
     if {$d < $best_distance} {
       set best $net
       set best_distance $d
     }
+  }
+  if {$pin eq "CLK" && ($best eq "" || $best_distance > 300.0) && $early ne ""} {
+    set best $early
+    set best_distance [distance $inst [[lindex [$early getITerms] 0] getInst]]
+  }
+  if {$pin eq "CLK" && $best ne ""} {
+    note [format "clock: %s joins %s, which arrives at %.3f ns" [$inst getName] [$best getName] [clock_arrival $best]]
   }
   if {$best eq ""} {
     error "no net left for [$inst getName]/$pin"
@@ -409,14 +476,7 @@ proc domain {inst} {
   }
   return none
 }
-proc output_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
+
 
 set chains {}
 set lengths_before {}

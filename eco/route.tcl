@@ -84,6 +84,32 @@ foreach name [split [string trim [read $stream]] \n] {
 }
 close $stream
 
+# Read the nets that the change touched
+set stream [open $build_dir/eco_changed_nets.txt]
+set changed [dict create]
+foreach name [split [string trim [read $stream]] \n] {
+  dict set changed $name 1
+}
+close $stream
+
+# Route the changed nets only
+# Every other net keeps its released wires: it is marked do-not-touch, so the router
+# neither routes it again nor moves its wires.
+proc route_changed_nets {} {
+  global block changed report_dir
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Legalize the cells that are not released, with every released cell locked
 proc legalize_new {} {
   global block released
@@ -109,12 +135,13 @@ foreach {layer adjustment} $route_adjustments {
 # Route the nets that the global route left without wires
 # The router keeps the released wires. Where it still reports violations after a bounded
 # number of iterations, the nets at and near each one are freed and routed again.
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+route_changed_nets
 set violations [router_violations]
 for {set pass 1} {$pass <= 3 && $violations > 0} {incr pass} {
   global_route -start_incremental
   set freed 0
   foreach name [violation_nets 10.0] {
+    if {![dict exists $changed $name]} continue
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -123,14 +150,14 @@ for {set pass 1} {$pass <= 3 && $violations > 0} {incr pass} {
   }
   global_route -end_incremental
   note "clean pass $pass: $violations router violations before, $freed nets routed again"
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  route_changed_nets
   set violations [router_violations]
 }
 set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   legalize_new
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  route_changed_nets
   set violations [router_violations]
   set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 }
@@ -143,12 +170,6 @@ timing_summary "routed"
 # Repair the new logic on the extracted wires
 # Released cells and the nets that the change left alone are held, so the repair sizes
 # and buffers the new logic and buffers the changed nets only.
-set stream [open $build_dir/eco_changed_nets.txt]
-set changed [dict create]
-foreach name [split [string trim [read $stream]] \n] {
-  dict set changed $name 1
-}
-close $stream
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -197,6 +218,7 @@ if {[llength $fresh] > 0} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set rerouted [$net getName] $net
+        dict set changed [$net getName] 1
       }
     }
   }
@@ -208,12 +230,13 @@ if {[llength $fresh] > 0} {
   }
   global_route -end_incremental
   note "routed repair: [dict size $rerouted] nets routed again"
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+  route_changed_nets
   set violations [router_violations]
   for {set pass 1} {$pass <= 3 && $violations > 0} {incr pass} {
     global_route -start_incremental
     set freed 0
     foreach name [violation_nets 10.0] {
+      if {![dict exists $changed $name]} continue
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -222,7 +245,7 @@ if {[llength $fresh] > 0} {
     }
     global_route -end_incremental
     note "routed repair clean pass $pass: $violations router violations before, $freed nets routed again"
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
+    route_changed_nets
     set violations [router_violations]
   }
   set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]

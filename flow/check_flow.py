@@ -4,8 +4,9 @@ import re
 import sys
 from pathlib import Path
 
-arguments = [argument for argument in sys.argv[1:] if argument != "--eco"]
-eco_build = "--eco" in sys.argv[1:]
+arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--eco")]
+eco_global = "--eco-global" in sys.argv[1:]
+eco_build = "--eco" in sys.argv[1:] or eco_global
 build = Path(arguments[0] if arguments else "build/wuppertal_tee")
 pending_file = Path(arguments[1] if len(arguments) > 1 else "signoff/pending")
 design = "wuppertal_tee_eco" if eco_build else "wuppertal_tee"
@@ -41,7 +42,11 @@ def read(name):
 # Read the routing summary
 print(f"Checking the routed flow in {build}")
 # An ECO build routes only its changed nets, on the released routes, and reports them apart
-if eco_build:
+# The ECO judged at global route has no router figures yet, only its timing
+stage = "global route" if eco_global else "routed repair"
+if eco_global:
+    eco = read("eco_layout.txt")
+elif eco_build:
     eco = read("eco_route.txt")
 else:
     route = read("route.txt")
@@ -57,7 +62,9 @@ else:
         print("global route: no overflow")
 
 match = re.search(r"^routed repair: (\d+) router violations", eco, re.M)
-if not match:
+if eco_global:
+    print("router and antenna figures: not judged before the ECO's routing stage")
+elif not match:
     failures.append("no router violation count in touchup.txt")
 elif int(match.group(1)) != 0 and not listed(f"{design}:routing"):
     failures.append(f"{match.group(1)} router violations")
@@ -65,7 +72,9 @@ else:
     print(f"routed repair: {match.group(1)} router violations")
 
 match = re.search(r"^routed repair: (\d+) antenna violations", eco, re.M)
-if not match:
+if eco_global:
+    pass
+elif not match:
     failures.append("no antenna count in touchup.txt")
 elif int(match.group(1)) != 0 and not listed(f"{design}:antenna"):
     failures.append(f"{match.group(1)} antenna violations")
@@ -80,9 +89,9 @@ checks = [
     ("hold", "fast", f"{design}:slack:hold/func/fast_1p32V_m40C"),
 ]
 for kind, corner, key in checks:
-    match = re.search(rf"^routed repair: worst {kind} slack at {corner} (-?[\d.]+) ns", eco, re.M)
+    match = re.search(rf"^{stage}: worst {kind} slack at {corner} (-?[\d.]+) ns", eco, re.M)
     if not match:
-        failures.append(f"no {kind} slack at {corner} after the routed repair")
+        failures.append(f"no {kind} slack at {corner} after the {stage}")
         continue
     slack = float(match.group(1))
     if slack < 0 and not listed(key):

@@ -36,6 +36,10 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r10_clock_network` r10b                        9       global    n/a       n/a      n/a       167      n/a 110,780 n/a
 :doc:`r10_clock_network` r10c                        9       routed    +0.074    0        +0.097    0        0   110,780 n/a
 :doc:`r10_clock_network` release sign-off            9       routed    +0.082    0        +0.097    0        0   110,780 2.38 mm2
+:doc:`r11_out_stalls_eco` e1                         9       global    -33.8     n/a      n/a       n/a      n/a n/a     n/a
+:doc:`r11_out_stalls_eco` e5                         9       routed    -1.098    -20.8    +0.018    n/a      0   n/a     n/a
+:doc:`r11_out_stalls_eco` e6                         9       routed    -0.973    -10.0    +0.097    n/a      0   n/a     n/a
+:doc:`r11_out_stalls_eco` e7                         9       routed    -0.520    -3.22    +0.097    n/a      0   n/a     n/a
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed
