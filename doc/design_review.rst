@@ -228,7 +228,7 @@ K1  high     Synthesis ties the test enable of the gates that The ECO ties the t
 K2  high     The netlist patch is not local. The release's    The patch takes new logic only for the registers The ECO's patch report (cells added
              synthesis gives the same netlist on every run,   of the changed modules (u_axi and u_out_fifo):   and removed), its comparison report,
              but the patched RTL changes the mapping across   an input whose logic differs in a simulation of  and the proof of the ECO netlist
-             the block. Matched by structural signature       65,536 vectors, or that reads a new register,    against the patched RTL, which shows
+             the block. Matched by structural signature       262,144 vectors, or that reads a new register,   against the patched RTL, which shows
              (buffers passed, inverter pairs removed, drive   gets the changed synthesis's logic, which reuses that nothing else changed
              strength ignored), 8,539 of 17,704 registers get released nets that synthesis made and that give
              a new D-input signature, 6,068 of them in the    the same values. Every other register keeps its

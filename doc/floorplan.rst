@@ -331,7 +331,7 @@ Step            What it does
 The patch is derived, not written by hand. Synthesis of the patched RTL maps
 much of the block differently from the release, so the two netlists cannot be
 compared cell by cell. The script instead simulates the routed netlist and the
-new synthesis on the same 65,536 vectors (random words of several densities,
+new synthesis on the same 262,144 vectors (random words of several densities,
 and words in which every bus holds one bit, so that single address decodes are
 reached) and compares the next state of each register of the changed modules
 (``u_axi`` and ``u_out_fifo``). A register input changes where the values
@@ -341,7 +341,7 @@ routed design gives, and which synthesis made, is taken from there instead,
 unless it is more than twice as deep. Nets that read a new register are always
 copied. Released logic left without loads is removed. The random vectors can
 miss a difference, so the proof of the ECO's netlist against the patched RTL is
-what shows the patch complete.
+what shows the patch complete, and it has not passed yet (see run r11).
 
 Every released cell keeps its place: the new cells are legalized with every
 released cell locked. New registers start at the centre of their module's

@@ -12,7 +12,7 @@ import numpy
 OUTPUTS = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'L_LO', 'L_HI', 'Z'}
 CLOCK_PINS = {'CLK', 'A_CLK', 'B_CLK', 'GATE_N'}
 FOLLOW_PINS = {'RESET_B', 'SCE'}
-WIDTH = 65536
+WIDTH = 262144
 BLOCK = 512
 
 

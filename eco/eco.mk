@@ -85,7 +85,7 @@ eco_equiv: eco_sources
 
 # Compare the patched layout with the released one
 eco_compare:
-	python3 eco/compare.py --base $(BUILD)/final.def --new $(ECO_BUILD)/final.def \
+	python3 eco/compare.py $(BUILD)/final.def $(ECO_BUILD)/final.def \
 	  --report $(ECO_BUILD)/reports/eco_compare.txt
 
 # Show the comparison failing on a released cell moved by one site

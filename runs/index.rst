@@ -40,6 +40,8 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r11_out_stalls_eco` e5                         9       routed    -1.098    -20.8    +0.018    n/a      0   n/a     n/a
 :doc:`r11_out_stalls_eco` e6                         9       routed    -0.973    -10.0    +0.097    n/a      0   n/a     n/a
 :doc:`r11_out_stalls_eco` e7                         9       routed    -0.520    -3.22    +0.097    n/a      0   n/a     n/a
+:doc:`r11_out_stalls_eco` e8                         9       routed    -0.475    -2.77    +0.097    n/a      0   n/a     n/a
+:doc:`r11_out_stalls_eco` e9                         9       global    -1.113    -2.26    +0.061    n/a      n/a n/a     n/a
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed
