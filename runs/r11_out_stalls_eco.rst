@@ -125,5 +125,7 @@ Still open
   checks (18 of 18 bench items, 146 s).
 - ``flow/check_flow.py --eco`` fails on e7's report, as it should: 1 antenna
   violation and setup -0.52 ns at the slow corner with no pending row.
-- The route stage takes 35 to 45 minutes, so CI with the ECO would take well
-  over an hour.
+- The route stage takes 35 to 45 minutes, so CI builds the ECO to its global
+  route only. ``.ci/run`` in a fresh clone of commit ``6eca123`` with an empty
+  ``HOME`` passed 7 of 7 steps in 2,876 s, and its ECO global route read
+  -1.113 ns, as e9 did.
