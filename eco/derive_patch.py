@@ -241,6 +241,9 @@ def main():
                         help='largest distance in um from the register that a reused net may be driven')
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--differ', default='', help='file of register pins that equivalence found to differ')
+    parser.add_argument('--reuse', action='store_true',
+                        help='take released nets whose simulated values match for new logic; without it, the '
+                             'logic of every changed input is copied whole, down to registers, ports and ties')
     parser.add_argument('--scan-twins', default='sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
@@ -270,9 +273,10 @@ def main():
     # Values of the routed nets
     # Only nets that synthesis made are offered for reuse, since the buffers that the layout
     # added lie on timed paths of their own.
-    print('Simulating %d routed nets on %d vectors' % (len(routed.driver), WIDTH))
     by_value = {}
-    for net in routed.driver:
+    if options.reuse:
+        print('Simulating %d routed nets on %d vectors' % (len(routed.driver), WIDTH))
+    for net in routed.driver if options.reuse else []:
         driver = routed.driver[net][0]
         master = routed.cells[driver][0]
         if routed.is_state(master) or routed.is_tie(master) or driver not in base.cells:
@@ -408,16 +412,13 @@ def main():
     here = [None]
     taps = {}
 
-    # Read a released net that already reaches far through a buffer of its own
+    # Read a released net through a buffer of its own
     # The buffer sits at the net's driver, so the released net gains one short load and its
-    # long paths keep their timing, whatever the new logic adds.
+    # paths keep their timing, wherever the new logic lies. Loads of new logic straight on
+    # released nets had added up to 1.2 mm of wire to them (trial e10).
     def tap(net):
         driver = routed.driver.get(net)
         if driver is None or driver[0] not in places:
-            return net
-        far = [cell for cell, pin in routed.loads.get(net, [])
-               if cell in places and distance(places[cell], places[driver[0]]) > options.reach]
-        if not far:
             return net
         if net not in taps:
             name = 'eco_tap_%d' % len(taps)
@@ -429,8 +430,9 @@ def main():
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
     def resolve(net, strict):
-        if net in resolved:
-            return resolved[net]
+        strict = strict or not options.reuse
+        if (net, strict) in resolved:
+            return resolved[(net, strict)]
         key = changed.source_key(net)
         if key is not None:
             if key.startswith('CONST:'):
@@ -441,14 +443,14 @@ def main():
                 added[name] = ('sg13g2_tiehi' if high else 'sg13g2_tielo', {('L_HI' if high else 'L_LO'): out})
                 return out
             if key.startswith('PORT:'):
-                resolved[net] = net
+                resolved[(net, strict)] = net
                 return net
             _, name, pin = key.split(':', 2)
             if name in new_cells:
                 result = place_state(name, pin)
             else:
                 result = tap(routed.cells[released_name[name]][1][pin])
-            resolved[net] = result
+            resolved[(net, strict)] = result
             return result
         value = changed.value(net, stimulus)
         # A released net is taken only where its driver lies near the register that the logic
@@ -459,14 +461,16 @@ def main():
                     and distance(places[routed.driver[candidate][0]], here[0]) <= options.reach
                     and routed.depth(candidate) <= 2 * changed.depth(net) + 2]
             if near:
-                resolved[net] = tap(min(near, key=routed.depth))
-                return resolved[net]
+                resolved[(net, strict)] = tap(min(near, key=routed.depth))
+                return resolved[(net, strict)]
         name, out_pin = changed.driver[net]
         master, pins = changed.cells[name]
         copy = fresh(name)
         connections = {}
         out_net = 'eco_net_' + re.sub(r'[^A-Za-z0-9_]', '_', net.lstrip('\\')).strip('_')
-        resolved[net] = out_net
+        if strict and options.reuse:
+            out_net += '_whole'
+        resolved[(net, strict)] = out_net
         added[copy] = (master, connections)
         for pin, input_net in pins.items():
             if pin in OUTPUTS:

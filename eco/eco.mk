@@ -14,7 +14,7 @@ ECO_COPIED := rtl tb model tests flow tools constraints design.json Makefile
 # nothing else changed.
 ECO_SCOPE := u_axi,u_out_fifo
 
-.PHONY: eco_sources eco_synth eco_patch eco eco_global eco_final eco_all eco_compare eco_compare_bad_input eco_own_checks eco_equiv
+.PHONY: eco_sources eco_synth eco_patch eco eco_global eco_final eco_all eco_compare eco_compare_bad_input eco_own_checks eco_equiv eco_frozen_check
 
 # Patched copy of the sources
 eco_sources: $(ECO_SRC)/applied
@@ -50,13 +50,13 @@ eco: $(ECO_BUILD)/touchup.odb
 
 eco_global: $(ECO_BUILD)/eco_global.odb
 
-$(ECO_BUILD)/eco_global.odb: $(call stamp,eco_layout,$(ECO_BUILD)/patch.tcl $(BUILD)/touchup.odb eco/layout.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
+$(ECO_BUILD)/eco_global.odb: $(call stamp,eco_layout,$(ECO_BUILD)/patch.tcl $(BUILD)/touchup.odb eco/layout.tcl tools/eco_hooks/eco_layout_options.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
 	cp $(BUILD)/engine_regions.txt $(ECO_BUILD)/
 	BUILD_DIR=$(abspath $(ECO_BUILD)) ECO_BASE=$(BUILD_DIR) ECO_PATCH=$(abspath $(ECO_BUILD))/patch.tcl \
 	  $(LAYOUT) -log $(ECO_BUILD)/logs/eco_layout.log eco/layout.tcl
 
 # Detailed routing of the changed nets, saved in place of the final timing repair's database
-$(ECO_BUILD)/touchup.odb: $(call stamp,eco_route,$(ECO_BUILD)/eco_global.odb eco/route.tcl flow/extract.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
+$(ECO_BUILD)/touchup.odb: $(call stamp,eco_route,$(ECO_BUILD)/eco_global.odb eco/route.tcl tools/eco_hooks/eco_layout_options.tcl flow/extract.tcl $(ROUTE_SETTINGS) constraints/func.sdc)
 	BUILD_DIR=$(abspath $(ECO_BUILD)) $(LAYOUT) -log $(ECO_BUILD)/logs/eco_route.log eco/route.tcl
 
 # Make in the patched copy on the ECO's build folder
@@ -91,3 +91,7 @@ eco_compare:
 # Show the comparison failing on a released cell moved by one site
 eco_compare_bad_input:
 	eco/compare_bad_input.sh $(BUILD)/final.def $(ECO_BUILD)/compare_bad_input
+
+# The [frozen] exceptions of the ECO's sign-off name the cells that the patch removes
+eco_frozen_check: $(ECO_BUILD)/patch.tcl
+	python3 eco/frozen_except.py $(ECO_BUILD)/patch.tcl signoff/wuppertal_tee_eco.toml --check

@@ -54,6 +54,65 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set released [cell_state]
 note "base: [dict size $released] cells in $base_dir/touchup.odb"
 
+# Record the wire length of every released net, for the routing stage
+set stream [open $build_dir/eco_base_lengths.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  puts $stream "[list [$net getName]] [format %.3f [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]]"
+}
+close $stream
+
+# Count the released cells that a step has moved
+# Every placement step below runs with the released cells locked; this count shows whether
+# one of them moved anyway, and which step did it.
+proc released_moves {step} {
+  global block released units
+  set moved 0
+  set largest 0.0
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $released $name]} continue
+    lassign [dict get $released $name] master x y
+    if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} continue
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y} {
+      incr moved
+      set largest [expr {max($largest, (abs($nx - $x) + abs($ny - $y)) / $units)}]
+      if {[llength $names] < 5} {
+        lappend names $name
+      }
+    }
+  }
+  note [format "moves: %d released cells moved after %s, largest %.2f um %s" $moved $step $largest $names]
+}
+
+# Options of the layout tool for the repairs of this change, if it has any
+set ::eco_repair_extra {}
+
+# Lock the released cells that are placed, for a step that places cells of its own
+proc lock_released {} {
+  global block released
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+# They lie in the folder that ECO_HOOKS names, apart from the release's hooks, whose stages
+# they would otherwise touch.
+if {[info exists ::env(ECO_HOOKS)] && [file exists $::env(ECO_HOOKS)/eco_layout_options.tcl]} {
+  source $::env(ECO_HOOKS)/eco_layout_options.tcl
+}
+
 # Time the released clock network on its extraction, for the choice of leaves below
 foreach {corner scale} $::wire_cap_scale {
   read_spef -corner $corner $base_dir/touchup_$corner.spef
@@ -340,10 +399,80 @@ proc join_nearest {inst pin candidates} {
   }
   return $best_distance
 }
+# A new clock gate joins its source tree one or two levels above the leaves where that is near
+# A leaf already drives its registers and comes late; the net that feeds the leaf buffers
+# arrives about a buffer earlier, so the new gate's registers, a gate and a short net below,
+# land among the released sinks and not after them. The gate takes the nearest such net
+# that arrives by the aim, else the earliest one within reach.
+set clock_parent_aim 2.25
+proc join_clock {inst candidates} {
+  global block joined clock_parent_aim
+  set nets [dict create]
+  foreach candidate $candidates {
+    lassign $candidate cell_name cell_pin
+    set cell [$block findInst $cell_name]
+    if {$cell eq "NULL"} continue
+    set leaf [[$cell findITerm $cell_pin] getNet]
+    if {$leaf eq "NULL"} continue
+    # The leaf's input net and the one above it
+    set net $leaf
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [output_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} break
+      dict set nets [$net getName] $net
+    }
+  }
+  set best ""
+  set best_distance 1e12
+  set early ""
+  set early_arrival 1e12
+  dict for {name net} $nets {
+    if {[dict exists $joined $name] && [dict get $joined $name] >= 3} continue
+    set arrival [clock_arrival $net]
+    if {$arrival eq ""} continue
+    set d 1e12
+    foreach iterm [$net getITerms] {
+      set d [expr {min($d, [distance $inst [$iterm getInst]])}]
+    }
+    if {$d < 300.0 && $arrival < $early_arrival} {
+      set early $net
+      set early_arrival $arrival
+    }
+    if {$arrival <= $clock_parent_aim && $d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if {($best eq "" || $best_distance > 300.0) && $early ne ""} {
+    set best $early
+    set best_distance 0.0
+    foreach iterm [$early getITerms] {
+      set best_distance [expr {max($best_distance, [distance $inst [$iterm getInst]])}]
+    }
+  }
+  if {$best eq ""} {
+    return -1
+  }
+  note [format "clock: %s joins %s, which arrives at %.3f ns, %.1f um away" [$inst getName] [$best getName] \
+    [clock_arrival $best] $best_distance]
+  [$inst findITerm CLK] connect $best
+  dict incr joined [$best getName]
+  touch $best
+  return $best_distance
+}
 set farthest 0.0
 foreach entry $patch_follow {
   lassign $entry name pin candidates
-  set d [join_nearest [$block findInst $name] $pin $candidates]
+  set inst [$block findInst $name]
+  set d -1
+  if {$pin eq "CLK" && [[$inst getMaster] getName] eq $clock_gate_cell} {
+    set d [join_clock $inst $candidates]
+  }
+  if {$d < 0} {
+    set d [join_nearest $inst $pin $candidates]
+  }
   set farthest [expr {max($farthest, $d)}]
 }
 
@@ -379,6 +508,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+released_moves "legalizing the new cells"
 
 # Trace the scan chains
 # A link runs from a flop's output through buffers and lockup latches to the next scan
@@ -557,6 +687,35 @@ set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [trace_chain $chain]
 }
+# A chain's new last flop reaches its scan output through a buffer of its own
+# The port buffer of the scan output stays where the released chain ended, so the link to
+# it from a flop some tens of flops earlier can run far. On trial e12 such links lengthened
+# the functional output nets of 15 released flops by up to 1.2 mm. The new buffer sits at
+# the flop and carries the long wire, which only shift mode uses.
+set scan_taps {}
+proc scan_out_tap {port_buffer net} {
+  global block db scan_taps
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set name "eco_scan_tap_[llength $scan_taps]"
+  set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  [$tap findITerm A] connect $net
+  [$tap findITerm X] connect $out
+  touch $net
+  if {$driver ne ""} {
+    $tap setLocation {*}[$driver getLocation]
+  } else {
+    $tap setLocation {*}[$port_buffer getLocation]
+  }
+  $tap setPlacementStatus PLACED
+  lappend scan_taps $tap
+  move_pin [$port_buffer findITerm A] $out
+}
 proc shift_boundary {upper count} {
   global chains
   set lower [expr {$upper - 1}]
@@ -572,7 +731,7 @@ proc shift_boundary {upper count} {
     set into_lower [[scd [lindex $moved 0]] getNet]
     set into_upper [[scd $head] getNet]
     set out_lower [[$lower_buffer findITerm A] getNet]
-    move_pin [$lower_buffer findITerm A] $into_lower
+    scan_out_tap $lower_buffer $into_lower
     move_pin [scd [lindex $moved 0]] $into_upper
     move_pin [scd $head] $out_lower
   } else {
@@ -587,7 +746,7 @@ proc shift_boundary {upper count} {
     set out_lower [[$lower_buffer findITerm A] getNet]
     move_pin [scd $head] $into_upper
     move_pin [scd [lindex $moved 0]] $out_lower
-    move_pin [$lower_buffer findITerm A] $into_next
+    scan_out_tap $lower_buffer $into_next
   }
   set domains [lsort -unique [lmap inst $check {domain $inst}]]
   if {[llength $domains] != 1} {
@@ -608,6 +767,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths_after [llength [lindex [trace_chain $chain] 0]]
 }
 note "scan: chain lengths after [join $lengths_after { }]"
+# Legalize the scan output buffers with every other cell locked
+if {[llength $scan_taps] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $scan_taps $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  unlock $locked
+  check_placement
+  note "scan: [llength $scan_taps] buffers at the chains' new last flops"
+  released_moves "legalizing the scan output buffers"
+}
 if {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_after] > 1} {
   error "the chains are out of balance"
 }
@@ -668,6 +842,7 @@ proc settle_new_cells {before} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  released_moves "legalizing the repairs' cells"
   return [llength $fresh]
 }
 
@@ -693,15 +868,22 @@ foreach {layer adjustment} $route_adjustments {
 set before_repair [cell_state]
 hold_released
 estimate_parasitics -placement
+set locked [lock_released]
 repair_design
+unlock $locked
+released_moves "repair_design"
 note "repair: [settle_new_cells $before_repair] buffers on the changed nets"
 route_changed
 estimate_parasitics -global_routing
 timing_summary "new logic routed globally"
 set before_repair [cell_state]
 hold_released
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+set locked [lock_released]
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp {*}$::eco_repair_extra
+released_moves "setup repair"
+repair_timing -hold -hold_margin 0.05 {*}$::eco_repair_extra
+released_moves "hold repair"
+unlock $locked
 free_released
 note "repair: [settle_new_cells $before_repair] cells added by the setup and hold repairs"
 
@@ -710,8 +892,22 @@ route_changed
 note "route: [dict size $touched] nets routed again"
 estimate_parasitics -global_routing
 timing_summary "global route"
+set latest 0.0
+set latest_name ""
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] || ![is_flop [[$inst getMaster] getName]]} continue
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {[llength $pin] != 1} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF" && $arrival > $latest} {
+    set latest $arrival
+    set latest_name [$inst getName]
+  }
+}
+note [format "clock: latest new register %s at %.3f ns at slow on global routes" $latest_name $latest]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/eco_global_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/eco_global_hold_paths.txt
+released_moves "the layout stage"
 save_stage eco_global
 
 # Record the changed nets and the released cells for the routing stage

@@ -13,12 +13,220 @@ def = "build/wuppertal_tee_eco/final.def"
 gds = "build/wuppertal_tee_eco/final.gds"
 
 # The released layout: its ports, pins and outline stay, and so does every released cell
-# that the change keeps
+# that the change keeps. The except list below FILLER_* is written by eco/frozen_except.py
+# from the netlist patch: the released cells that the patch removes.
 [frozen]
 start = "build/wuppertal_tee/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is taken out and placed again around the new cells"
+except = [
+  "FILLER_*",
+  "_33961_",
+  "_35329_",
+  "_36064_",
+  "_36069_",
+  "_36229_",
+  "_36282_",
+  "_36287_",
+  "_36296_",
+  "_36300_",
+  "_36316_",
+  "_36317_",
+  "_39606_",
+  "_39624_",
+  "_39826_",
+  "_39832_",
+  "_40389_",
+  "_40414_",
+  "_40683_",
+  "_40684_",
+  "_40685_",
+  "_40686_",
+  "_40687_",
+  "_40688_",
+  "_40689_",
+  "_40690_",
+  "_40691_",
+  "_40692_",
+  "_40693_",
+  "_40694_",
+  "_40695_",
+  "_40696_",
+  "_40697_",
+  "_40821_",
+  "_40901_",
+  "_40902_",
+  "_40903_",
+  "_40904_",
+  "_40905_",
+  "_40906_",
+  "_40907_",
+  "_40968_",
+  "_44536_",
+  "_44887_",
+  "_44888_",
+  "_44889_",
+  "_44890_",
+  "_44898_",
+  "_44900_",
+  "_44928_",
+  "_48286_",
+  "_48287_",
+  "_48288_",
+  "_48289_",
+  "_48290_",
+  "_48304_",
+  "_48305_",
+  "_48306_",
+  "_48307_",
+  "_48308_",
+  "_48309_",
+  "_48310_",
+  "_48322_",
+  "_48323_",
+  "_48324_",
+  "_48325_",
+  "_48326_",
+  "_48327_",
+  "_48328_",
+  "_48329_",
+  "_48330_",
+  "_48333_",
+  "_48334_",
+  "_48335_",
+  "_48336_",
+  "_48337_",
+  "_48338_",
+  "_49892_",
+  "_49893_",
+  "_49894_",
+  "_49895_",
+  "_49896_",
+  "_49897_",
+  "_49898_",
+  "_49903_",
+  "_49904_",
+  "_49905_",
+  "_49906_",
+  "_49907_",
+  "_49908_",
+  "_49909_",
+  "_49910_",
+  "_49918_",
+  "_50203_",
+  "_50204_",
+  "_50205_",
+  "_50206_",
+  "_50207_",
+  "_50208_",
+  "_50209_",
+  "_50210_",
+  "_50211_",
+  "_50212_",
+  "_50213_",
+  "_50214_",
+  "_50700_",
+  "_50702_",
+  "_50703_",
+  "_50704_",
+  "_50705_",
+  "_50706_",
+  "_50707_",
+  "_50708_",
+  "_50709_",
+  "_50710_",
+  "_50711_",
+  "_50715_",
+  "_50716_",
+  "_50717_",
+  "_50718_",
+  "_50721_",
+  "_50722_",
+  "_50723_",
+  "_50724_",
+  "_50725_",
+  "_50726_",
+  "_50727_",
+  "_50728_",
+  "_50739_",
+  "_50740_",
+  "_50741_",
+  "_50742_",
+  "_50743_",
+  "_50768_",
+  "_50769_",
+  "_50770_",
+  "_50771_",
+  "_50772_",
+  "_50773_",
+  "_50774_",
+  "_50775_",
+  "_50790_",
+  "_50791_",
+  "_50792_",
+  "_50824_",
+  "_50825_",
+  "_50826_",
+  "_50827_",
+  "_50842_",
+  "_50843_",
+  "_50844_",
+  "_50845_",
+  "_51399_",
+  "_51400_",
+  "_51401_",
+  "_51402_",
+  "_51898_",
+  "_51899_",
+  "_51900_",
+  "_51903_",
+  "_51904_",
+  "_51905_",
+  "_51906_",
+  "_51907_",
+  "_51908_",
+  "_51909_",
+  "_51914_",
+  "_51915_",
+  "_52548_",
+  "_52549_",
+  "load_slew51862",
+  "load_slew51863",
+  "load_slew51864",
+  "load_slew51865",
+  "load_slew51866",
+  "load_slew51867",
+  "load_slew51868",
+  "load_slew51970",
+  "rebuffer14525",
+  "rebuffer14526",
+  "rebuffer14527",
+  "rebuffer15131",
+  "rebuffer15132",
+  "rebuffer15133",
+  "rebuffer15134",
+  "rebuffer15148",
+  "rebuffer16117",
+  "rebuffer16118",
+  "rebuffer16119",
+  "rebuffer16120",
+  "rebuffer16121",
+  "rebuffer16123",
+  "rebuffer16124",
+  "rebuffer16125",
+  "rebuffer16126",
+  "rebuffer16127",
+  "rebuffer16751",
+  "rebuffer16753",
+  "rebuffer16754",
+  "rebuffer16755",
+  "rebuffer24757",
+  "rebuffer27187",
+  "rebuffer27531",
+  "rebuffer27829",
+  "rebuffer28693",
+  "rebuffer36813",
+]
+reason = "fill is taken out and placed again around the new cells, and the patch removes released logic that the change leaves without loads"
 
 [decks]
 # The extra rules run on one core and take most of an hour at this size; a release runs without them
