@@ -134,6 +134,15 @@ for job in $EQUIV_JOBS; do
     # outputs and lets off cells that only load a net.
     cp "$stitched" layout/inputs/stitched.v
     cp "$(realpath "$NETLIST")" layout/inputs/net.v
+    if [ "${HOLD_SCAN:-0}" = 1 ]; then
+      # With scan held off the scan outputs are not compared: they become inner wires of
+      # both copies, as the first job does with the netlist.
+      for copy in layout/inputs/stitched.v layout/inputs/net.v; do
+        sed -i -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+          -e 's/^\( *\)scan_in,$/\1scan_in);/' -e '/^ *scan_out);$/d' $copy
+        [ "$(grep -c '^ *wire \[15:0\] scan_out;' $copy)" -eq 1 ] || fail "no scan_out port in $copy"
+      done
+    fi
     {
       echo "input_paths: ['inputs/stitched.v', 'inputs/net.v']"
       echo "verilog_design1_top: '$TOP'"
@@ -146,6 +155,8 @@ for job in $EQUIV_JOBS; do
       echo "clock_gates: as_enables"
       echo "clock: ['core_clk', 'aclk', 'rx0_clk', 'rx1_clk']"
       echo "control_rule: off"
+      # An ECO's proof compares the functional mode alone (HOLD_SCAN=1).
+      [ "${HOLD_SCAN:-0}" = 1 ] && echo "constants: {scan_en: 0, scan_mode: 0}"
       echo "report_json: 'report.json'"
       echo "log_file: 'eqcheck.log'"
       echo "threads: $THREADS"
