@@ -19,7 +19,7 @@ ECO_SCOPE := u_axi,u_out_fifo
 # Patched copy of the sources
 eco_sources: $(ECO_SRC)/applied
 
-$(ECO_SRC)/applied: $(call stamp,eco_sources,$(ECO_PATCH) $(RTL) $(wildcard tb/* model/* tests/*/*))
+$(ECO_SRC)/applied: $(call stamp,eco_sources,$(ECO_PATCH) $(shell find $(ECO_COPIED) eco -type f -not -name "*.pyc" | sort))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) eco $(ECO_SRC)/
@@ -77,11 +77,23 @@ eco_own_checks: eco_sources
 
 # Prove the patched layout's netlist equal to the patched RTL
 # ECO_PROOF_STAGE=eco_global proves the netlist of the global route, before the routing stage.
+# The proof has two steps with scan held off, as the release's has: the scan-swapped
+# synthesis of the patched RTL (the copy's floorplan and scan stages, in their own folder)
+# against the RTL, then the layout's netlist against it, register by register.
+# eco/proof_netlists.py gives the layout's clock gates the new synthesis's names and ties
+# the scan inputs of both to 0 (see its report).
 ECO_PROOF_STAGE ?= final
+ECO_PROOF := $(ECO_BUILD)/proof
 
 eco_equiv: eco_sources
-	$(ECO_MAKE) equiv EQUIV_JOBS=final EQUIV_NETLIST=$(abspath $(ECO_BUILD))/$(ECO_PROOF_STAGE).v \
-	  EQUIV_STITCHED=$(abspath $(ECO_BUILD))/$(ECO_PROOF_STAGE).v
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_PROOF)) THREADS=$(THREADS) scan
+	mkdir -p $(ECO_BUILD)/reports
+	python3 eco/proof_netlists.py --golden $(ECO_PROOF)/scan.v --base $(BUILD)/synth/synth.v \
+	  --candidate $(ECO_BUILD)/$(ECO_PROOF_STAGE).v --out-golden $(ECO_PROOF)/golden.v \
+	  --out-candidate $(ECO_PROOF)/candidate.v --report $(ECO_BUILD)/reports/eco_proof_netlists.txt
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_PROOF)) THREADS=$(THREADS) equiv \
+	  EQUIV_JOBS="rtl layout" EQUIV_HOLD_SCAN=1 EQUIV_STITCHED=$(abspath $(ECO_PROOF))/golden.v \
+	  EQUIV_NETLIST=$(abspath $(ECO_PROOF))/candidate.v
 
 # Compare the patched layout with the released one
 eco_compare:

@@ -197,12 +197,10 @@ proc base_lengths {} {
   return $lengths
 }
 proc grown_nets {lengths} {
-  global block laid_out
+  global block
   set grown {}
   set most 0.0
   dict for {name length} $lengths {
-    # Nets that the layout stage changed are longer by design
-    if {[dict exists $laid_out $name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     set now [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
@@ -214,12 +212,7 @@ proc grown_nets {lengths} {
   return [list $grown $most]
 }
 set lengths [base_lengths]
-set stream [open $build_dir/eco_changed_nets.txt]
-set laid_out [dict create]
-foreach name [split [string trim [read $stream]] \n] {
-  dict set laid_out $name 1
-}
-close $stream
+
 for {set round 1} {$round <= 2} {incr round} {
   lassign [grown_nets $lengths] grown most
   note [format "restore round %d: %d released nets grew by over a tenth, by up to %.1f um" $round [llength $grown] $most]
