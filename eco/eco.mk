@@ -14,7 +14,7 @@ ECO_COPIED := rtl tb model tests flow tools constraints design.json Makefile
 # nothing else changed.
 ECO_SCOPE := u_axi,u_out_fifo
 
-.PHONY: eco_sources eco_synth eco_patch eco eco_global eco_final eco_all eco_compare eco_compare_bad_input eco_own_checks eco_equiv eco_frozen_check
+.PHONY: eco_sources eco_synth eco_patch eco eco_global eco_final eco_all eco_compare eco_compare_bad_input eco_own_checks eco_equiv eco_frozen_check eco_equiv_bad_input
 
 # Patched copy of the sources
 eco_sources: $(ECO_SRC)/applied
@@ -107,3 +107,22 @@ eco_compare_bad_input:
 # The [frozen] exceptions of the ECO's sign-off name the cells that the patch removes
 eco_frozen_check: $(ECO_BUILD)/patch.tcl
 	python3 eco/frozen_except.py $(ECO_BUILD)/patch.tcl signoff/wuppertal_tee_eco.toml --check
+
+# Show the proof refusing bad netlists: two read-data inputs swapped, and one scan select
+# tied high, which the preparation of the netlists must refuse before any proof
+ECO_BAD := $(ECO_BUILD)/proof_bad
+eco_equiv_bad_input: eco_sources
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)
+	python3 eco/proof_bad_input.py swap $(ECO_BUILD)/$(ECO_PROOF_STAGE).v $(ECO_BAD)/swapped.v
+	python3 eco/proof_bad_input.py scan $(ECO_BUILD)/$(ECO_PROOF_STAGE).v $(ECO_BAD)/scan_high.v
+	! python3 eco/proof_netlists.py --golden $(ECO_PROOF)/scan.v --base $(BUILD)/synth/synth.v \
+	  --candidate $(ECO_BAD)/scan_high.v --out-golden $(ECO_BAD)/scan_golden.v \
+	  --out-candidate $(ECO_BAD)/scan_candidate.v --report $(ECO_BAD)/scan_high.txt
+	python3 eco/proof_netlists.py --golden $(ECO_PROOF)/scan.v --base $(BUILD)/synth/synth.v \
+	  --candidate $(ECO_BAD)/swapped.v --out-golden $(ECO_BAD)/golden.v \
+	  --out-candidate $(ECO_BAD)/candidate.v --report $(ECO_BAD)/swapped.txt
+	! $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_BAD)) THREADS=$(THREADS) equiv \
+	  EQUIV_JOBS=layout EQUIV_HOLD_SCAN=1 EQUIV_STITCHED=$(abspath $(ECO_BAD))/golden.v \
+	  EQUIV_NETLIST=$(abspath $(ECO_BAD))/candidate.v
+	@echo "PASS the proof refuses both bad netlists"
