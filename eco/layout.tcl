@@ -162,6 +162,12 @@ foreach entry $patch_cells {
   if {[$block findInst $name] ne "NULL"} {
     error "the base already holds $name"
   }
+  # The database keeps the brackets of an escaped Verilog name escaped, as the released
+  # registers have them; unescaped, the sign-off extraction names the new registers in a
+  # way that its power analysis cannot find (trial e15).
+  if {[string first "\\\[" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   lappend added [odb::dbInst_create $block $master $name]
 }
 foreach entry $patch_pins {
@@ -847,12 +853,42 @@ proc settle_new_cells {before} {
 }
 
 # Route the changed nets globally
+# A released net keeps its wire where the change only took loads off it or gave it a
+# buffer at its driver: the router then joins the buffer's pin, which lies inside the
+# net's own guides, and the rest of the wire stays as released. Routed anew in full, such
+# nets came out 200 to 600 um longer on trials e11 to e15 (bin_th2[1], bin_th0[4]).
+proc keeps_wire {net} {
+  global released
+  set driver_released 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $released $name]} {
+      if {[$iterm isOutputSignal]} {
+        set driver_released 1
+      }
+      continue
+    }
+    if {![string match eco_tap_* $name] && ![string match eco_scan_tap_* $name]} {
+      return 0
+    }
+    if {[[$iterm getMTerm] getName] ne "A"} {
+      return 0
+    }
+  }
+  return $driver_released
+}
+set kept_wires [dict create]
 proc route_changed {} {
-  global block touched
+  global block touched kept_wires
   global_route -start_incremental
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      if {[keeps_wire $net]} {
+        dict set kept_wires $name 1
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -889,7 +925,7 @@ note "repair: [settle_new_cells $before_repair] cells added by the setup and hol
 
 # Judge the change at global route
 route_changed
-note "route: [dict size $touched] nets routed again"
+note "route: [dict size $touched] nets changed, of which [dict size $kept_wires] released nets keep their wires"
 estimate_parasitics -global_routing
 timing_summary "global route"
 set latest 0.0
