@@ -346,20 +346,6 @@ if {[llength $fresh] > 0} {
   global_route -end_incremental
   note "routed repair: [dict size $rerouted] nets changed, $kept released nets of them keep their wires"
   route_changed_nets [dict values $late_nets]
-  # The repair's route moves released wires too: route the lengthened ones again first
-  for {set round 1} {$round <= 2} {incr round} {
-    lassign [grown_nets $lengths] grown most
-    note [format "routed repair restore round %d: %d released nets grew by over a tenth, by up to %.1f um" \
-      $round [llength $grown] $most]
-    if {[llength $grown] == 0} break
-    global_route -start_incremental
-    foreach net $grown {
-      odb::dbWire_destroy [$net getWire]
-      dict set changed [$net getName] 1
-    }
-    global_route -end_incremental
-    route_changed_nets [concat $grown [dict values $late_nets]]
-  }
   set violations [router_violations]
   for {set pass 1} {$pass <= 3 && $violations > 0} {incr pass} {
     global_route -start_incremental
