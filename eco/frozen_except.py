@@ -2,8 +2,9 @@
 """Write the cells that the netlist patch removes into the ECO's [frozen] exceptions
 
 Sign-off's frozen check fails on a released cell that is missing from the final layout.
-The patch takes out released logic that the change leaves without loads, so those cells,
-and the fill that is taken out and laid again, are the only exceptions. This script reads
+The patch takes out released logic that the change leaves without loads, so those cells
+are the only exceptions: the check does not count fill, and fails on an exception that
+matches no change (FILLER_* on trial e15). This script reads
 the patch that eco/derive_patch.py wrote and rewrites the except list of the [frozen]
 table in the sign-off configuration; --check only compares and exits 1 on a difference.
 """
@@ -32,7 +33,7 @@ def main():
     options = parser.parse_args()
 
     names = removed_cells(options.patch)
-    lines = ['except = [', '  "FILLER_*",']
+    lines = ['except = [']
     for name in names:
         lines.append('  "%s",' % name)
     lines.append(']')

@@ -13,13 +13,12 @@ def = "build/wuppertal_tee_eco/final.def"
 gds = "build/wuppertal_tee_eco/final.gds"
 
 # The released layout: its ports, pins and outline stay, and so does every released cell
-# that the change keeps. The except list below FILLER_* is written by eco/frozen_except.py
-# from the netlist patch: the released cells that the patch removes.
+# that the change keeps. The except list is written by eco/frozen_except.py from the
+# netlist patch: the released cells that the patch removes.
 [frozen]
 start = "build/wuppertal_tee/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "FILLER_*",
   "_33961_",
   "_35329_",
   "_36064_",
@@ -226,7 +225,7 @@ except = [
   "rebuffer28693",
   "rebuffer36813",
 ]
-reason = "fill is taken out and placed again around the new cells, and the patch removes released logic that the change leaves without loads"
+reason = "the patch removes released logic that the change leaves without loads"
 
 [decks]
 # The extra rules run on one core and take most of an hour at this size; a release runs without them
