@@ -225,16 +225,16 @@ K1  high     Synthesis ties the test enable of the gates that The ECO ties the t
              chains lose their data. The scan shift
              simulation ties ``ev_ready`` to 0, which opens
              the gates, so it passes with the fault.
-K2  high     The netlist patch is not local. The release's    The patch takes new logic only for the registers The ECO's patch report (cells added
-             synthesis gives the same netlist on every run,   of the changed modules (u_axi and u_out_fifo):   and removed), its comparison report,
-             but the patched RTL changes the mapping across   an input whose logic differs in a simulation of  and the proof of the ECO netlist
-             the block. Matched by structural signature       262,144 vectors, or that reads a new register,   against the patched RTL, which shows
-             (buffers passed, inverter pairs removed, drive   gets the changed synthesis's logic, which reuses that nothing else changed
-             strength ignored), 8,539 of 17,704 registers get released nets that synthesis made and that give
-             a new D-input signature, 6,068 of them in the    the same values. Every other register keeps its
-             unchanged engines, and 14,739 a new clock pin    released logic.
-             signature. The patch would rebuild most of the
-             logic, not a few hundred cells.
+K2  high     The netlist patch is not local. The release's    The patch takes new logic only for the registers The ECO's patch report, its
+             synthesis gives the same netlist on every run,   of the changed modules (u_axi and u_out_fifo):   comparison report, and the two-step
+             but the patched RTL changes the mapping across   an input whose logic differs in a simulation of  proof of the ECO netlist against the
+             the block. Matched by structural signature       262,144 vectors gets the changed synthesis's     patched RTL (make eco_equiv),
+             (buffers passed, inverter pairs removed, drive   logic, copied whole and reading released nets    EQUIVALENT on trial e15, which shows
+             strength ignored), 8,539 of 17,704 registers get through buffers at their drivers. Every other    that nothing else changed
+             a new D-input signature, 6,068 of them in the    register keeps its released logic. (Trials e1 to
+             unchanged engines, and 14,739 a new clock pin    e9 reused released nets of the same simulated
+             signature. The patch would rebuild most of the   values; the proof found some that differ, and
+             logic, not a few hundred cells.                  that reuse was dropped.)
 K3  medium   The bench still expects revision 0x01. Every run The ECO's bench patch expects 0x7EE002NN, adds   ``control`` run and the ID read at
              reads ID first and stops on 0x7EE00209, and the  OUT_STALLS to the reset and read-only checks,    the start of every run
              ``control`` run expects DECERR at 0x0040 among   and takes 0x0040 out of the unlisted addresses.
@@ -325,4 +325,12 @@ K13 none     ``ev_ready`` reaches the new gates about 5.9 ns  None needed.      
              In idle the output gate is closed, so the new
              gates see no edge. Two more flops in each chain
              of 1,106 or 1,107 keep the balance.
+K14 medium   Found on trial e12, not by the review. Moving a  Each chain's new last flop drives a new buffer   The routing stage's report of
+             chain boundary leaves the scan output's port     beside it, which drives the port buffer, so the  released nets a tenth longer (trials
+             buffer where the released chain ended, so the    long wire lies on a net that only shift mode     e14, e15); sign-off's shift-mode
+             link to it from the chain's new last flop, up to uses.                                            timing; make scan_shift on the ECO
+             30 flops earlier, runs far on that flop's                                                         netlist, not run on e15
+             functional output net: 15 released flops gained
+             up to 1.18 mm of wire, and released paths
+             through them missed setup.
 === ======== ================================================ ================================================ =====================================

@@ -335,23 +335,42 @@ new synthesis on the same 262,144 vectors (random words of several densities,
 and words in which every bus holds one bit, so that single address decodes are
 reached) and compares the next state of each register of the changed modules
 (``u_axi`` and ``u_out_fifo``). A register input changes where the values
-differ or where its new logic reads a new register. Its new logic is copied
-from the new synthesis, and any net of that logic whose values a net of the
-routed design gives, and which synthesis made, is taken from there instead,
-unless it is more than twice as deep. Nets that read a new register are always
-copied. Released logic left without loads is removed. The random vectors can
-miss a difference, so the proof of the ECO's netlist against the patched RTL is
-what shows the patch complete, and it has not passed yet (see run r11).
+differ. Its new logic is copied whole from the new synthesis, down to registers,
+ports and tie cells, and every released net that it reads is read through a
+buffer of its own at the net's driver. Released logic left without loads is
+removed. Trials e1 to e9 of run r11 took released nets whose simulated values
+matched instead of copying; the proof found such nets that differ on inputs
+the vectors missed, so that choice is no longer made. The vectors can still
+miss a changed input; the proof of the ECO's netlist against the patched RTL is
+what shows the patch complete.
 
-Every released cell keeps its place: the new cells are legalized with every
-released cell locked. New registers start at the centre of their module's
-released registers, new clock gates at the centre of their registers, and new
-logic at the mean of the cells on its nets. Each new clock gate joins its own
-leaf net of the output gate's tree, and each new reset and scan-enable pin the
-nearest net of its kind with fewer than four new pins. The 32 new scan flops go
-into the chain link nearest to them, and each chain boundary after it moves
-flops to the next chain, so that the 16 chains stay within one flop of each
-other and every new link is short. The repairs size and buffer only the new
-logic and the changed nets, with every released cell and every other net
-marked do-not-touch, and only the changed nets are routed again on the
-released wires.
+``make eco_equiv`` gives that proof in two steps with scan held off, as the
+release's proof does: the scan-swapped synthesis of the patched RTL against the
+RTL, then the layout's netlist against it, register by register.
+``eco/proof_netlists.py`` first gives the layout's clock gates the names of the
+new synthesis's gates that clock the same registers, since synthesis numbers
+its gates anew, and ties the scan inputs of both netlists to 0 once it has
+checked that every scan flop's select comes from ``scan_en``.
+
+Every released cell keeps its place: the new cells are legalized, and the
+repairs run, with every released cell locked, and the layout script reports
+the released cells moved after each step. New registers start at the centre of
+their module's released registers, new clock gates at the centre of their
+registers, and new logic at the mean of the cells on its nets. Each new clock
+gate joins the output gate's tree one or two levels above its leaves, at a net
+that arrives by 2.25 ns, so that its registers land among the released sinks.
+Each new reset and scan-enable pin joins the nearest net of its kind with fewer
+than four new pins. The 32 new scan flops go into the chain link nearest to
+them, and each chain boundary after it moves flops to the next chain, so that
+the 16 chains stay within one flop of each other; each chain's new last flop
+reaches its scan output through a new buffer beside it. The repairs size and
+buffer only the new logic and the changed nets, with every released cell and
+every other net marked do-not-touch. A released net that the change only
+unloads or reads through a buffer at its driver keeps its wire; other changed
+nets are routed anew. The router may still move released wires to make way, and
+the routing stage routes every released net that came out a tenth longer again,
+ahead of the others.
+
+Run r11 records the trials. The ECO has not met setup at the slow corner: the
+change reads the control registers, whose outputs also run to all nine engines,
+and the routes of those nets came out 200 to 600 um longer than the release's.

@@ -42,6 +42,11 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r11_out_stalls_eco` e7                         9       routed    -0.520    -3.22    +0.097    n/a      0   n/a     n/a
 :doc:`r11_out_stalls_eco` e8                         9       routed    -0.475    -2.77    +0.097    n/a      0   n/a     n/a
 :doc:`r11_out_stalls_eco` e9                         9       global    -1.113    -2.26    +0.061    n/a      n/a n/a     n/a
+:doc:`r11_out_stalls_eco` e11                        9       routed    -0.806    -5.54    +0.097    n/a      0   n/a     n/a
+:doc:`r11_out_stalls_eco` e15                        9       routed    -0.929    -24.3    +0.097    n/a      0   n/a     n/a
+:doc:`r11_out_stalls_eco` e16                        9       routed    -0.147    -0.434   +0.097    n/a      0   n/a     n/a
+:doc:`r11_out_stalls_eco` e18                        9       routed    -0.126    -0.485   +0.097    n/a      8   n/a     n/a
+:doc:`r11_out_stalls_eco` f1 (full flow)             9       routed    +0.036    0        +0.100    0        0   112,233 n/a
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed
