@@ -69,11 +69,11 @@ e11   every released net that new logic reads through a        1,293    +0.015  
       buffer at its driver; only clock nets routed first                               repair         +566 um, ``bin_th2[1]`` +481 um
 e12   released nets that grew by a tenth routed again, first   1,293    +0.015         -0.636 before  chain boundary links: 15 released flop outputs
                                                                                        repair         up to +1,178 um to their scan output buffers
-e13   e12 with released nets on paths within 0.5 ns routed    1,293    +0.015         stopped        same lengthened nets as e12; stopped for e14
+e13   e12 with released nets on paths within 0.5 ns routed     1,293    +0.015         stopped        same lengthened nets as e12; stopped for e14
       first
 e14   a buffer at each chain's new last flop to its scan       1,293    +0.011         -0.756 before  tapped register outputs routed anew:
       output; restore rounds leave the layout's own nets                               repair         ``bin_th2[7]`` +376 um, ``bin_th0[4]`` +291 um
-e15   restore rounds on every released net that grew          1,293    +0.011         -0.531 before, after two rounds 89 released nets stay a tenth longer
+e15   restore rounds on every released net that grew           1,293    +0.011         -0.531 before, after two rounds 89 released nets stay a tenth longer
                                                                                        -0.929 after   (net32048 +604 um); the routed repair's route
                                                                                        repair         left 119 (up to +754 um)
 e16   released nets that the change only unloads or reads      1,293    +0.011         -0.238 before, 590 released nets keep their wires; the routed
@@ -82,7 +82,7 @@ e16   released nets that the change only unloads or reads      1,293    +0.011  
                                                                                                       the lane gates' enables
 e17   e16 with released nets keeping their wires in the routed 1,293    +0.011         -0.179 after   6 released nets kept their wires there; the
       repair's route too                                                               repair         route left 90 a tenth longer (up to +863 um)
-e18   e17 with the routed repair's lengthened released nets   1,293    +0.011         -0.126 after   TNS -0.485 ns, but 8 router and 8 antenna
+e18   e17 with the routed repair's lengthened released nets    1,293    +0.011         -0.126 after   TNS -0.485 ns, but 8 router and 8 antenna
       routed again first, and the new registers' names                                 repair         violations left after three clean passes
       escaped as the released ones
 ===== ======================================================== ======== ============== ============== ===============================================
