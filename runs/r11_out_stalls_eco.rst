@@ -209,7 +209,14 @@ Still open
   full implementation (f1), the fallback that the plan names, meets setup and
   misses the core_clk insertion by 0.015 ns.
 - Gating setup at the slow corner on e15 (86 gates, -0.352 ns), from the same
-  paths; the clock report of e18 is below.
+  paths; on e18 2 gates (-0.039 ns).
+- Since e16 the released nets that keep their wires have global routes that
+  the global router reports out of date (GRT-1345, 232 to 251 nets); the
+  detailed route joined their new pins (no partial net in e18's
+  ``parasitics`` check), but sign-off's LVS and DRC decks were not run on a
+  layout with kept wires (e16 to e18).
+- Slew and load on the extraction: sign-off's ``electrical`` check fails at
+  five pins on e15 and one on e18; the routed repair repairs timing only.
 - Sign-off of e15: see below. The release 1.2 build, record, release and
   hand-off were not run.
 - The route stage takes 35 to 45 minutes, so CI builds the ECO to its global
