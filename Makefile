@@ -238,9 +238,7 @@ pin_table: $(VIEWS)/$(TOP).lef flow/pin_table.tcl
 	PIN_DOCUMENT=$(abspath doc/integration.rst) $(OPEN_LAYOUT) -log $(LOGS)/pin_table.log flow/pin_table.tcl
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
-
-include eco/eco.mk
+	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -270,7 +268,7 @@ export OWN_DIR = $(abspath $(OWN))
 
 .PHONY: own_checks scan_shift xcheck gated_share idle_power gate_probe rtl_assertions stalls_wrap
 
-own_checks: scan_shift xcheck gated_share idle_power gate_probe rtl_assertions
+own_checks: scan_shift xcheck gated_share idle_power gate_probe rtl_assertions stalls_wrap
 
 scan_shift:
 	@SCAN_SIM="$(SCAN_SIM)" OWN_LAYOUT="$(OWN_LAYOUT)" tests/scan/scan_shift.sh
@@ -281,7 +279,7 @@ xcheck:
 gate_probe:
 	@GATE_PROBE_SIM="$(GATE_PROBE_SIM)" tests/gates/gate_probe.sh
 
-# The stall counter's wrap at 2^32, on the RTL with the counter preset (OUT_STALLS change only)
+# The stall counter's wrap at 2^32, on the RTL with the counter preset
 stalls_wrap:
 	@STALLS_WRAP_SIM="$(STALLS_WRAP_SIM)" bash tests/stalls/stalls_wrap.sh
 
@@ -306,7 +304,7 @@ idle_power:
 # Routed flow gate
 # Fails on overflow, router violations, unconstrained endpoints, constraints that match
 # nothing, and negative slack that signoff/pending does not list.
-.PHONY: check_flow equiv signoff signoff_base
+.PHONY: check_flow equiv signoff
 
 check_flow:
 	python3 flow/check_flow.py $(BUILD) signoff/pending
@@ -315,22 +313,12 @@ include tools/equiv.mk
 
 # Sign-off
 # The sign-off command judges the routed design, and the own checks and the clock report
-# cover the targets that it does not measure. make signoff judges the layout with the
-# OUT_STALLS change (release 1.2), and signoff_base the released layout that it patches.
+# cover the targets that it does not measure.
 signoff:
-	$(MAKE) -k all eco_all; built=$$?; \
-	  signoff run signoff/wuppertal_tee_eco.toml; judged=$$?; \
-	  $(MAKE) -k eco_own_checks; own=$$?; \
-	  $(MAKE) eco_equiv; proved=$$?; \
-	  $(MAKE) eco_compare; compared=$$?; \
-	  echo "make signoff: flow $$built, sign-off $$judged, own checks $$own, equivalence $$proved, comparison $$compared"; \
-	  [ $$built -eq 0 ] && [ $$judged -eq 0 ] && [ $$own -eq 0 ] && [ $$proved -eq 0 ] && [ $$compared -eq 0 ]
-
-signoff_base:
 	$(MAKE) -k all; built=$$?; \
 	  signoff run signoff/wuppertal_tee.toml; judged=$$?; \
 	  $(MAKE) -k own_checks FINAL_STAGE=final FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v \
 	    FINAL_SPEF=$(abspath $(VIEWS))/$(TOP)_slow.spef; own=$$?; \
 	  $(MAKE) equiv; proved=$$?; \
-	  echo "make signoff_base: flow $$built, sign-off $$judged, own checks $$own, equivalence $$proved"; \
+	  echo "make signoff: flow $$built, sign-off $$judged, own checks $$own, equivalence $$proved"; \
 	  [ $$built -eq 0 ] && [ $$judged -eq 0 ] && [ $$own -eq 0 ] && [ $$proved -eq 0 ]

@@ -292,85 +292,21 @@ gate of its flops, where every path that they launch keeps the pads' delay and
 0.1 ns of slack, their inputs keep it over the hold margin, and the clock stays
 within the insertion aim and the skew bound.
 
-Functional ECO
---------------
+Changes after release 1.1
+-------------------------
 
-Release 1.2 adds the OUT_STALLS register (see :doc:`specification`, RTL freeze)
-as an ECO on the routed database of release 1.1. The release's RTL and scripts
-stay as they are, so ``make`` still builds release 1.1 in
-``build/wuppertal_tee``, and the ECO starts from that build's database after the
-final timing repair. No base netlist or DEF is committed: the flow gives the same
-database from the same files (the CI run of release 1.1 matched the release
-build's final DEF and netlist by sha256). The change's RTL and bench are the
-patch ``eco/out_stalls.patch``, which ``make`` applies to a copy of the sources in
-``build/wuppertal_tee_eco/src``. The ECO has its own sign-off configuration,
-``signoff/wuppertal_tee_eco.toml``, with the same limits and a ``[frozen]``
-table that holds the layout to the released one.
+Release 1.2 adds the OUT_STALLS register and repairs the ports' behaviour at
+resets (see :doc:`specification`, RTL freeze). The changed RTL is laid out by
+the whole flow with the release's scripts and settings, from synthesis on, on
+the same outline (run r12).
 
-The ECO runs in these steps:
-
-=============== ================================================================
-Step            What it does
-=============== ================================================================
-``eco_synth``   Synthesizes the patched copy with the release's script.
-``eco_patch``   ``eco/derive_patch.py`` compares the new synthesis with the
-                routed netlist and writes the netlist patch: cells added,
-                cells removed and inputs of released cells moved.
-``eco``         ``eco/layout.tcl`` applies the patch to the routed database,
-                places and clocks the new cells, stitches the new scan flops,
-                repairs the new logic and judges it at global route;
-                ``eco/route.tcl`` routes the changed nets, repairs the new logic
-                on the extraction and saves the database in place of the final
-                timing repair's.
-``eco_all``     Runs the release's final stage, GDS merge, views and clock
-                report on the ECO's database, in the patched copy.
-``eco_compare`` ``eco/compare.py`` compares the ECO's layout with the released
-                one.
-=============== ================================================================
-
-The patch is derived, not written by hand. Synthesis of the patched RTL maps
-much of the block differently from the release, so the two netlists cannot be
-compared cell by cell. The script instead simulates the routed netlist and the
-new synthesis on the same 262,144 vectors (random words of several densities,
-and words in which every bus holds one bit, so that single address decodes are
-reached) and compares the next state of each register of the changed modules
-(``u_axi`` and ``u_out_fifo``). A register input changes where the values
-differ. Its new logic is copied whole from the new synthesis, down to registers,
-ports and tie cells, and every released net that it reads is read through a
-buffer of its own at the net's driver. Released logic left without loads is
-removed. Trials e1 to e9 of run r11 took released nets whose simulated values
-matched instead of copying; the proof found such nets that differ on inputs
-the vectors missed, so that choice is no longer made. The vectors can still
-miss a changed input; the proof of the ECO's netlist against the patched RTL is
-what shows the patch complete.
-
-``make eco_equiv`` gives that proof in two steps with scan held off, as the
-release's proof does: the scan-swapped synthesis of the patched RTL against the
-RTL, then the layout's netlist against it, register by register.
-``eco/proof_netlists.py`` first gives the layout's clock gates the names of the
-new synthesis's gates that clock the same registers, since synthesis numbers
-its gates anew, and ties the scan inputs of both netlists to 0 once it has
-checked that every scan flop's select comes from ``scan_en``.
-
-Every released cell keeps its place: the new cells are legalized, and the
-repairs run, with every released cell locked, and the layout script reports
-the released cells moved after each step. New registers start at the centre of
-their module's released registers, new clock gates at the centre of their
-registers, and new logic at the mean of the cells on its nets. Each new clock
-gate joins the output gate's tree one or two levels above its leaves, at a net
-that arrives by 2.25 ns, so that its registers land among the released sinks.
-Each new reset and scan-enable pin joins the nearest net of its kind with fewer
-than four new pins. The 32 new scan flops go into the chain link nearest to
-them, and each chain boundary after it moves flops to the next chain, so that
-the 16 chains stay within one flop of each other; each chain's new last flop
-reaches its scan output through a new buffer beside it. The repairs size and
-buffer only the new logic and the changed nets, with every released cell and
-every other net marked do-not-touch. A released net that the change only
-unloads or reads through a buffer at its driver keeps its wire; other changed
-nets are routed anew. The router may still move released wires to make way, and
-the routing stage routes every released net that came out a tenth longer again,
-ahead of the others.
-
-Run r11 records the trials. The ECO has not met setup at the slow corner: the
-change reads the control registers, whose outputs also run to all nine engines,
-and the routes of those nets came out 200 to 600 um longer than the release's.
+The OUT_STALLS change was first made as an ECO on the routed database of
+release 1.1 (run r11). A netlist patch added the new cells to the placed,
+clocked, stitched and routed design and held every released cell in place.
+It did not meet setup at the slow corner (-0.126 ns at best), because the
+change reads the control registers, whose outputs also run to all nine
+engines, and every routing of those nets came out longer than the release's.
+The ECO's scripts, patch and sign-off configuration stay in ``eco/`` and
+``tools/eco_hooks/`` for reference. They run at commit ``b4a1b9a`` (``make eco_all``
+and ``make signoff`` there), whose RTL is release 1.1's; they are not part of
+the build or of CI.

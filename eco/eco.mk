@@ -106,7 +106,7 @@ eco_compare_bad_input:
 
 # The [frozen] exceptions of the ECO's sign-off name the cells that the patch removes
 eco_frozen_check: $(ECO_BUILD)/patch.tcl
-	python3 eco/frozen_except.py $(ECO_BUILD)/patch.tcl signoff/wuppertal_tee_eco.toml --check
+	python3 eco/frozen_except.py $(ECO_BUILD)/patch.tcl eco/wuppertal_tee_eco.toml --check
 
 # Show the proof refusing bad netlists: two read-data inputs swapped, and one scan select
 # tied high, which the preparation of the netlists must refuse before any proof

@@ -497,4 +497,67 @@ package tee_model_pkg;
     endfunction
   endclass
 
+  // Output stall score
+  // The model above has no cycle timing, and a stall depends on the framer's ready pattern and on
+  // the cycle in which the block raises ev_valid. The bench therefore feeds this score with the
+  // ev_valid and ev_ready that it sees on every core edge, and never with the block's own counter.
+  class tee_stall_score;
+    bit [31:0] start;
+    longint cycles;
+    longint total;
+    int run;
+    int longest;
+    int single_stalls;
+
+    function new();
+      start = '0;
+      cycles = 0;
+      total = 0;
+      run = 0;
+      longest = 0;
+      single_stalls = 0;
+    endfunction
+
+    // one core edge
+    function void observe(bit valid, bit ready);
+      if (valid && !ready) begin
+        cycles++;
+        total++;
+        run++;
+        if (run > longest) longest = run;
+      end else begin
+        if (run == 1) single_stalls++;
+        run = 0;
+      end
+    endfunction
+
+    // the core reset clears the count
+    function void clear();
+      start = '0;
+      cycles = 0;
+      run = 0;
+    endfunction
+
+    // the count continues from a value set in the block
+    function void preset(bit [31:0] value);
+      start = value;
+      cycles = 0;
+    endfunction
+
+    function bit [31:0] expected();
+      bit [31:0] low;
+      low = cycles[31:0];
+      return start + low;
+    endfunction
+
+    // a read taken between two expected values, across the wrap too
+    static function bit in_window(bit [31:0] value, bit [31:0] first, bit [31:0] last);
+      bit [31:0] offset;
+      bit [31:0] span;
+      offset = value - first;
+      span = last - first;
+      return offset <= span;
+    endfunction
+  endclass
+
 endpackage

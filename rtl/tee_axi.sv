@@ -46,6 +46,7 @@ module tee_axi
   input  logic [15:0] lane1_drops,
   input  logic        hit_taken,
   input  logic        event_written,
+  input  logic [31:0] out_stalls,
 
   output logic        lut_req,
   output logic        lut_write,
@@ -150,6 +151,7 @@ module tee_axi
     .lane1_drops   (lane1_drops),
     .hit_taken     (hit_taken),
     .event_written (event_written),
+    .out_stalls    (out_stalls),
     .lut_req       (lut_req),
     .lut_write     (lut_write),
     .lut_code      (lut_code),

@@ -32,6 +32,7 @@ module tee_axi_regs
   input  logic [15:0]  lane1_drops,
   input  logic         hit_taken,
   input  logic         event_written,
+  input  logic [31:0]  out_stalls,
 
   output logic         lut_req,
   output logic         lut_write,
@@ -47,7 +48,7 @@ module tee_axi_regs
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_DECERR = 2'b11;
-  localparam logic [31:0] ID_VALUE = {24'h7EE001, 8'(NUM_ENGINES)};
+  localparam logic [31:0] ID_VALUE = {24'h7EE002, 8'(NUM_ENGINES)};
 
   // Word addresses
   localparam logic [13:0] ADDR_ID = 14'h0000;
@@ -63,6 +64,7 @@ module tee_axi_regs
   localparam logic [13:0] ADDR_LANE1_DROPS = 14'h000D;
   localparam logic [13:0] ADDR_HITS = 14'h000E;
   localparam logic [13:0] ADDR_EVENTS = 14'h000F;
+  localparam logic [13:0] ADDR_OUT_STALLS = 14'h0010;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -114,6 +116,7 @@ module tee_axi_regs
       ADDR_LANE1_DROPS: read_value = 32'(lane1_drops);
       ADDR_HITS: read_value = hits;
       ADDR_EVENTS: read_value = events;
+      ADDR_OUT_STALLS: read_value = out_stalls;
       default: mapped = 1'b0;
     endcase
   end

@@ -12,7 +12,9 @@ module tee_out_fifo
 
   output logic        out_valid,
   output logic [63:0] out_data,
-  input  logic        out_ready
+  input  logic        out_ready,
+
+  output logic [31:0] stalls
 );
 
   localparam int DEPTH = 256;
@@ -148,6 +150,17 @@ module tee_out_fifo
       out_data <= '0;
     end else if (hold_move) begin
       out_data <= hold_data;
+    end
+  end
+
+  // Count the cycles in which the framer holds an event back
+  // The output gate is open in every such cycle, because a held event keeps the FIFO
+  // from reading empty one cycle earlier.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stalls <= '0;
+    end else if (out_valid && !out_ready) begin
+      stalls <= stalls + 1'b1;
     end
   end
 

@@ -154,6 +154,7 @@ module wuppertal_tee
   logic        ctl_lut_rsp_valid;
   logic [31:0] ctl_lut_rdata;
   logic        ctl_lut_active;
+  logic [31:0] out_stalls;
 
   tee_axi #(
     .NUM_ENGINES (NUM_ENGINES)
@@ -197,6 +198,7 @@ module wuppertal_tee
     .lane1_drops   (lane1_drops),
     .hit_taken     (hit_taken),
     .event_written (event_written),
+    .out_stalls    (out_stalls),
     .lut_req       (ctl_lut_req),
     .lut_write     (ctl_lut_write),
     .lut_code      (ctl_lut_code),
@@ -473,7 +475,8 @@ module wuppertal_tee
     .empty     (out_empty),
     .out_valid (ev_valid),
     .out_data  (ev_data),
-    .out_ready (ev_ready)
+    .out_ready (ev_ready),
+    .stalls    (out_stalls)
   );
 
   // ingest gates

@@ -43,7 +43,8 @@ module tb_scan_shift;
     .rx1_hit_valid(1'b0),
     .rx1_hit_data(64'd0),
     .ev_valid(ev_valid),
-    .ev_ready(1'b0),
+    // Ready is high, so the stall counter's gates pass no edge unless the scan enable opens them
+    .ev_ready(1'b1),
     .ev_data(ev_data),
     .s_axi_awaddr(16'd0),
     .s_axi_awprot(3'd0),
