@@ -302,12 +302,96 @@ idle_power:
 	  OWN_LAYOUT="$(OWN_LAYOUT)" tests/power/idle_power.sh
 
 # Routed flow gate
-# Fails on overflow, router violations, unconstrained endpoints, constraints that match
-# nothing, and negative slack that signoff/pending does not list.
-.PHONY: check_flow equiv signoff
+# Fails on overflow, router and antenna violations, unconstrained endpoints, constraints
+# that match nothing, and negative slack of either mode at either corner that
+# signoff/pending does not list. The flow times and repairs the functional mode alone, so
+# the gate times the shift mode on the final database first, and lists the endpoints that
+# the timer calls unconstrained there. Both reports are deleted before each run, so a run
+# that fails leaves the gate without its figures, and the gate fails.
+.PHONY: check_flow shift_report endpoint_report check_flow_bad_input equiv signoff
 
 check_flow:
+	-@$(MAKE) --no-print-directory shift_report endpoint_report
 	python3 flow/check_flow.py $(BUILD) signoff/pending
+
+# Endpoints of the final database that the timer lists as unconstrained, each judged
+endpoint_report: | $(REPORTS)
+	@rm -f $(REPORTS)/final_endpoints.txt
+	@echo "Listing the unconstrained endpoints of the final database"
+	@ENDPOINT_REPORT=$(abspath $(REPORTS))/final_endpoints.txt \
+	  $(LAYOUT) -log $(LOGS)/endpoints.log flow/endpoints.tcl > /dev/null
+	@cat $(REPORTS)/final_endpoints.txt
+
+# Shift timing of the final database, one session for each corner
+SHIFT_CORNERS := slow fast
+
+shift_report: | $(LOGS) $(REPORTS)
+	@rm -f $(SHIFT_CORNERS:%=$(REPORTS)/shift_%.txt)
+	@status=0; for corner in $(SHIFT_CORNERS); do \
+	  echo "Timing the shift mode at the $$corner corner"; \
+	  CORNER=$$corner SHIFT_REPORT=$(abspath $(REPORTS))/shift_$$corner.txt \
+	    $(LAYOUT) -log $(LOGS)/shift_$$corner.log flow/report_shift.tcl > /dev/null || status=1; \
+	  cat $(REPORTS)/shift_$$corner.txt 2> /dev/null || echo "No shift report at the $$corner corner (see $(LOGS)/shift_$$corner.log)"; \
+	done; exit $$status
+
+# Show the gate failing on bad shift constraints
+# The final database is timed with the constraint files of tests/cases in a folder of its
+# own, whose logs the gate of the build never reads. The gate must fail on the unknown port,
+# the empty list and the unknown clock of the first file. It must fail on the negative setup
+# and hold slack of the second at both corners against an empty pending list, and pass with
+# the case's own list of those four misses.
+BAD_INPUT := $(BUILD)/check_flow_bad_input
+BAD_INPUT_SDC := $(abspath tests/cases)
+
+check_flow_bad_input:
+	@rm -rf $(BAD_INPUT)
+	@mkdir -p $(BAD_INPUT)/unmatched/logs $(BAD_INPUT)/negative/logs
+	@touch $(BAD_INPUT)/empty_pending
+	@echo "Timing the shift mode at the slow corner with shift_unmatched.sdc"
+	@CORNER=slow SHIFT_SDC=$(BAD_INPUT_SDC)/shift_unmatched.sdc \
+	  SHIFT_REPORT=$(abspath $(BAD_INPUT))/unmatched/reports/shift_slow.txt \
+	  $(LAYOUT) -log $(BAD_INPUT)/unmatched/logs/shift_slow.log flow/report_shift.tcl > /dev/null
+	@for corner in $(SHIFT_CORNERS); do \
+	  echo "Timing the shift mode at the $$corner corner with shift_negative.sdc"; \
+	  CORNER=$$corner SHIFT_SDC=$(BAD_INPUT_SDC)/shift_negative.sdc \
+	    SHIFT_REPORT=$(abspath $(BAD_INPUT))/negative/reports/shift_$$corner.txt \
+	    $(LAYOUT) -log $(BAD_INPUT)/negative/logs/shift_$$corner.log flow/report_shift.tcl > /dev/null || exit 1; \
+	done
+	@echo "Listing the unconstrained endpoints with func_false_reset.sdc"
+	@mkdir -p $(BAD_INPUT)/endpoints/logs
+	@FUNC_SDC=$(BAD_INPUT_SDC)/func_false_reset.sdc \
+	  ENDPOINT_REPORT=$(abspath $(BAD_INPUT))/endpoints/reports/final_endpoints.txt \
+	  $(LAYOUT) -log $(BAD_INPUT)/endpoints/logs/endpoints.log flow/endpoints.tcl > /dev/null
+	@python3 flow/check_flow.py $(BAD_INPUT)/endpoints signoff/pending --only endpoints \
+	  > $(BAD_INPUT)/endpoints.txt; echo "exit $$?" >> $(BAD_INPUT)/endpoints.txt
+	@python3 flow/check_flow.py $(BAD_INPUT)/unmatched signoff/pending --only constraints \
+	  > $(BAD_INPUT)/unmatched.txt; echo "exit $$?" >> $(BAD_INPUT)/unmatched.txt
+	@python3 flow/check_flow.py $(BAD_INPUT)/negative $(BAD_INPUT)/empty_pending --only shift \
+	  > $(BAD_INPUT)/negative.txt; echo "exit $$?" >> $(BAD_INPUT)/negative.txt
+	@python3 flow/check_flow.py $(BAD_INPUT)/negative tests/cases/shift_pending --only shift \
+	  > $(BAD_INPUT)/listed.txt; echo "exit $$?" >> $(BAD_INPUT)/listed.txt
+	@cat $(BAD_INPUT)/endpoints.txt $(BAD_INPUT)/unmatched.txt $(BAD_INPUT)/negative.txt $(BAD_INPUT)/listed.txt
+	@missed=0; \
+	  for expected in \
+	    "endpoints.txt:^FAIL unconstrained endpoint u_axi.u_core_up.meta" \
+	    "endpoints.txt:^exit 1$$" \
+	    "unmatched.txt:^FAIL shift_slow.log: .*'scan_enable'" \
+	    "unmatched.txt:^FAIL shift_slow.log: .*set_false_path" \
+	    "unmatched.txt:^FAIL shift_slow.log: .*'scan_clk'" \
+	    "unmatched.txt:^exit 1$$" \
+	    "negative.txt:^FAIL shift setup slack at slow is -.*setup/shift/slow_1p08V_125C is not pending" \
+	    "negative.txt:^FAIL shift setup slack at fast is -.*setup/shift/fast_1p32V_m40C is not pending" \
+	    "negative.txt:^FAIL shift hold slack at slow is -.*hold/shift/slow_1p08V_125C is not pending" \
+	    "negative.txt:^FAIL shift hold slack at fast is -.*hold/shift/fast_1p32V_m40C is not pending" \
+	    "negative.txt:^exit 1$$" \
+	    "listed.txt:^PASS routed flow" \
+	    "listed.txt:^exit 0$$"; do \
+	    file=$${expected%%:*}; pattern=$${expected#*:}; \
+	    if grep -q "$$pattern" $(BAD_INPUT)/$$file; then echo "seen in $$file: $$pattern"; \
+	    else echo "MISSING in $$file: $$pattern"; missed=$$((missed + 1)); fi; \
+	  done; \
+	  if [ $$missed -eq 0 ]; then echo "PASS the gate fails on every bad input"; \
+	  else echo "FAIL the gate let $$missed expected results go by"; exit 1; fi
 
 include tools/equiv.mk
 

@@ -1,30 +1,46 @@
 #!/usr/bin/env python3
 # Routed flow gate
+import argparse
 import re
 import sys
 from pathlib import Path
 
-arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--eco")]
-eco_global = "--eco-global" in sys.argv[1:]
-eco_build = "--eco" in sys.argv[1:] or eco_global
-build = Path(arguments[0] if arguments else "build/wuppertal_tee")
-pending_file = Path(arguments[1] if len(arguments) > 1 else "signoff/pending")
-design = "wuppertal_tee_eco" if eco_build else "wuppertal_tee"
+PARTS = ("routing", "slack", "shift", "endpoints", "constraints")
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("build", nargs="?", default="build/wuppertal_tee")
+parser.add_argument("pending", nargs="?", default="signoff/pending")
+parser.add_argument("--only", default=",".join(PARTS))
+parser.add_argument("--messages", default=str(Path(__file__).resolve().parent.parent / "tools/flow_messages.txt"))
+options = parser.parse_args()
+build = Path(options.build)
+pending_file = Path(options.pending)
+design = "wuppertal_tee"
+parts = options.only.split(",")
+unknown_parts = [part for part in parts if part not in PARTS]
+if unknown_parts:
+    sys.exit(f"check_flow.py: unknown part {', '.join(unknown_parts)}, expected {', '.join(PARTS)}")
 failures = []
 
 
 def pending_keys():
+    if not pending_file.exists():
+        failures.append(f"{pending_file} is missing")
+        return []
     keys = []
-    if pending_file.exists():
-        for line in pending_file.read_text().splitlines():
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.append(line.split()[0])
+    for line in pending_file.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
     return keys
 
 
+keys = pending_keys()
+
+
 def listed(key):
-    for pattern in pending_keys():
+    for pattern in keys:
         regex = "^" + re.escape(pattern).replace(r"\*", ".*") + "$"
         if re.match(regex, key) or re.match(regex, key.rsplit(":", 1)[0]):
             return True
@@ -39,20 +55,30 @@ def read(name):
     return path.read_text()
 
 
-# Read the routing summary
-print(f"Checking the routed flow in {build}")
-# An ECO build routes only its changed nets, on the released routes, and reports them apart
-# The ECO judged at global route has no router figures yet, only its timing
-stage = "global route" if eco_global else "routed repair"
-if eco_global:
-    eco = read("eco_layout.txt")
-elif eco_build:
-    eco = read("eco_route.txt")
-else:
-    route = read("route.txt")
-    eco = read("touchup.txt")
+def judge_slack(text, stage, mode, corners, source):
+    for kind in ("setup", "hold"):
+        for corner in corners:
+            key = f"{design}:slack:{kind}/{mode}/{CORNERS[corner]}"
+            match = re.search(rf"^{stage}: worst {kind} slack at {corner} (-?[\d.]+) ns", text, re.M)
+            if not match:
+                failures.append(f"no {mode} {kind} slack at {corner} {source}")
+                continue
+            slack = float(match.group(1))
+            if slack < 0 and not listed(key):
+                failures.append(f"{mode} {kind} slack at {corner} is {slack} ns and {key} is not pending")
+            else:
+                print(f"{mode} {kind} slack at {corner}: {slack} ns" + (" (pending)" if slack < 0 else ""))
 
-    # Check overflow and router violations
+
+print(f"Checking the routed flow in {build}")
+stage = "routed repair"
+touchup = ""
+if "routing" in parts or "slack" in parts:
+    touchup = read("touchup.txt")
+
+# Check overflow and router violations
+if "routing" in parts:
+    route = read("route.txt")
     match = re.search(r"^global route: (\d+) overflowing gcells", route, re.M)
     if not match:
         failures.append("no global-route overflow figure in route.txt")
@@ -61,58 +87,78 @@ else:
     else:
         print("global route: no overflow")
 
-match = re.search(r"^routed repair: (\d+) router violations", eco, re.M)
-if eco_global:
-    print("router and antenna figures: not judged before the ECO's routing stage")
-elif not match:
-    failures.append("no router violation count in touchup.txt")
-elif int(match.group(1)) != 0 and not listed(f"{design}:routing"):
-    failures.append(f"{match.group(1)} router violations")
-else:
-    print(f"routed repair: {match.group(1)} router violations")
-
-match = re.search(r"^routed repair: (\d+) antenna violations", eco, re.M)
-if eco_global:
-    pass
-elif not match:
-    failures.append("no antenna count in touchup.txt")
-elif int(match.group(1)) != 0 and not listed(f"{design}:antenna"):
-    failures.append(f"{match.group(1)} antenna violations")
-else:
-    print(f"routed repair: {match.group(1)} antenna violations")
-
-# Check slack against the pending list
-checks = [
-    ("setup", "slow", f"{design}:slack:setup/func/slow_1p08V_125C"),
-    ("setup", "fast", f"{design}:slack:setup/func/fast_1p32V_m40C"),
-    ("hold", "slow", f"{design}:slack:hold/func/slow_1p08V_125C"),
-    ("hold", "fast", f"{design}:slack:hold/func/fast_1p32V_m40C"),
-]
-for kind, corner, key in checks:
-    match = re.search(rf"^{stage}: worst {kind} slack at {corner} (-?[\d.]+) ns", eco, re.M)
+    match = re.search(r"^routed repair: (\d+) router violations", touchup, re.M)
     if not match:
-        failures.append(f"no {kind} slack at {corner} after the {stage}")
-        continue
-    slack = float(match.group(1))
-    if slack < 0 and not listed(key):
-        failures.append(f"{kind} slack at {corner} is {slack} ns and {key} is not pending")
+        failures.append("no router violation count in touchup.txt")
+    elif int(match.group(1)) != 0 and not listed(f"{design}:routing"):
+        failures.append(f"{match.group(1)} router violations")
     else:
-        print(f"{kind} slack at {corner}: {slack} ns" + (" (pending)" if slack < 0 else ""))
+        print(f"routed repair: {match.group(1)} router violations")
+
+    match = re.search(r"^routed repair: (\d+) antenna violations", touchup, re.M)
+    if not match:
+        failures.append("no antenna count in touchup.txt")
+    elif int(match.group(1)) != 0 and not listed(f"{design}:antenna"):
+        failures.append(f"{match.group(1)} antenna violations")
+    else:
+        print(f"routed repair: {match.group(1)} antenna violations")
+
+# Check functional slack against the pending list
+if "slack" in parts:
+    judge_slack(touchup, stage, "func", CORNERS, f"after the {stage}")
+
+# Check shift slack against the pending list
+# The shift mode is timed on the final database after the flow, one corner at a time.
+if "shift" in parts:
+    for corner in CORNERS:
+        judge_slack(read(f"shift_{corner}.txt"), "shift", "shift", [corner], f"in shift_{corner}.txt")
 
 # Check for unconstrained endpoints
-# The ECO's check of the constraints is sign-off's, on its final netlist.
-if not eco_build:
-    setup_check = read("place_check_setup.txt")
-    if re.search(r"unconstrained", setup_check, re.I):
-        failures.append("check_setup reports unconstrained endpoints")
+# The final database is checked in the functional mode. Endpoints that the timer lists but
+# that a maximum delay bounds, or input ports that nothing reads, are printed and pass.
+if "endpoints" in parts:
+    endpoint_lines = read("final_endpoints.txt").splitlines()
+    if endpoint_lines:
+        counts = {"bounded": 0, "unread": 0}
+        for line in endpoint_lines[1:]:
+            kind = line.split(" ", 1)[0]
+            if kind in counts:
+                counts[kind] += 1
+            elif kind == "unconstrained":
+                failures.append(f"unconstrained endpoint {line.split(' ', 1)[1]}")
+            else:
+                failures.append(f"final_endpoints.txt: unparsed line '{line}'")
+        listed = re.match(r"endpoints that the timer lists as unconstrained: (\d+)$", endpoint_lines[0])
+        if not listed:
+            failures.append(f"final_endpoints.txt: unparsed first line '{endpoint_lines[0]}'")
+        elif int(listed.group(1)) != len(endpoint_lines) - 1:
+            failures.append("final_endpoints.txt does not judge every endpoint that the timer lists")
+        print(f"endpoints: {counts['bounded']} bounded by a maximum delay, {counts['unread']} unread input ports, "
+              f"of {len(endpoint_lines) - 1} that the timer lists as unconstrained")
     else:
-        print("no unconstrained endpoint")
+        failures.append("final_endpoints.txt is empty")
 
 # Check the logs for constraints that match nothing
-for log in sorted((build / "logs").glob("*.log")):
-    for line in log.read_text(errors="replace").splitlines():
-        if re.search(r"(matches nothing|no (ports|pins|cells|nets|clocks) (matched|found))", line, re.I):
-            failures.append(f"{log.name}: {line.strip()}")
+if "constraints" in parts:
+    messages_file = Path(options.messages)
+    patterns = []
+    if messages_file.exists():
+        for line in messages_file.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                patterns.append(re.compile(line.strip()))
+    if not patterns:
+        failures.append(f"no message pattern in {messages_file}")
+    logs = sorted((build / "logs").glob("*.log"))
+    if not logs:
+        failures.append(f"no log in {build / 'logs'}")
+    found = 0
+    for log in logs:
+        for line in log.read_text(errors="replace").splitlines():
+            if any(pattern.search(line) for pattern in patterns):
+                failures.append(f"{log.name}: {line.strip()}")
+                found += 1
+    if patterns and logs and not found:
+        print(f"no constraint that matches nothing in {len(logs)} logs")
 
 for failure in failures:
     print(f"FAIL {failure}")
