@@ -129,6 +129,37 @@ foreach gate $targets output $outputs {
 }
 note [format "final repair: target gate outputs %.3f to %.3f ns, %d pads removed ahead of the gates after %.3f ns" \
   [tcl::mathfunc::min {*}$outputs] [tcl::mathfunc::max {*}$outputs] $pulled $limit]
+
+# Pad the SRAM clock pins that hold the skew open
+# The SRAM clock pins lead their capture flops and are the earliest sinks of their domain.
+# Where the latest sink lies more than the skew bound after one, that pin gets pads of its
+# own, as long as it keeps sram_clock_lead_min over its capture flops, because the latest
+# sinks lie deep under the output gate and no trim brings them earlier (run r12).
+set sram_pads 0
+dict for {sram captures} $sram_captures {
+  set clock [dict get $sink_clock $sram]
+  lassign [domain_range $clock {} 0] earliest latest
+  set short [expr {$latest - $skew_bound - [dict get $sink_arrival $sram]}]
+  if {$short <= 0} continue
+  set count [expr {int(ceil($short / $eco_pad_delay))}]
+  while {$count > 0 && [sram_lead $sram $captures [dict create $sram 1] [expr {$count * $eco_pad_delay}]] < $sram_clock_lead_min} {
+    incr count -1
+  }
+  set escaped [string map {[ \\[ ] \\]} $sram]
+  lassign [split $escaped /] inst_name pin_name
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set name clock_final_sram_pad_[incr sram_pads]
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $escaped] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    lappend clock_nets ${name}_net
+  }
+  shift_sinks [list $sram] [expr {$count * $eco_pad_delay}]
+  note [format "final repair: SRAM clock %s %.3f ns before the skew bound, %d pads, lead %.3f ns" \
+    $sram $short $count [sram_lead $sram $captures {} 0]]
+}
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin
 set repaired [cell_state]
