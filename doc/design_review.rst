@@ -51,9 +51,10 @@ R6  medium   A 1-pixel track closing with every other engine  One grant per requ
 R7  medium   An asynchronous reset of one domain half-cleared Resets cross domains only through synchronizers. ``resets`` run with each reset alone
              words that a running domain was sampling.        Flops that feed a running domain reset           in mid-traffic, swept over the phases
                                                               synchronously in their own clock.                of the other clocks
-R8  medium   With the core in reset, the control port         No control channel is ready while the core is in ``control`` run with a table access
-             accepted a table write and lost it.              reset. An access outstanding when the core       during a core reset and in the first
-                                                              resets ends with SLVERR.                         ``aclk`` cycle after it
+R8  medium   With the core in reset, the control port         No control channel is ready once the slave has   ``control`` run with a table access
+             accepted a table write and lost it.              seen the core reset, two ``aclk`` edges after    during a core reset and in the first
+                                                              the fall. An access taken before then or         ``aclk`` cycle after it
+                                                              outstanding in the core ends with SLVERR.
 R9  high     Lane and output FIFO macros turned on their side Every macro stands upright (R0 or MX), in pairs  The floorplan check in CI, and the
              left their Metal4 supply stripes parallel to the facing a horizontal channel.                     grid and supply checks of sign-off
              Metal5 straps.
@@ -203,7 +204,11 @@ register map's revision (0x02). The change is made as an ECO on the routed
 database of release 1.1. The counter runs on the output gate's clock, the
 control registers read it, and a netlist patch adds the new cells to the
 placed, clocked, stitched and routed design. The plan of the change was reviewed
-alone against the requirements in the same way, before its first run.
+alone against the requirements in the same way, before its first run. The
+change is now laid out by the whole flow (run r12), so the rows on the netlist
+patch and its placement and routing (K2, K4 to K7 and K14) hold for the ECO of
+run r11 only, and the scan step of the flow reties the test enable of the
+counter's gates (K1) as it does for every inferred gate.
 
 The cases were worked on the patched RTL, on the release's synthesis of the
 release 1.1 RTL and of the patched RTL, and on the stitched layout, whose chains
@@ -303,9 +308,10 @@ K10 none     With 200 events held, ``ev_ready`` low and no    None needed.      
              cycle path. No read samples while the gate is
              closed, and the count is current, because no
              stall can occur while the output gate is closed.
-K11 none     A core reset clears the counter and ``ev_valid`` None needed.                                     ``stalls`` run: core reset in
-             together and asynchronously. No event reaches                                                     between; an ``aclk`` reset alone
-             the output before the 512-cycle map clear, and                                                    during a read of OUT_STALLS is open
+K11 none     A core reset clears the counter at once, and     None needed.                                     ``stalls`` run: core reset in
+             ``ev_valid`` three edges later, with the counter                                                  between; an ``aclk`` reset alone
+             held in reset meanwhile. No event reaches                                                         during a read of OUT_STALLS is open
+             the output before the 512-cycle map clear, and
              the first access comes two ``aclk`` edges after
              the release, so it reads 0. An ``aclk`` reset
              alone leaves the counter counting, and a read in
@@ -333,4 +339,33 @@ K14 medium   Found on trial e12, not by the review. Moving a  Each chain's new l
              functional output net: 15 released flops gained
              up to 1.18 mm of wire, and released paths
              through them missed setup.
+=== ======== ================================================ ================================================ =====================================
+
+Faults found at the ports
+-------------------------
+
+These faults were found after release 1.1 by tests at the ports, not by the
+review. Each was repaired in the RTL of release 1.2, and each test failed
+before the repair and passes after it.
+
+=== ======== ================================================ ================================================ =====================================
+ID  Severity Failing case                                     Fix                                              Covered by
+=== ======== ================================================ ================================================ =====================================
+L1  high     A core reset late in an aclk cycle hung the      The slave and the event port see the core reset  ``resets`` run: 72 accesses judged 1 to
+             control port. The slave's readies fell at the    through two-flop synchronizers on their own      5 ns before the edge, with the fall 0.3
+             instant ``core_rst_n`` fell, because the raw     clocks, so their outputs change at clock edges.  to 6.5 ns before it; checks in every run
+             port cleared its aclk reset synchronizer, so a   An access that the slave takes before its        that the control and event ports change
+             master that judged the handshake a few ns before readies fall ends with SLVERR.                   only at rising edges; ``control`` run
+             the edge counted a transfer that the slave never                                                  sampling the readies right after each
+             took, and waited for ever (16 of 36 cases). The                                                   edge
+             event port's flops cleared the same way.
+L2  medium   An access taken just before ``core_rst_n`` fell  An access that the slave holds when it sees the  ``resets`` run: writes and reads of
+             waited in the slave through the reset and was    core reset ends with SLVERR and never reaches    WINDOW with the fall 0.5 to 14 ns after
+             carried out after it with OKAY (WINDOW read 0x55 the core.                                        the handshake, and writes with one half
+             after the reset, 16 of 16 cases).                                                                 taken
+L3  medium   A hit taken on a full lane just before           The read pointer's synchronizer on the rx side   ``resets`` run: a full lane on each
+             ``rxN_rst_n`` fell was neither kept nor counted: has no reset, as those of the core state have    side, the rx reset 1.3 to 8.7 ns after a
+             the rx reset cleared the read pointer's          none.                                            hit
+             synchronizer, so the FIFO read as not full in
+             that cycle.
 === ======== ================================================ ================================================ =====================================

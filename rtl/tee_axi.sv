@@ -76,18 +76,19 @@ module tee_axi
   assign unused_prot = {s_axi_awprot, s_axi_arprot};
 
   // Bring the core reset state into aclk
-  // The core reset port has a synchronizer of its own here, so that the channels stop being
-  // ready as soon as the port falls, not two aclk edges later.
-  logic core_out_of_reset;
+  // The core reset port goes through a plain two-flop synchronizer here, not a reset
+  // synchronizer, so that the channels stop being ready at an aclk edge. A master
+  // samples the readies up to its output budget before the edge.
+  logic core_seen_up;
 
-  tee_reset_sync u_core_up (
-    .clk        (aclk),
-    .rst_n      (core_reset_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (core_out_of_reset)
+  tee_sync u_core_up (
+    .clk   (aclk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (core_seen_up)
   );
 
-  assign core_up = core_out_of_reset && aresetn_sync;
+  assign core_up = (core_seen_up || scan_mode) && aresetn_sync;
 
   // Requests cross on timed paths, because aclk is core_clk divided by two
   // from the same source, with rising edges aligned.

@@ -45,6 +45,7 @@ module tee_axi_slave (
 
   // Accept each channel into its own holding register
   // core_up is low while either reset is asserted, so no channel is ready then.
+  // It follows core_rst_n through an aclk synchronizer, so it changes at aclk edges only.
   assign s_axi_awready = core_up && !aw_held;
   assign s_axi_wready = core_up && !w_held;
   assign s_axi_arready = core_up && !ar_held;
@@ -79,6 +80,10 @@ module tee_axi_slave (
   logic finish;
   logic write_finish;
   logic read_finish;
+  logic write_abort;
+  logic read_abort;
+  logic write_end;
+  logic read_end;
 
   assign link_idle = !request && !core_busy && !core_done && core_up;
   assign write_start = link_idle && aw_held && w_held && !s_axi_bvalid;
@@ -87,15 +92,23 @@ module tee_axi_slave (
   assign write_finish = finish && request_write;
   assign read_finish = finish && !request_write;
 
+  // End the accesses held here while the core is seen in reset
+  // They would otherwise start after the reset, so they end with SLVERR and the core
+  // never sees them. A write with only one of its channels taken waits for the other.
+  assign write_abort = !core_up && !request && aw_held && w_held && !s_axi_bvalid;
+  assign read_abort = !core_up && !request && ar_held && !s_axi_rvalid;
+  assign write_end = write_finish || write_abort;
+  assign read_end = read_finish || read_abort;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
     end else begin
-      aw_held <= aw_accept || (aw_held && !write_finish);
-      w_held <= w_accept || (w_held && !write_finish);
-      ar_held <= ar_accept || (ar_held && !read_finish);
+      aw_held <= aw_accept || (aw_held && !write_end);
+      w_held <= w_accept || (w_held && !write_end);
+      ar_held <= ar_accept || (ar_held && !read_end);
     end
   end
 
@@ -122,14 +135,14 @@ module tee_axi_slave (
   assign request_wstrb = w_strb;
 
   // Return the response
-  // An access still in the core when the core reset is seen ends with SLVERR.
+  // An access still in the core or held here when the core reset is seen ends with SLVERR.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= '0;
-    end else if (write_finish) begin
+    end else if (write_end) begin
       s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= core_done ? core_resp : RESP_SLVERR;
+      s_axi_bresp <= (write_finish && core_done) ? core_resp : RESP_SLVERR;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
     end
@@ -140,10 +153,10 @@ module tee_axi_slave (
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= '0;
       s_axi_rdata <= '0;
-    end else if (read_finish) begin
+    end else if (read_end) begin
       s_axi_rvalid <= 1'b1;
-      s_axi_rresp <= core_done ? core_resp : RESP_SLVERR;
-      s_axi_rdata <= core_done ? core_rdata : '0;
+      s_axi_rresp <= (read_finish && core_done) ? core_resp : RESP_SLVERR;
+      s_axi_rdata <= (read_finish && core_done) ? core_rdata : '0;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
     end
@@ -156,7 +169,7 @@ module tee_axi_slave (
     else $error("read response changed before it was taken");
   assert property (@(posedge clk) disable iff (!rst_n) !$past(request && !finish) || (request && request_write == $past(request_write) && request_addr == $past(request_addr) && (!request_write || (request_wdata == $past(request_wdata) && request_wstrb == $past(request_wstrb)))))
     else $error("request fields changed while the core holds them");
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_finish && s_axi_bvalid) && !(read_finish && s_axi_rvalid))
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_end && s_axi_bvalid) && !(read_end && s_axi_rvalid))
     else $error("response finished while the previous one waits");
 
 endmodule

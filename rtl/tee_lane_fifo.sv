@@ -94,9 +94,12 @@ module tee_lane_fifo
   logic             accept;
   logic             drop;
 
+  // The read pointer's synchronizer has no reset either. Cleared by the rx reset, it
+  // would show an empty FIFO in the cycle of the fall and let a hit in that should be
+  // dropped and counted.
   tee_sync #(.WIDTH(PTR_W)) u_read_sync (
     .clk   (rx_clk),
-    .rst_n (rx_rst_sync_n),
+    .rst_n (1'b1),
     .d     (read_gray),
     .q     (read_gray_rx)
   );

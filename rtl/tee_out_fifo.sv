@@ -4,6 +4,7 @@ module tee_out_fifo
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
@@ -137,16 +138,18 @@ module tee_out_fifo
   end
 
   // Drive the port from flops
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The port flops reset synchronously on a reset of their own, which follows the core
+  // reset through a synchronizer, because the framer keeps sampling them.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= hold_move || (out_valid && !out_ready);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       out_data <= '0;
     end else if (hold_move) begin
       out_data <= hold_data;

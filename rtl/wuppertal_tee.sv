@@ -466,17 +466,33 @@ module wuppertal_tee
     .busy          (packer_busy)
   );
 
+  // Reset the event port at an out_clk edge
+  // The framer samples ev_valid and ev_data up to its budget before each edge, so they
+  // see the core reset through a synchronizer, not the asynchronous clear of the rest.
+  logic out_port_up;
+  logic out_port_rst_n;
+
+  tee_sync u_out_port_reset (
+    .clk   (out_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (out_port_up)
+  );
+
+  assign out_port_rst_n = out_port_up | scan_mode;
+
   tee_out_fifo u_out_fifo (
-    .clk       (out_clk),
-    .rst_n     (out_rst_n),
-    .wr_valid  (out_wr_valid),
-    .wr_data   (out_wr_data),
-    .wr_ready  (out_wr_ready),
-    .empty     (out_empty),
-    .out_valid (ev_valid),
-    .out_data  (ev_data),
-    .out_ready (ev_ready),
-    .stalls    (out_stalls)
+    .clk        (out_clk),
+    .rst_n      (out_rst_n),
+    .port_rst_n (out_port_rst_n),
+    .wr_valid   (out_wr_valid),
+    .wr_data    (out_wr_data),
+    .wr_ready   (out_wr_ready),
+    .empty      (out_empty),
+    .out_valid  (ev_valid),
+    .out_data   (ev_data),
+    .out_ready  (ev_ready),
+    .stalls     (out_stalls)
   );
 
   // ingest gates

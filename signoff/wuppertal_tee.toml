@@ -87,9 +87,16 @@ from = ["u_lane0.core_open", "u_lane0.drop_gray", "u_lane0.read_gray", "u_lane0.
 reason = "Gray-coded FIFO pointers and drop counters, and the lane open handshake, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_axi.u_core_up.*", "u_out_port_reset.*"]
+reason = "the control port's readies and the event port's flops see the core reset through two-flop synchronizers in aclk and in the output's clock, so both its assertion and its release reach those ports at clock edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rx0_rst_n", "rx1_rst_n", "aresetn", "core_rst_n"]
-reason = "each reset port is asserted asynchronously and released through a two-flop synchronizer in every domain that it reaches"
+to = ["u_core_reset.*", "u_axi_reset.*", "gen_engine*.u_reset.*", "u_lut_reset.*", "u_out_reset.*", "u_lane0.u_rx_reset.*", "u_lane1.u_rx_reset.*"]
+reason = "each reset port clears its own domain's reset synchronizers asynchronously, and they release it through two flops in that domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -243,15 +243,26 @@ module tb_wuppertal_tee;
   // ---------------------------------------------------------------------
   // Clocks
 
+  // The time of each rising edge is kept before the edge is driven, so that a port check that runs
+  // in the edge's time step always compares with this edge.
+  real core_rise_ns;
+  real aclk_rise_ns;
+
   initial begin
     longint half;
     core_clk = 1'b0;
     aclk = 1'b0;
+    core_rise_ns = 0.0;
+    aclk_rise_ns = 0.0;
     half = 0;
     wait (period_ns > 0.0);
     forever begin
       half++;
       #(real'(half) * period_ns / 2.0 - $realtime);
+      if (!core_clk) begin
+        core_rise_ns = $realtime;
+        if (!aclk) aclk_rise_ns = $realtime;
+      end
       core_clk = ~core_clk;
       if (core_clk) aclk = ~aclk;
     end
@@ -365,18 +376,61 @@ module tb_wuppertal_tee;
     endcase
   end
 
+  // The port flops follow core_rst_n through a synchronizer and clear on the third rising edge after
+  // it falls, so an event offered before that must hold until it is taken or cleared.
   always @(posedge core_clk) begin
+    bit port_live;
     core_low_edges <= core_rst_n ? 0 : core_low_edges + 1;
+    port_live = core_rst_n ? core_low_edges == 0 : core_low_edges < 3;
     if (core_rst_n && core_low_edges == 0 && !random_start) begin
       if (ev_valid && ev_ready) begin
         received.push_back(ev_data);
         received_ns.push_back($realtime);
       end
-      if (held_valid && !(ev_valid === 1'b1 && ev_data === held_data)) fail("ev_valid or ev_data changed before the transfer");
     end
-    if (!core_rst_n && core_low_edges > 0 && ev_valid !== 1'b0) fail("ev_valid not low in core reset");
-    held_valid <= core_rst_n && ev_valid === 1'b1 && !ev_ready;
+    if (port_live && !random_start && held_valid && !(ev_valid === 1'b1 && ev_data === held_data)) begin
+      if (core_rst_n) fail("ev_valid or ev_data changed before the transfer");
+      else fail($sformatf("ev_valid or ev_data changed before the transfer, %0d rising edges into a core reset", core_low_edges + 1));
+    end
+    if (!core_rst_n && core_low_edges > 2 && ev_valid !== 1'b0) fail("ev_valid not low in core reset");
+    held_valid <= port_live && ev_valid === 1'b1 && !ev_ready;
     held_data <= ev_data;
+  end
+
+  // Check that the ports change only in the time step of a rising edge of their clock
+  // The framer samples ev_valid and ev_data up to its 3.1 ns budget before the edge, and the control
+  // master samples the readies up to 7.8 ns before it, so a change between edges, such as a clear
+  // straight from core_rst_n, reaches them a cycle early. Only aresetn may drop the control outputs
+  // at once.
+  int event_port_moves;
+  int control_port_moves;
+
+  always @(ev_valid or ev_data) begin
+    if ($realtime > 0.0 && !random_start && $realtime != core_rise_ns) begin
+      event_port_moves++;
+      if (event_port_moves <= 5)
+        fail($sformatf("ev_valid or ev_data changed %0.3f ns after a rising core_clk edge (ev_valid %b, core_rst_n %b)", $realtime - core_rise_ns, ev_valid, core_rst_n));
+    end
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid) begin
+    if ($realtime > 0.0 && !random_start && aresetn === 1'b1 && $realtime != aclk_rise_ns) begin
+      control_port_moves++;
+      if (control_port_moves <= 5)
+        fail($sformatf("AXI ready or response valid changed %0.3f ns after a rising aclk edge (aw %b w %b ar %b, core_rst_n %b)",
+                       $realtime - aclk_rise_ns, s_axi_awready, s_axi_wready, s_axi_arready, core_rst_n));
+    end
+  end
+
+  // Record each handshake on the edge that the slave takes it
+  real aw_taken_ns;
+  real w_taken_ns;
+  real ar_taken_ns;
+
+  always @(posedge aclk) begin
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) aw_taken_ns = $realtime;
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) w_taken_ns = $realtime;
+    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) ar_taken_ns = $realtime;
   end
 
   // Count the stalls that the port shows
@@ -387,13 +441,15 @@ module tb_wuppertal_tee;
     else if (!random_start) stalls.observe(ev_valid === 1'b1, ev_ready === 1'b1);
   end
 
-  // Check that no control channel is ready in reset, from the first aclk edge after the one on which
-  // the reset is first seen low, so that a reset that falls on an edge is never judged.
+  // Check that no control channel is ready in reset
+  // aresetn clears the readies at once, and they must be low from the first aclk edge after the one
+  // that sees it low. core_rst_n reaches them through a two-flop synchronizer, so they must be low
+  // after the second edge that sees it low. A reset that falls on an edge is never judged.
   always @(posedge aclk) begin
     aclk_core_low_edges <= core_rst_n ? 0 : aclk_core_low_edges + 1;
     aclk_areset_low_edges <= aresetn ? 0 : aclk_areset_low_edges + 1;
     if (!random_start) begin
-      if ((aclk_areset_low_edges > 0 && !aresetn) || (aclk_core_low_edges > 0 && !core_rst_n)) begin
+      if ((aclk_areset_low_edges > 0 && !aresetn) || (aclk_core_low_edges > 1 && !core_rst_n)) begin
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
           fail($sformatf("AXI channel ready in reset (aw %b w %b ar %b, core reset seen on %0d aclk edges, aresetn on %0d)", s_axi_awready, s_axi_wready, s_axi_arready, aclk_core_low_edges, aclk_areset_low_edges));
       end
@@ -422,15 +478,16 @@ module tb_wuppertal_tee;
   endtask
 
   // The bench drives the slave on falling aclk edges, so that it never races the slave's own update on
-  // the rising edge. It samples the slave just before each rising edge, because a reset can drop a
-  // ready at any time, and predicts the handshake of that edge from the sample.
+  // the rising edge. It samples the slave's outputs just after the falling edge, as they stand from
+  // the rising edge before, and judges the handshake of the next rising edge from that sample. A
+  // master across the die sees them no later, because its 7.8 ns output budget takes half the cycle.
   event aclk_sample;
 
   initial begin
     wait (period_ns > 0.0);
     forever begin
       @(negedge aclk);
-      #(period_ns - 0.01);
+      #(0.01);
       -> aclk_sample;
     end
   end
@@ -1004,6 +1061,8 @@ module tb_wuppertal_tee;
 
   task automatic finish_run();
     check_outcome();
+    if (event_port_moves > 0 || control_port_moves > 0)
+      note($sformatf("port outputs changed between clock edges %0d times on the event port and %0d times on the control port", event_port_moves, control_port_moves));
     if (gate_name.size() > 0) note($sformatf("%0d regional gates probed on every edge, %0d faults", gate_name.size(), gate_faults));
     else if ($test$plusargs("gates")) fail("+gates given, but no regional gate was probed");
     note($sformatf("run %s done at %0.1f us, %0d core cycles", test_name, $realtime / 1000.0, cycle));
@@ -3708,11 +3767,15 @@ module tb_wuppertal_tee;
     bit [31:0] value;
     int response;
     int resets_seen;
+    bit reset_at_start;
     int word;
     int turn;
     turn = 0;
     while (control_running) begin
+      // The slave still takes an access for two aclk edges after core_rst_n falls, and ends it with
+      // SLVERR, so an access that starts inside a core reset may get SLVERR too.
       resets_seen = core_resets;
+      reset_at_start = !core_rst_n;
       if (turn % 2 == 0) begin
         axi_read(REG_WINDOW, value, response, 1'b1);
         if (response != RESP_ABORTED && resets_seen == core_resets && core_rst_n) begin
@@ -3721,14 +3784,14 @@ module tb_wuppertal_tee;
       end else if (turn % 4 == 1) begin
         word = table_words[turn % table_words.size()];
         axi_read(LUT_BASE + 16'(word * 4), value, response, 1'b1);
-        if (response != RESP_ABORTED && !(response == RESP_SLVERR && resets_seen != core_resets)) begin
+        if (response != RESP_ABORTED && !(response == RESP_SLVERR && (resets_seen != core_resets || reset_at_start))) begin
           if (response != RESP_OKAY || value != lut_word[word]) fail($sformatf("table word %0d read in traffic: response %0d data 0x%08h", word, response, value));
         end
       end else begin
         // rewrite a word with its own value, so that a write lost in a reset changes nothing
         word = table_words[turn % table_words.size()];
         axi_write(LUT_BASE + 16'(word * 4), lut_word[word], 4'hF, response, 1'b1);
-        if (response != RESP_ABORTED && !(response == RESP_SLVERR && resets_seen != core_resets) && response != RESP_OKAY)
+        if (response != RESP_ABORTED && !(response == RESP_SLVERR && (resets_seen != core_resets || reset_at_start)) && response != RESP_OKAY)
           fail($sformatf("table word %0d written in traffic: response %0d", word, response));
       end
       if (resets_seen != core_resets && core_rst_n) begin
@@ -3878,6 +3941,420 @@ module tb_wuppertal_tee;
     end
     note($sformatf("long lane resets: drop counters followed %0d drops on each lane", drops.hits.size() / 2));
     settle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Port timing at a core reset
+
+  localparam real HANG_FALL_NS[6] = '{0.3, 1.5, 2.7, 3.9, 5.1, 6.5};
+  localparam real HANG_JUDGE_NS[3] = '{1.0, 3.0, 5.0};
+  localparam int RESPONSE_BOUND_CYCLES = 4000;
+  localparam real HELD_FALL_NS[8] = '{0.5, 2.4, 4.3, 6.2, 8.1, 10.0, 12.0, 14.0};
+  localparam real HALF_FALL_NS[3] = '{0.5, 7.0, 14.0};
+  localparam int HALF_DELAY_CYCLES = 4;
+  localparam int PORT_RESETS = 8;
+  localparam real DROP_FALL_NS[3] = '{1.3, 5.1, 8.7};
+  localparam int LANE_HELD = 515;
+  localparam int LANE_EXTRA = 4;
+
+  // One access raised just after rising aclk edge 0 or 1, with core_rst_n falling fall_ns before edge 1.
+  // The master judges each handshake from the slave's outputs as they stand judge_ns before its edge,
+  // as a master does that meets its output budget, and the bench compares each judgement with what
+  // the slave took on that edge. The slave must still take the access on edge 1 or 2.
+  task automatic judged_access(bit write, int offer_edge, real fall_ns, real judge_ns, output int response,
+                               output bit [31:0] data, output bit taken_first, output bit hung);
+    real fall_edge_ns;
+    real first_ns;
+    real edge_ns;
+    bit slave_address;
+    bit slave_data;
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    axi_lock();
+    @(posedge aclk);
+    fall_edge_ns = $realtime + 2.0 * period_ns;
+    first_ns = fall_edge_ns + 2.0 * period_ns * real'(offer_edge);
+    fork
+      begin
+        wait_until(fall_edge_ns - fall_ns);
+        pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns);
+      end
+    join_none
+    wait_until(first_ns - 2.0 * period_ns + 0.1);
+    if (write) begin
+      s_axi_awaddr = REG_WINDOW;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = offer_edge == 0 ? 32'h100 : 32'h55;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+    end else begin
+      s_axi_araddr = REG_ID;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+    address_done = 1'b0;
+    data_done = !write;
+    response = RESP_ABORTED;
+    data = '0;
+    taken_first = 1'b0;
+    hung = 1'b0;
+    edge_ns = first_ns;
+    forever begin
+      // judge the coming edge
+      wait_until(edge_ns - judge_ns);
+      address_now = !address_done && (write ? s_axi_awready : s_axi_arready) === 1'b1;
+      data_now = !data_done && s_axi_wready === 1'b1;
+      response_now = address_done && data_done && (write ? s_axi_bvalid : s_axi_rvalid) === 1'b1;
+      if (response_now && write) response = int'(s_axi_bresp);
+      if (response_now && !write) begin
+        response = int'(s_axi_rresp);
+        data = s_axi_rdata;
+      end
+      wait_until(edge_ns + 0.1);
+
+      // compare with the slave
+      slave_address = (write ? aw_taken_ns : ar_taken_ns) > edge_ns - 1.0;
+      slave_data = w_taken_ns > edge_ns - 1.0;
+      if (!address_done && address_now != slave_address)
+        fail($sformatf("%s: the master judged the address %s %0.1f ns before the edge, the slave %s it", write ? "write" : "read",
+                       address_now ? "taken" : "not taken", judge_ns, slave_address ? "took" : "did not take"));
+      if (!data_done && data_now != slave_data)
+        fail($sformatf("write: the master judged the data %s %0.1f ns before the edge, the slave %s it",
+                       data_now ? "taken" : "not taken", judge_ns, slave_data ? "took" : "did not take"));
+      if (edge_ns == first_ns) taken_first = address_now && (data_now || !write);
+
+      // let go of what the edge took
+      if (address_now) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (response_now) break;
+      if (edge_ns - first_ns > real'(RESPONSE_BOUND_CYCLES) * period_ns) begin
+        hung = 1'b1;
+        break;
+      end
+      edge_ns = edge_ns + 2.0 * period_ns;
+    end
+    axi_drop();
+    axi_unlock();
+  endtask
+
+  // Every transfer that the master counts as taken gets a response, SLVERR because the core was in
+  // reset from before the edge that took it, and the next access works. A transfer taken on edge 2 is
+  // still held in the slave when the readies fall and must never be carried out after the reset.
+  // Its write carries 0x55, because 0x100 is the reset value of WINDOW and would hide a late write.
+  task automatic hang_cases(int offer_edge);
+    int response;
+    int cases;
+    int hung_cases;
+    int first_edge_cases;
+    int error_cases;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit taken_first;
+    bit hung;
+    cases = 0;
+    hung_cases = 0;
+    first_edge_cases = 0;
+    error_cases = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (HANG_FALL_NS[f]) begin
+        foreach (HANG_JUDGE_NS[j]) begin
+          string what;
+          what = $sformatf("%s offered after edge %0d, core_rst_n falling %0.1f ns before edge 1, judged %0.1f ns before its edge",
+                           kind == 0 ? "write" : "read", offer_edge, HANG_FALL_NS[f], HANG_JUDGE_NS[j]);
+          wait (core_rst_n === 1'b1);
+          #(100.0);
+          judged_access(kind == 0, offer_edge, HANG_FALL_NS[f], HANG_JUDGE_NS[j], response, data, taken_first, hung);
+          cases++;
+          if (taken_first) first_edge_cases++;
+          if (hung) begin
+            hung_cases++;
+            fail($sformatf("%s: no response within %0d core cycles", what, RESPONSE_BOUND_CYCLES));
+          end else if (!taken_first) begin
+            fail($sformatf("%s: the readies were low at the judgement, response %0d", what, response));
+          end else if (response != RESP_SLVERR || data != 0) begin
+            fail($sformatf("%s: response %0d data 0x%08h, expected SLVERR and 0", what, response, data));
+          end else begin
+            error_cases++;
+          end
+
+          // try the next access
+          wait (core_rst_n === 1'b1);
+          read_register(REG_ID, value);
+          if (value != {ID_PREFIX, 8'(num_engines)}) fail($sformatf("%s: ID reads 0x%08h after the reset", what, value));
+          if (kind == 0) expect_register(REG_WINDOW, 256, 32'hFFFF_FFFF, {what, ", WINDOW after the reset"});
+        end
+      end
+    end
+    note($sformatf("transfers on edge %0d of a core reset: %0d cases, %0d judged taken on that edge, %0d of them without a response, %0d ended with SLVERR",
+                   offer_edge + 1, cases, first_edge_cases, hung_cases, error_cases));
+  endtask
+
+  // An access that the slave takes on a rising aclk edge, with core_rst_n falling fall_ns after it.
+  // axi_align presents the access on the next falling edge, so the slave takes it on the rising
+  // edge after that one.
+  task automatic access_at_reset(bit write, bit [15:0] address, real fall_ns, output int response, output bit [31:0] data,
+                                 output real edge_ns);
+    @(posedge aclk);
+    #(1.0);
+    edge_ns = $realtime - 1.0 + 2.0 * period_ns;
+    fork
+      begin
+        wait_until(edge_ns + fall_ns);
+        pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns);
+      end
+    join_none
+    data = '0;
+    if (write) axi_write(address, 32'h55, 4'hF, response);
+    else axi_read(address, data, response);
+  endtask
+
+  function automatic bit taken_at(real taken_ns, real edge_ns);
+    return taken_ns > edge_ns - 0.5 && taken_ns < edge_ns + 0.5;
+  endfunction
+
+  // Accesses that the slave holds when the core reset falls end with SLVERR and are never carried out
+  task automatic held_access_cases();
+    int response;
+    bit [31:0] data;
+    bit [31:0] value;
+    real edge_ns;
+    int k;
+    k = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (HELD_FALL_NS[f]) begin
+        string what;
+        what = $sformatf("%s of WINDOW taken %0.1f ns before core_rst_n fell", kind == 0 ? "write" : "read", HELD_FALL_NS[f]);
+        wait (core_rst_n === 1'b1);
+        write_register(REG_WINDOW, 32'h400 + 32'(k));
+        access_at_reset(kind == 0, REG_WINDOW, HELD_FALL_NS[f], response, data, edge_ns);
+        if (kind == 0 && !(taken_at(aw_taken_ns, edge_ns) && taken_at(w_taken_ns, edge_ns))) fail($sformatf("%s: the slave did not take it on that edge", what));
+        if (kind == 1 && !taken_at(ar_taken_ns, edge_ns)) fail($sformatf("%s: the slave did not take it on that edge", what));
+        wait (core_rst_n === 1'b1);
+        read_register(REG_WINDOW, value);
+        note($sformatf("%s: response %0d data 0x%08h, WINDOW 0x%08h after the reset", what, response, data, value));
+        if (response != RESP_SLVERR || data != 0) fail($sformatf("%s: response %0d data 0x%08h, expected SLVERR and 0", what, response, data));
+        if (value != 256) fail($sformatf("%s: WINDOW reads 0x%08h after the reset, expected 256", what, value));
+        k++;
+      end
+    end
+  endtask
+
+  // A write with one half taken before the core reset keeps it, and the other half completes it after
+  task automatic half_write_cases();
+    int response;
+    bit [31:0] value;
+    real edge_ns;
+    int k;
+    k = 0;
+    for (int order = 0; order < 2; order++) begin
+      foreach (HALF_FALL_NS[f]) begin
+        string what;
+        real first_ns;
+        real second_ns;
+        what = $sformatf("write with its %s taken %0.1f ns before core_rst_n fell", order == 0 ? "address" : "data", HALF_FALL_NS[f]);
+        wait (core_rst_n === 1'b1);
+        write_register(REG_WINDOW, 32'h400 + 32'(k));
+        @(posedge aclk);
+        #(1.0);
+        edge_ns = $realtime - 1.0 + 2.0 * period_ns;
+        fork
+          begin
+            wait_until(edge_ns + HALF_FALL_NS[f]);
+            pulse_core_reset(real'(CORE_RESET_CYCLES) * period_ns);
+          end
+        join_none
+        if (order == 0) axi_write_staggered(REG_WINDOW, 32'h500 + 32'(k), 0, HALF_DELAY_CYCLES, 0, response);
+        else axi_write_staggered(REG_WINDOW, 32'h500 + 32'(k), HALF_DELAY_CYCLES, 0, 0, response);
+        first_ns = order == 0 ? aw_taken_ns : w_taken_ns;
+        second_ns = order == 0 ? w_taken_ns : aw_taken_ns;
+        if (!taken_at(first_ns, edge_ns)) fail($sformatf("%s: the first half was not taken on that edge", what));
+        if (second_ns < last_core_reset_end_ns) fail($sformatf("%s: the second half was taken %0.1f ns before the reset ended", what, last_core_reset_end_ns - second_ns));
+        read_register(REG_WINDOW, value);
+        note($sformatf("%s: response %0d, WINDOW 0x%08h", what, response, value));
+        if (response != RESP_OKAY) fail($sformatf("%s: response %0d, expected OKAY", what, response));
+        if (value != 32'h500 + 32'(k)) fail($sformatf("%s: WINDOW reads 0x%08h, expected 0x%08h", what, value, 32'h500 + 32'(k)));
+        k++;
+      end
+    end
+  endtask
+
+  task automatic test_control_port_resets();
+    identify();
+    hang_cases(0);
+    hang_cases(1);
+    held_access_cases();
+    half_write_cases();
+    wait (core_rst_n === 1'b1);
+  endtask
+
+  // Core resets in traffic at phases across the core cycle, each with the framer holding the port
+  // shortly before, so that an event waits there when core_rst_n falls
+  task automatic test_event_port_resets();
+    tb_epoch ep;
+    real at[PORT_RESETS];
+    int with_event;
+    int with_data;
+    int moves;
+    identify();
+    drops_allowed = 1'b1;
+    hits_exact = 1'b0;
+    ep = new("event port resets");
+    add_reset_traffic(ep, real'(PORT_RESETS) * 6000.0 + 2000.0, 64'h0100_0000);
+
+    // The epoch sets no register, so launch_epoch takes its base 400 ns after the rising edge below.
+    for (int j = 0; j < PORT_RESETS; j++) begin
+      longint edges;
+      edges = longint'((3000.0 + 6000.0 * real'(j) + 400.0) / period_ns);
+      at[j] = real'(edges) * period_ns - 400.0 + 0.3 + real'(j) * (period_ns - 0.6) / real'(PORT_RESETS - 1);
+      void'(ep.mark(MARK_CORE_RESET, at[j], real'(CORE_RESET_CYCLES) * period_ns));
+    end
+    epochs.push_back(ep);
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    moves = event_port_moves;
+    @(posedge core_clk);
+    launch_epoch(ep);
+    with_event = 0;
+    with_data = 0;
+    for (int j = 0; j < PORT_RESETS; j++) begin
+      wait_until(ep.base_ns + at[j] - 300.0);
+      ready_mode = READY_LOW;
+      wait_until(ep.base_ns + at[j] - 0.05);
+      if (ev_valid === 1'b1) with_event++;
+      if (ev_data !== '0) with_data++;
+      note($sformatf("core reset %0d falls %0.2f ns after a rising core_clk edge, ev_valid %b", j, $realtime + 0.05 - core_rise_ns, ev_valid));
+      wait_until(ep.base_ns + at[j] + 200.0);
+      ready_mode = READY_RANDOM;
+    end
+    wait_until(ep.base_ns + ep.last_release_ns + 500.0);
+    ready_mode = READY_HIGH;
+    moves = event_port_moves - moves;
+    note($sformatf("event port resets: %0d of %0d fell with an event at the port, %0d with ev_data not zero, %0d port changes between core_clk edges",
+                   with_event, PORT_RESETS, with_data, moves));
+    if (with_event < PORT_RESETS / 2) fail($sformatf("event port resets: only %0d of %0d fell with an event at the port", with_event, PORT_RESETS));
+    if (moves > 0) fail($sformatf("event port resets: ev_valid or ev_data changed %0d times between rising core_clk edges", moves));
+    check_outcome();
+  endtask
+
+  // Put hits on a lane, one on each rx edge from the next free one, on tiles that no traffic uses
+  task automatic send_on_lane(int lane, int count, longint key, output longint first);
+    lane_slot_t slot;
+    first = first_edge(lane, $realtime + 20.0);
+    if (first <= lane_last[lane]) first = lane_last[lane] + 1;
+    for (int i = 0; i < count; i++) begin
+      slot.edge_index = first + i;
+      slot.data = {9'(8 * (i % 64)), 9'(500 + lane), 32'(key + i), 14'(33)};
+      lane_queue[lane].push_back(slot);
+    end
+    lane_last[lane] = first + count - 1;
+  endtask
+
+  task automatic read_drops(int lane, output bit [15:0] count);
+    bit [31:0] value;
+    read_register(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS, value);
+    count = value[15:0];
+  endtask
+
+  // With the ingest stalled, a hit that finds the lane full in the rx cycle in which the lane's reset
+  // falls is dropped and counted
+  task automatic test_lane_drop_resets();
+    tb_epoch jam;
+    tb_track t;
+    int column;
+    int row;
+    longint key;
+    longint first;
+    bit [15:0] before_fill;
+    bit [15:0] full_count;
+    bit [15:0] after_reset;
+    bit [15:0] gained;
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    bit [31:0] status;
+    real reset_ns;
+
+    identify();
+    set_flush_cycles(256);
+    drops_allowed = 1'b1;
+
+    // fill the output FIFO and every engine, as in the back-pressure run
+    jam = new("stalled ingest");
+    jam.window = 40;
+    key = 64'h0200_0000;
+    for (int k = 0; k < 256 + num_engines + 64; k++) begin
+      grid_spot(k, column, row);
+      t = line_track(column, row, 1, 0, 4, 40);
+      void'(add_track(jam, t, key + 20 * k, 2, 20.0 * 3.33 * real'(k), 10.0));
+    end
+    epochs.push_back(jam);
+    fill_lut_random();
+    run_model();
+    load_lut(1'b0);
+    ready_mode = READY_LOW;
+    launch_epoch(jam);
+    wait_lanes_sent();
+    #(2000.0);
+    read_register(REG_HITS, hits_before);
+    #(real'(4 * flush_cycles_value) * period_ns);
+    read_register(REG_HITS, hits_after);
+    read_register(REG_STATUS, status);
+    if (hits_after != hits_before || status[11:8] + status[19:16] != num_engines)
+      fail($sformatf("lane drops: the ingest did not stall (HITS %0d and %0d, STATUS 0x%08h)", hits_before, hits_after, status));
+
+    // close the tracks still open, so that every engine holds an event
+    write_register(REG_CONTROL, 32'h1);
+    #(2000.0);
+    read_register(REG_STATUS, status);
+    if (status[19:16] != num_engines) fail($sformatf("lane drops: STATUS 0x%08h after FLUSH, expected every engine closing", status));
+    key = 64'h0300_0000;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      // empty the lane
+      pulse_rx_reset(lane, real'(RX_RESET_CYCLES) * RX_PERIOD[lane]);
+      #(300.0);
+      foreach (DROP_FALL_NS[f]) begin
+        string what;
+        what = $sformatf("lane %0d reset %0.1f ns after a hit on a full lane", lane, DROP_FALL_NS[f]);
+
+        // fill the lane past its depth
+        read_drops(lane, before_fill);
+        send_on_lane(lane, LANE_HELD + LANE_EXTRA, key, first);
+        key = key + 1000;
+        wait_until(edge_time(lane, first + LANE_HELD + LANE_EXTRA) + 200.0);
+        read_drops(lane, full_count);
+        gained = full_count - before_fill;
+        if (gained != LANE_EXTRA) fail($sformatf("%s: %0d of %0d hits dropped, the lane should hold %0d", what, gained, LANE_HELD + LANE_EXTRA, LANE_HELD));
+
+        // send one more hit and reset the lane before the next rx edge
+        send_on_lane(lane, 1, key, first);
+        key = key + 1000;
+        reset_ns = edge_time(lane, first) + DROP_FALL_NS[f];
+        wait_until(reset_ns);
+        pulse_rx_reset(lane, real'(RX_RESET_CYCLES) * RX_PERIOD[lane]);
+        #(300.0);
+        read_drops(lane, after_reset);
+        gained = after_reset - full_count;
+        note($sformatf("%s: LANE%0d_DROPS %0d before the hit, %0d after the lane reopened", what, lane, full_count, after_reset));
+        if (gained != 1) fail($sformatf("%s: LANE%0d_DROPS gained %0d, expected 1", what, lane, gained));
+      end
+    end
+    read_register(REG_HITS, hits_after);
+    if (hits_after != hits_before) fail($sformatf("lane drops: HITS moved from %0d to %0d while the ingest was stalled", hits_before, hits_after));
   endtask
 
   // ---------------------------------------------------------------------
@@ -4906,12 +5383,18 @@ module tb_wuppertal_tee;
   bit test_ended;
   bit control_done;
   bit backpressure_done;
+  bit control_resets_done;
+  bit event_resets_done;
+  bit lane_drops_done;
 
   initial begin
     test_started = 1'b0;
     test_ended = 1'b0;
     control_done = 1'b0;
     backpressure_done = 1'b0;
+    control_resets_done = 1'b0;
+    event_resets_done = 1'b0;
+    lane_drops_done = 1'b0;
     errors = 0;
     stalls = new();
     wrap_request = 1'b0;
@@ -4933,6 +5416,11 @@ module tb_wuppertal_tee;
     ev_ready = 1'b1;
     held_valid = 1'b0;
     core_low_edges = 0;
+    event_port_moves = 0;
+    control_port_moves = 0;
+    aw_taken_ns = -1.0;
+    w_taken_ns = -1.0;
+    ar_taken_ns = -1.0;
     aclk_core_low_edges = 0;
     aclk_areset_low_edges = 0;
     lane_sent[0] = 0;
@@ -5070,12 +5558,34 @@ module tb_wuppertal_tee;
     test_ended = 1'b1;
   end
 
+  // The resets run checks the ports at core and lane resets first, then resets in traffic, each part
+  // in a block of its own to keep the C++ function small
   initial begin
     wait (test_started);
     if (test_name == "resets") begin
-      test_resets();
-      test_ended = 1'b1;
+      test_control_port_resets();
+      control_resets_done = 1'b1;
     end
+  end
+
+  initial begin
+    wait (control_resets_done);
+    test_event_port_resets();
+    event_resets_done = 1'b1;
+  end
+
+  initial begin
+    wait (event_resets_done);
+    restart_core("lane drops at a lane reset");
+    test_lane_drop_resets();
+    lane_drops_done = 1'b1;
+  end
+
+  initial begin
+    wait (lane_drops_done);
+    restart_core("resets in traffic");
+    test_resets();
+    test_ended = 1'b1;
   end
 
   initial begin
