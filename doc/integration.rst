@@ -186,6 +186,11 @@ hit lanes and are asynchronous to each other and to the core. Route each lane's
 clock with its 65 data and valid bits as one group: the lane budgets count from
 the rx clock at the block's pin.
 
+Keep all four clocks running in functional mode. The block does not support a
+stopped clock, because each rx side follows a core reset through synchronizers
+on its own clock, and a lane clock that stops across a core reset leaves that
+lane's pointers unreset.
+
 Inside the block, ``core_clk`` reaches its logic through 18 regional clock
 gates. Thirteen serve the track units (the nine engines, the two tile-map bank
 pairs, the lookup table and the output), and five ingest gates serve the read
@@ -223,9 +228,12 @@ you may also release it at any time.
 Reset          Minimum low time       Clears
 ============== ====================== ==============================================
 ``core_rst_n`` 16 ``core_clk`` cycles core logic, both sides of both lane FIFOs,
-                                      the output FIFO and the tile map. ``ev_valid``
-                                      goes low and the control port is not ready.
-                                      The lookup table keeps its contents.
+                                      the output FIFO and the tile map.
+                                      ``ev_valid`` is low after the third
+                                      ``core_clk`` edge after the fall, and the
+                                      control port's readies after the second
+                                      ``aclk`` edge. The lookup table keeps its
+                                      contents.
 ``aresetn``    8 ``aclk`` cycles      the control port's slave. The core keeps
                                       running with its registers.
 ``rx0_rst_n``  8 ``rx0_clk`` cycles   both sides of lane 0's FIFO. Lane 0 drops
@@ -241,10 +249,11 @@ minimum length, swept over the phases of the other clocks, and all four within
 
 After ``core_rst_n`` rises, the tile map is cleared in 512 core cycles, during
 which the lanes fill their FIFOs and no hit is popped. The lanes open within 8
-rx cycles of the core leaving reset. No port takes a transfer while the logic
-behind it is in reset. A lane drops and counts its hits, and the control port
-keeps ``awready``, ``wready`` and ``arready`` low. The full rules are in
-:doc:`interface` and in :doc:`specification` (Resets).
+rx cycles of the core leaving reset. A lane drops its hits while either of its
+resets is low. The control port answers with SLVERR the accesses that a core
+reset interrupts, and its readies stay as they were for two ``aclk`` edges after
+``core_rst_n`` falls. The full rules are in :doc:`interface` (Control port
+timing) and in :doc:`specification` (Resets).
 
 Scan
 ----

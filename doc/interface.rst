@@ -48,18 +48,21 @@ Hit lanes
 
 A hit is taken on each rising edge of the lane clock on which
 ``rxN_hit_valid`` is 1. The lane has no back-pressure. A hit that finds the
-lane FIFO full, or that arrives while the lane is in reset, is dropped and
-counted in ``LANE0_DROPS`` or ``LANE1_DROPS``. The hit word is
+lane FIFO full, or that arrives while the lane is in its rx reset, is dropped
+and counted in ``LANE0_DROPS`` or ``LANE1_DROPS``. This includes the rx cycle
+in which ``rxN_rst_n`` falls. The hit word is
 ``{column[8:0], row[8:0], toa[31:0], tot[13:0]}`` from bit 63 down.
 
 A lane FIFO holds 515 hits (512 in the macros and three in the prefetch).
 After ``rxN_rst_n`` rises, the lane takes hits again within 8 cycles of its rx
 clock, and the hits before that are dropped and counted. After ``core_rst_n``
 rises, both lanes open once the rx sides have seen the core out of reset, within
-8 rx cycles. Hits that arrive before the rx side has seen the core reset are
-dropped but not counted, because the drop counters are cleared by the core
-reset. The hits that a lane FIFO holds when either of its resets is asserted
-are discarded. A reset of an rx clock alone does not clear the drop counter.
+8 rx cycles. Hits that arrive while ``core_rst_n`` is low, or before the rx side
+has seen it rise (at most five rx cycles later), are dropped and not counted,
+because the core reset clears the drop counters. Later hits are dropped and
+counted until the lane opens. The hits that a lane FIFO holds when either of its
+resets is asserted are discarded. A reset of an rx clock alone does not clear
+the drop counter.
 
 Entry events
 ------------
@@ -67,7 +70,8 @@ Entry events
 An event is transferred on a rising edge of ``core_clk`` on which ``ev_valid``
 and ``ev_ready`` are both 1. ``ev_valid`` and ``ev_data`` hold until the
 transfer. Events leave in an order that the block chooses, and you should
-compare them as a set.
+compare them as a set. The output FIFO holds 259 events (256 in the macros and
+three in its read pipeline).
 
 ========= ======== ============================================================
 Bits      Field    Meaning
@@ -83,12 +87,19 @@ Bits      Field    Meaning
 31:0      toa      ``toa`` of the track's first hit
 ========= ======== ============================================================
 
+``ev_valid`` and ``ev_data`` come from flops that take the core reset through a
+two-flop synchronizer on ``core_clk``, so they change only at rising
+``core_clk`` edges. When ``core_rst_n`` falls, ``ev_valid`` stays as it was up
+to and including the third rising edge after the fall and is low after it. An
+event that it offers until then stays whole and can still be taken on those
+edges. No new event is offered after the fall.
+
 Registers
 ---------
 
 Every register is 32 bits wide at a word address. Writes honour
-``s_axi_wstrb``. An access to an address that the table does not list gets
-DECERR, with read data 0.
+``s_axi_wstrb``. Address bits 1:0 are ignored. An access to an address that the
+table does not list gets DECERR, with read data 0.
 
 ====== =============== ===== ========== ==========================================
 Offset Name            Type  Reset      Function
@@ -97,11 +108,15 @@ Offset Name            Type  Reset      Function
                                         bits 7:0 ``NUM_ENGINES``
 0x0004 CONTROL         WO    0          bit 0 FLUSH (writing 1 closes every open
                                         track), reads 0
-0x0008 STATUS          RO               bit 0 map clear running, bits 11:8 open
-                                        engines, bits 19:16 closing engines
-0x0010 WINDOW          RW    256        track window in ``toa`` counts
+0x0008 STATUS          RO               bit 0 map clear running, bits 11:8
+                                        number of open engines, bits 19:16
+                                        number of closing engines
+0x0010 WINDOW          RW    256        track window in ``toa`` counts,
+                                        unsigned. From 2^31 on, no track
+                                        expires by its window.
 0x0014 MERGE_HOLD      RW    32         merge hold, core cycles (bits 7:0)
-0x0018 FLUSH_CYCLES    RW    4096       idle flush, core cycles (bits 15:0)
+0x0018 FLUSH_CYCLES    RW    4096       idle flush, core cycles (bits 15:0),
+                                        0 acts as 1
 0x001C BIN_TH0         RW    64         first energy threshold (bits 19:0)
 0x0020 BIN_TH1         RW    256        second energy threshold (bits 19:0)
 0x0024 BIN_TH2         RW    1024       third energy threshold (bits 19:0)
@@ -114,10 +129,16 @@ Offset Name            Type  Reset      Function
 0x8000 LUT             RW    kept       lookup-table window, 0x8000 to 0x9FFF
 ====== =============== ===== ========== ==========================================
 
+Bits that the table does not name read 0 and ignore writes. WINDOW uses all 32
+bits. A write to a read-only register is answered OKAY and changes nothing.
+
 The lookup-table window holds code ``c`` at byte offset ``0x8000 + 8c``. The
 word at ``+0`` holds bins 0 and 1 (bin 0 in bits 15:0), and the word at ``+4``
 holds bins 2 and 3. The table is not reset, so a read before the first write
 returns an undefined value.
+
+WINDOW may be written at any time. The hits switch from the old value to the
+new one once, in merged order.
 
 Change MERGE_HOLD only while both lanes are idle. A new value takes full
 effect after twice the old value in core cycles, so raising it during traffic
@@ -139,14 +160,34 @@ Control port timing
 -------------------
 
 The slave takes one access at a time. A write needs both the address and the
-data. When a write and a read are both waiting, the write goes first. Every
-access is carried out in the core, and its response comes a few ``aclk`` cycles
-later. The latency is not fixed. While ``core_rst_n`` or ``aresetn`` is low,
-``awready``, ``wready`` and ``arready`` are low. They fall as soon as
-``core_rst_n`` falls and rise again on the second ``aclk`` edge after it rises.
-A transfer whose handshake falls on the edge at which ``core_rst_n`` falls may
-or may not be taken. An access that the core has not finished when
-``core_rst_n`` falls ends with SLVERR.
+data, and its handshake is the later of the two. When a write and a read are
+both waiting, the write goes first. Every access is carried out in the core. An
+access is answered at most 3 ``aclk`` cycles after its handshake once every
+access taken before it has been answered, and a table access at most 9 at
+``NUM_ENGINES`` = 10, while the master takes each response at once.
+
+While ``aresetn`` is low, ``awready``, ``wready`` and ``arready`` are low. After
+``aresetn`` rises, they rise on the second ``aclk`` edge.
+
+The core reset reaches the slave through a two-flop synchronizer on ``aclk``, so
+it changes the readies only at rising ``aclk`` edges. When ``core_rst_n``
+falls, they stay as they were up to and including the second rising edge after
+the fall and are low after it, so a handshake on the first or second edge after
+the fall is still taken. They rise again on the second ``aclk`` edge after
+``core_rst_n`` rises.
+
+An access that the core has not finished when ``core_rst_n`` falls ends with
+SLVERR (read data 0). So does an access that the slave has taken whole (both
+write channels, or the read address) but not passed to the core when its
+readies fall, including one taken on the two edges after the fall. None of them
+is carried out after the reset. An access that the core has finished by the
+fall can end with its own response or with SLVERR. A table write that ends with
+SLVERR may still have been written, because the table keeps its contents
+through the reset, so write the entry again.
+
+A write of which the slave holds only the address or only the data when its
+readies fall keeps that half through the reset. Once the other half arrives
+after the reset, the write is carried out and answered OKAY.
 
 Where requests meet
 -------------------

@@ -105,7 +105,10 @@ For each hit ``h``, in merged order:
 3. Otherwise it goes to the engine of a live neighbour entry. Where several
    are live, the entry with the latest ``time`` wins (signed 11-bit
    difference). On equal times the horizontal neighbour comes before the
-   vertical one, and the vertical before the diagonal.
+   vertical one, and the vertical before the diagonal. Where no entry is later
+   than every other, any of them may win. This happens when two times are
+   exactly 1024 apart, or when times beat each other in a circle, which a large
+   ``WINDOW`` allows.
 4. Otherwise the hit starts a new track in the lowest-numbered free engine.
 5. Where no engine is free and every engine is open, the open track with the
    oldest ``last_toa`` (lowest engine number on a tie) closes early, and its
@@ -207,19 +210,20 @@ entry is ``{dx[3:0], dy[3:0], sub_x[3:0], sub_y[3:0]}`` from bit 15 down. A
 round-robin arbiter takes one request a cycle from the engines and the control
 port, so a request waits at most one grant for each other requester. The table
 is loaded and read back over the control port and keeps its contents through a
-core reset.
+core reset. A track that closes while a write to a threshold or to its table
+entry lands may use the old or the new value.
 
 Output
 ------
 
 Each engine loads its event into its own output register. The packer drains the
 output registers round-robin, one event a cycle, into a register of its own in
-front of the 256-deep output FIFO, and the FIFO drives ``ev_valid``,
-``ev_data`` and ``ev_ready``. The packer's register refills on the edge on
-which the FIFO takes its event, so it costs one cycle of latency and no
-throughput. While the FIFO is full, the packer and the output registers hold
-their events, the engines that own them stay closing, and the ingest waits when
-it needs a free engine.
+front of the output FIFO, and the FIFO drives ``ev_valid``, ``ev_data`` and
+``ev_ready``. The output FIFO holds 259 events (256 in the macros and three in
+its read pipeline). The packer's register refills on the edge on which the FIFO
+takes its event, so it costs one cycle of latency and no throughput. While the
+FIFO is full, the packer and the output registers hold their events, the engines
+that own them stay closing, and the ingest waits when it needs a free engine.
 
 The output FIFO counts the core cycles in which ``ev_valid`` is 1 and
 ``ev_ready`` is 0 in a 32-bit counter, which you read as OUT_STALLS. The counter
@@ -293,6 +297,12 @@ Cycle bound
   the third edge. The worst case is therefore n + NUM_ENGINES + 3 cycles, which
   is 2n + 12 at n = 1 and NUM_ENGINES = 10, and less for every larger n or
   fewer engines.
+
+  At the ports, an event reaches ``ev_valid`` at most 5 core cycles after it is
+  loaded into its output register while the packer register and the output
+  FIFO are empty and ``ev_ready`` is 1. A FLUSH write closes the open tracks at
+  most 6 core cycles after its handshake, counted to the edge on which the
+  engines take the close, when every access before it has been answered.
 
 Throughput
   The ingest takes one hit a cycle, 127.5 M hits/s, while the engines keep up.
@@ -432,23 +442,29 @@ and their arrivals are reported beside them.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop synchronizer. In the core, every engine, the lookup table and
-the output have a synchronizer of their own beside the one of the rest of the
-core, so that the release never has to cross the die in one cycle. These regions
-can leave reset one cycle apart, which is never seen: the engines and the output
-get no work before the tile map has been cleared, 512 cycles later, and a control
-access reaches the lookup table no sooner than two aclk cycles after the release. Flops whose outputs feed another running
-domain assert their reset synchronously in their own clock.
+Each domain has its own active-low reset. Most flops clear at once when it is
+asserted, and every release goes through a two-flop synchronizer. In the core,
+every engine, the lookup table and the output have a synchronizer of their own
+beside the one of the rest of the core, so that the release never has to cross
+the die in one cycle. These regions can leave reset one cycle apart, which is
+never seen: the engines and the output get no work before the tile map has been
+cleared, 512 cycles later, and a control access reaches the lookup table no
+sooner than two aclk cycles after the release. Flops whose outputs feed another
+running domain assert their reset synchronously in their own clock. This holds
+at the ports too. ``ev_valid`` and ``ev_data``, and the control port's readies,
+take the core reset through a two-flop synchronizer on their own clock and
+change only at its rising edges.
 
 ============ ========================= =========================================
 Reset        Minimum low time          Effect
 ============ ========================= =========================================
 core_rst_n   16 core_clk cycles        Core logic, both sides of both lane
                                        FIFOs, the output FIFO and the tile map
-                                       are reset; ``ev_valid`` is low. The
-                                       lookup table keeps its contents. The
-                                       control port is not ready.
+                                       are reset. ``ev_valid`` is low after the
+                                       third ``core_clk`` edge after the fall,
+                                       and the control port's readies after
+                                       the second ``aclk`` edge. The lookup
+                                       table keeps its contents.
 aresetn      8 aclk cycles             The control port's slave is reset. The
                                        core keeps running with its registers.
 rx0_rst_n    8 rx0_clk cycles          Both sides of lane 0's FIFO are reset;
@@ -456,14 +472,17 @@ rx0_rst_n    8 rx0_clk cycles          Both sides of lane 0's FIFO are reset;
 rx1_rst_n    8 rx1_clk cycles          As rx0_rst_n, for lane 1.
 ============ ========================= =========================================
 
-The core minimum covers three rx cycles for the lane write sides and two aclk
-cycles for the control port to see the core reset, with margin. After the core
-reset ends, the tile map clear takes 512 cycles, during which the lanes fill
-their FIFOs and the merge pops nothing.
+The core minimum covers three rx cycles for the lane write sides, two aclk
+cycles for the control port and three core_clk cycles for the event port to see
+the core reset, with margin. After the core reset ends, the tile map clear takes
+512 cycles, during which the lanes fill their FIFOs and the merge pops nothing.
 
-A lane accepts hits only when both of its sides are out of reset. While
-``core_rst_n`` or ``aresetn`` is low, no control channel is ready. An access
-that is outstanding in the core when ``core_rst_n`` falls ends with SLVERR.
+A lane accepts hits only when both of its sides are out of reset. No control
+channel is ready while ``aresetn`` is low, or after the second ``aclk`` edge
+after ``core_rst_n`` falls until the second edge after it rises. An access that
+the core has not finished when ``core_rst_n`` falls ends with SLVERR, whether it
+is in the core or still held by the control port's slave, and it is not carried
+out after the reset. The port-level rules are in :doc:`interface`.
 
 In scan shift (``scan_mode`` = 1) every synchronized reset is held inactive and
 ``scan_en`` opens every clock gate through its test enable.
@@ -481,7 +500,7 @@ RTL freeze
 
 The RTL was frozen at commit ``57060ec``. A later change to the RTL needs a
 reason from a report, a review finding, a failing test or a change of this
-specification, which its commit message gives. Four such changes followed:
+specification, which its commit message gives. Five such changes followed:
 
 ============================================ ==========================================
 Change                                       Reason
@@ -498,12 +517,16 @@ its choice                                   whose worst paths (up to -0.95 ns) 
 OUT_STALLS at 0x0040, and register map       A change of this specification, because
 revision 0x02 in bits 15:8 of ID             the firmware needs to see how long the
                                              output framer holds the block back
+Core reset of the control port's readies and Tests at the ports: a core reset late in
+of ``ev_valid`` and ``ev_data`` through      an aclk cycle hung the control port, an
+synchronizers on their own clocks, accesses  access taken just before a core reset was
+held at a core reset ended with SLVERR, and  carried out after it, and a hit dropped at
+no reset on the rx side's read-pointer       an rx reset was not counted
+synchronizer
 ============================================ ==========================================
 
-The last change is made as an ECO on the layout of release 1.1. The RTL and
-scripts of that release stay as they are, and the build applies the change as a
-patch to a copy of the RTL. ID reads 0x7EE002NN from this change on, and 0x01 in
-bits 15:8 marks the register map of releases 1.0 and 1.1, without OUT_STALLS.
+ID reads 0x7EE002NN from the OUT_STALLS change on, and 0x01 in bits 15:8 marks
+the register map of releases 1.0 and 1.1, without OUT_STALLS.
 
 The counter's 32 flops sit under the output regional gate (``u_out_gate``),
 behind local gates that synthesis infers from the counter's enable. Synthesis of
