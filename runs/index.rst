@@ -47,6 +47,13 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r11_out_stalls_eco` e16                        9       routed    -0.147    -0.434   +0.097    n/a      0   n/a     n/a
 :doc:`r11_out_stalls_eco` e18                        9       routed    -0.126    -0.485   +0.097    n/a      8   n/a     n/a
 :doc:`r11_out_stalls_eco` f1 (full flow)             9       routed    +0.036    0        +0.100    0        0   112,233 n/a
+:doc:`r12_changed_rtl` r12a                          9       routed    +0.073    0        +0.093    0        0   111,487 2.10 mm2
+:doc:`r12_changed_rtl` r12b                          9       routed    -0.393    n/a      n/a       0        0   n/a     n/a
+:doc:`r12_changed_rtl` r12c                          9       global    n/a       n/a      n/a       124      n/a n/a     n/a
+:doc:`r12_changed_rtl` r12d                          9       routed    -0.789    -240     n/a       0        0   n/a     n/a
+:doc:`r12_changed_rtl` r12e                          9       global    n/a       n/a      n/a       93       n/a n/a     n/a
+:doc:`r12_changed_rtl` r12f                          9       routed    +0.073    0        +0.093    0        0   111,487 2.10 mm2
+:doc:`r12_changed_rtl` r12f sign-off                 9       routed    +0.075    0        +0.094    0        0   111,487 2.35 mm2
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed
@@ -66,3 +73,7 @@ clock_report`` wrote them, and ``clock_report_r09a.txt`` is that of run r09a.
 :doc:`r09_ci_and_equivalence` gives the CI runs, the two-job equivalence proof,
 the bench build and the flush sweep on the layout of r09a, with ``make signoff``
 and sign-off of the sources run again on it.
+
+:doc:`r12_changed_rtl` lays the changed RTL of release 1.2 out by the whole flow.
+``clock_report_r12.txt`` is the clock report of its build r12f, as ``make
+clock_report`` wrote it.
