@@ -124,3 +124,27 @@ wrap. ``make equiv`` proved the final netlist equal to the RTL in two jobs
 Not run on r12f: the sign-off's DRC with the kit's extra rules and its density
 check (left out by the configuration), and the bench at other engine counts
 than nine.
+
+Release build
+-------------
+
+A fresh clone of commit ``6976bf6`` with an empty build folder ran ``make
+all`` in 27 minutes, and its final DEF and netlist have the same sha256 as
+r12f's (``724a8a65...`` and ``4e4b4e14...``), so the flow gives the same layout
+from the committed files. On that build:
+
+::
+
+    signoff run signoff/wuppertal_tee.toml --record
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  slack        36 of 36 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wuppertal_tee: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The recorded figures differ from release 1.1's in power (56.76 against 59.05
+mW), wire length (9.75 against 10.08 m), cell area (2.35 against 2.38 mm2)
+and slack (setup +0.075 against +0.082 ns, hold +0.093 against +0.097 ns). The
+own checks (7 passed), ``make equiv`` (both jobs EQUIVALENT) and ``make
+handoff_check`` (13 passed, 0 failed) passed on the same build. The clone lay
+outside the folder that holds the locked limits, so its ``lock`` check compared
+nothing; it passed in the working checkout. ``--release`` was not run.
