@@ -53,7 +53,7 @@ Run                                                  Engines Stage     WNS (ns) 
 :doc:`r12_changed_rtl` r12d                          9       routed    -0.789    -240     n/a       0        0   n/a     n/a
 :doc:`r12_changed_rtl` r12e                          9       global    n/a       n/a      n/a       93       n/a n/a     n/a
 :doc:`r12_changed_rtl` r12f                          9       routed    +0.073    0        +0.093    0        0   111,487 2.10 mm2
-:doc:`r12_changed_rtl` r12f sign-off                 9       routed    +0.075    0        +0.094    0        0   111,487 2.35 mm2
+:doc:`r12_changed_rtl` r12f sign-off                 9       routed    +0.075    0        +0.093    0        0   111,487 2.35 mm2
 ==================================================== ======= ========= ========= ======== ========= ======== === ======= =========
 
 The layout of run r07 was timed again with the scan-joint exceptions narrowed

@@ -109,8 +109,8 @@ SIGNOFF FAIL with 29 checks passed and one failed:
 
 The record holds release 1.1's figures, so it fails where the changed design
 moved them; the release runs record release 1.2's. Setup is +0.075 ns at the
-slow corner and hold +0.094 ns at the fast one, in both modes (shift: +5.925
-and +0.094 ns). The static drop is 0.12% on VDD (1.4 mV) and 0.08% on VSS. The
+slow corner and hold +0.093 ns at the fast one, in both modes (shift: +5.925
+and +0.093 ns). The static drop is 0.12% on VDD (1.4 mV) and 0.08% on VSS. The
 crossing entries now name the reset synchronizers for the reset ports, and the
 two new synchronizers for ``core_rst_n`` on its own entry, and both hold.
 
