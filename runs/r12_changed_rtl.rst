@@ -148,3 +148,12 @@ own checks (7 passed), ``make equiv`` (both jobs EQUIVALENT) and ``make
 handoff_check`` (13 passed, 0 failed) passed on the same build. The clone lay
 outside the folder that holds the locked limits, so its ``lock`` check compared
 nothing; it passed in the working checkout. ``--release`` was not run.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``daff62d`` with an empty ``HOME`` and
+build folder passed all 7 steps in 1,130 s, within its 30-minute aim (3,080 s
+on the previous landing, which built the ECO to its global route). Its final
+DEF has the same sha256 as r12f's. The sign-off of the sources beside the flow
+was the last to end; the routed flow gate took 14 s and its bad inputs 10 s.
