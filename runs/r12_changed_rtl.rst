@@ -147,7 +147,13 @@ and slack (setup +0.075 against +0.082 ns, hold +0.093 against +0.097 ns). The
 own checks (7 passed), ``make equiv`` (both jobs EQUIVALENT) and ``make
 handoff_check`` (13 passed, 0 failed) passed on the same build. The clone lay
 outside the folder that holds the locked limits, so its ``lock`` check compared
-nothing; it passed in the working checkout. ``--release`` was not run.
+nothing; it passed in the working checkout. With the record committed,
+``signoff run signoff/wuppertal_tee.toml --release`` on the working checkout's
+build (the same final DEF and netlist) ended, in 46 minutes::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS wuppertal_tee: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI
 --
