@@ -161,10 +161,16 @@ Control port timing
 
 The slave takes one access at a time. A write needs both the address and the
 data, and its handshake is the later of the two. When a write and a read are
-both waiting, the write goes first. Every access is carried out in the core. An
-access is answered at most 3 ``aclk`` cycles after its handshake once every
-access taken before it has been answered, and a table access at most 9 at
-``NUM_ENGINES`` = 10, while the master takes each response at once.
+both waiting, the write goes first, unless the master has not yet taken the
+previous write response. Then the read goes first. A write is carried out only
+once the previous write response has been taken, and a read only once the
+previous read response has. Every access is carried out in the core.
+``s_axi_bvalid`` or ``s_axi_rvalid`` rises at most 3 ``aclk`` edges after the
+access's handshake, or after the answer of the access carried out before it
+where that is later, and at most 9 for a table access at ``NUM_ENGINES`` = 10,
+while the master takes each response at once. An access's answer here is the
+edge on which its valid rises, not its response handshake, which comes one edge
+later when the master takes it at once.
 
 While ``aresetn`` is low, ``awready``, ``wready`` and ``arready`` are low. After
 ``aresetn`` rises, they rise on the second ``aclk`` edge.
@@ -210,7 +216,8 @@ lookups                          and the access takes one cycle from the lookups
 Two engines at the lookup table  Round-robin order, one a cycle.
 Two engines at the packer        Round-robin order, one a cycle.
 Read and write of one register   One access at a time, the write first when both
-                                 wait.
+                                 wait, unless the previous write response has
+                                 not been taken yet (then the read first).
 Read of HITS, EVENTS or          The read returns the count up to the core cycle
 OUT_STALLS while it counts       in which the core takes the read, all 32 bits
                                  from that one cycle.
