@@ -7,13 +7,15 @@ port on the east edge, and takes its clocks and resets at the southwest corner,
 beside the chip's clock pad. Its ports and registers are described in
 :doc:`interface`.
 
-The clock figures on this page (Clocks) come from run r10c, the layout of
-release 1.1, and name that run. The other layout figures come from run r09a,
-the layout of release 1.0, and each names that run: they were not measured
-again on release 1.1, whose outline, pins, macros, power grid and placement are
-those of r09a. The figures that only sign-off gives (static IR drop, whole-block
-power and the mean clock arrival at the port flops) and the read-back of the
-views come from the release 1.0 build, marked "release".
+Every layout figure on this page comes from run r12f, the layout of release
+1.2, which ``make handoff`` hands off, and names that run. Release 1.2 was laid
+out again from synthesis on, so its outline, pins and supply stripes were read
+again from its abstract and final DEF. The figures that only sign-off gives
+(static IR drop, whole-block power and the mean clock arrival at the registers)
+come from sign-off's release run on the r12f build. The read-back of the views
+(``make handoff_check``), the scan shift simulation and the idle power check ran
+on a fresh clone's build of commit ``6976bf6``, whose final DEF and netlist
+have the same sha256 as r12f's.
 
 Hand-off files
 --------------
@@ -21,7 +23,7 @@ Hand-off files
 ``make handoff`` builds these files in ``build/wuppertal_tee/`` and lists each
 with its size and sha256 in ``build/wuppertal_tee/handoff.txt``.
 ``make handoff_check`` reads the views back as the chip reads them (see
-:doc:`../runs/r09_clock_hub`, Release run).
+:doc:`../runs/r12_changed_rtl`, Release build).
 
 =================================== =====================================================
 File                                Content
@@ -41,19 +43,19 @@ File                                Content
                                     insertion and skew per clock
 =================================== =====================================================
 
-The clock report of run r10c meets every clock target. ``make handoff`` lists
+The clock report of run r12f meets every clock target. ``make handoff`` lists
 the files even where the clock report fails, the report among them.
 
 The timing models give the block's arcs without the 5% derate of its
 constraints. Apply that derate to the model as your timer applies it to any
-cell. Read that way, the models came within 7 ps of the routed timing of the
-release build. The SDC views name pins inside the block, so read them with the netlist,
+cell. Read that way, the models came within 14 ps of the routed timing of run
+r12f at both corners. The SDC views name pins inside the block, so read them with the netlist,
 not with the model.
 
 Outline and pins
 ----------------
 
-The outline is 2816.16 x 2252.88 um (1.25:1, run r09a), with its origin at the
+The outline is 2816.16 x 2252.88 um (1.25:1, run r12f), with its origin at the
 lower left corner. The core inside it is 5783 sites by 584 rows (2775.84 x
 2207.52 um). Signal pins lie on Metal2 on the north and south edges and on
 Metal3 on the east edge. The west edge has no pins. The tables below are
@@ -65,44 +67,44 @@ its edge from the lower left corner.
 ====================== ========= ===== ====== ==== ==================
 Port                   Direction Edge  Layer  Pins Place (um)
 ====================== ========= ===== ====== ==== ==================
-``rx0_hit_data[63:0]`` input     north Metal2 64   764.64 to 797.76
-``rx0_hit_valid``      input     north Metal2 1    793.44
+``rx0_hit_data[63:0]`` input     north Metal2 64   764.64 to 803.04
+``rx0_hit_valid``      input     north Metal2 1    900.48
 ``rx0_clk``            input     north Metal2 1    925.44
-``rx0_rst_n``          input     north Metal2 1    1077.60
+``rx0_rst_n``          input     north Metal2 1    1085.76
 ``rx1_hit_data[63:0]`` input     north Metal2 64   2222.88 to 2253.12
 ``rx1_hit_valid``      input     north Metal2 1    2253.60
 ``rx1_rst_n``          input     north Metal2 1    2254.08
 ``rx1_clk``            input     north Metal2 1    2383.68
-``ev_data[63:0]``      output    east  Metal3 64   162.54 to 194.04
-``ev_ready``           input     east  Metal3 1    252.00
-``ev_valid``           output    east  Metal3 1    254.52
-``s_axi_bresp[1:0]``   output    east  Metal3 2    1609.44 to 1609.86
-``s_axi_rdata[31:0]``  output    east  Metal3 32   1610.28 to 1623.30
-``s_axi_rresp[1:0]``   output    east  Metal3 2    1623.72 to 1624.14
-``s_axi_wdata[31:0]``  input     east  Metal3 32   1624.56 to 1637.58
-``s_axi_wstrb[3:0]``   input     east  Metal3 4    1638.00 to 1639.26
-``s_axi_wvalid``       input     east  Metal3 1    1639.68
-``s_axi_araddr[15:0]`` input     east  Metal3 16   1654.80 to 2158.80
-``s_axi_arready``      output    east  Metal3 1    1674.96
-``s_axi_rready``       input     east  Metal3 1    1675.80
-``s_axi_arvalid``      input     east  Metal3 1    1677.06
-``s_axi_awaddr[15:0]`` input     east  Metal3 16   1680.00 to 2160.90
-``s_axi_wready``       output    east  Metal3 1    1681.26
-``s_axi_rvalid``       output    east  Metal3 1    1683.36
-``s_axi_bready``       input     east  Metal3 1    1688.40
-``s_axi_awready``      output    east  Metal3 1    1690.92
-``s_axi_bvalid``       output    east  Metal3 1    1691.34
-``s_axi_awvalid``      input     east  Metal3 1    1696.38
+``ev_data[63:0]``      output    east  Metal3 64   170.10 to 211.26
+``ev_ready``           input     east  Metal3 1    482.16
+``ev_valid``           output    east  Metal3 1    482.58
+``s_axi_rdata[31:0]``  output    east  Metal3 32   1609.44 to 1638.00
+``s_axi_wdata[31:0]``  input     east  Metal3 32   1615.32 to 1634.22
+``s_axi_wstrb[3:0]``   input     east  Metal3 4    1625.40 to 1633.80
+``s_axi_rresp[1:0]``   output    east  Metal3 2    1637.16 to 1638.42
+``s_axi_bresp[1:0]``   output    east  Metal3 2    1638.84 to 1639.26
+``s_axi_araddr[15:0]`` input     east  Metal3 16   1639.68 to 2158.80
+``s_axi_arvalid``      input     east  Metal3 1    1665.72
+``s_axi_arready``      output    east  Metal3 1    1670.76
+``s_axi_awaddr[15:0]`` input     east  Metal3 16   1672.44 to 2160.90
+``s_axi_wready``       output    east  Metal3 1    1682.52
+``s_axi_wvalid``       input     east  Metal3 1    1683.36
+``s_axi_awready``      output    east  Metal3 1    1687.14
+``s_axi_rready``       input     east  Metal3 1    1688.40
+``s_axi_bready``       input     east  Metal3 1    1690.50
+``s_axi_awvalid``      input     east  Metal3 1    1690.92
+``s_axi_rvalid``       output    east  Metal3 1    1695.12
+``s_axi_bvalid``       output    east  Metal3 1    1696.38
 ``s_axi_arprot[2:0]``  input     east  Metal3 3    2159.22 to 2160.06
 ``s_axi_awprot[2:0]``  input     east  Metal3 3    2161.32 to 2162.16
 ``core_clk``           input     south Metal2 1    40.32
 ``core_rst_n``         input     south Metal2 1    60.48
 ``aclk``               input     south Metal2 1    80.64
 ``aresetn``            input     south Metal2 1    100.80
-``scan_in[15:0]``      input     south Metal2 16   201.60 to 1102.08
-``scan_mode``          input     south Metal2 1    1058.88
-``scan_out[15:0]``     output    south Metal2 16   1081.92 to 1103.52
-``scan_en``            input     south Metal2 1    1105.92
+``scan_in[15:0]``      input     south Metal2 16   201.60 to 1102.56
+``scan_out[15:0]``     output    south Metal2 16   1083.84 to 1104.48
+``scan_en``            input     south Metal2 1    1105.44
+``scan_mode``          input     south Metal2 1    1105.92
 ====================== ========= ===== ====== ==== ==================
 
 ======= ========= ======= ========== ========== ================ ===============
@@ -116,7 +118,7 @@ Net     Layer     Stripes Width (um) Pitch (um) x (um)           y (um)
 
 Six pins (``core_clk``, ``core_rst_n``, ``aclk``, ``aresetn``, ``rx0_clk`` and
 ``rx1_clk``) reach 0.5 um beyond the outline, because the floorplan centres
-their 1 um shapes on the edge (run r09a). Keep that strip free beside them.
+their 1 um shapes on the edge (run r12f). Keep that strip free beside them.
 
 Supplies
 --------
@@ -127,10 +129,10 @@ The outermost stripe of each net on each side belongs to the ring. Feed them
 from horizontal TopMetal2 straps that cross the whole block and drop onto every
 stripe, because the block's IR figure assumes that feed.
 
-Sign-off's static analysis of the release layout took the 38 ``VDD`` and 39
-``VSS`` TopMetal1 pin shapes as ideal sources and found a worst drop of 1.0 mV
-(0.08%) at 1.20 V, with the 63.4 mW of the full-rate workload at the typical
-corner. That figure holds only for a feed along every stripe. The drop of your grid up to the stripes adds to it, and the
+Sign-off's static analysis of run r12f took the 38 ``VDD`` and 39 ``VSS``
+TopMetal1 pin shapes as ideal sources and found a worst drop of 1.4 mV (0.12%)
+on ``VDD`` and 1.0 mV (0.08%) on ``VSS`` at 1.20 V, with the 56.8 mW of the
+full-rate workload at the typical corner. That figure holds only for a feed along every stripe. The drop of your grid up to the stripes adds to it, and the
 3% limit covers both.
 
 TopMetal2 stays free for the chip. The abstract has no shape on TopMetal2, and
@@ -144,35 +146,35 @@ Clocks
 is ``core_clk`` divided by two at the chip, and its rising edges must fall on
 rising edges of ``core_clk`` at the block's ports, because every path between the
 two clocks is timed as a single-cycle path. The worst core_clk and aclk
-crossing slacks of the release 1.1 build, read with the flow's timer on its
-final layout and corner SPEF views, bound the skew that you may leave between
+crossing slacks of run r12f, read with the flow's timer on its final layout and
+corner SPEF views (``make handoff_check``), bound the skew that you may leave between
 the two edges at the ports:
 
 ============================ ========== ========== ========== ==========
 Crossing                     Setup slow Hold slow  Setup fast Hold fast
 ============================ ========== ========== ========== ==========
-``core_clk`` to ``aclk``     1.520 ns   0.733 ns   2.514 ns   0.296 ns
-``aclk`` to ``core_clk``     0.872 ns   0.859 ns   4.941 ns   0.230 ns
+``core_clk`` to ``aclk``     1.390 ns   0.798 ns   2.500 ns   0.248 ns
+``aclk`` to ``core_clk``     0.541 ns   0.877 ns   5.021 ns   0.301 ns
 ============================ ========== ========== ========== ==========
 
 An ``aclk`` edge that comes late takes hold slack from the ``core_clk`` to
 ``aclk`` paths, and one that comes early takes it from the ``aclk`` to
 ``core_clk`` paths. Keep the two edges within 0.2 ns of each other at the ports
-(0.296 ns late and 0.230 ns early were left on the release 1.1 build).
+(run r12f leaves 0.248 ns late and 0.301 ns early).
 
 The insertion delays of the block at the slow corner are:
 
 ========== ============= =========== ======================
 Clock      Earliest sink Latest sink Model clock tree path
 ========== ============= =========== ======================
-core_clk   2.225 ns      2.783 ns    2.089 to 2.621 ns
-aclk       2.526 ns      2.554 ns    2.367 to 2.400 ns
-rx0_clk    0.954 ns      1.323 ns    0.847 to 1.198 ns
-rx1_clk    0.664 ns      1.062 ns    0.517 to 0.896 ns
+core_clk   2.333 ns      2.900 ns    2.193 to 2.732 ns
+aclk       2.520 ns      2.534 ns    2.368 to 2.382 ns
+rx0_clk    0.756 ns      1.152 ns    0.639 to 1.017 ns
+rx1_clk    0.623 ns      1.012 ns    0.492 to 0.863 ns
 ========== ============= =========== ======================
 
-The sink arrivals are from the clock report of run r10c (release 1.1), with the
-5% late derate. The last column is the slow model's range for a sharp rising
+The sink arrivals are from the clock report of run r12f, with the 5% late
+derate. The last column is the slow model's range for a sharp rising
 clock edge, before derates. Every sink comes within the specification's 3.0 ns
 for core_clk and 2.7 ns for the others. The model gives the insertion of each clock pin in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` groups, and counts every
@@ -197,9 +199,9 @@ pairs, the lookup table and the output), and five ingest gates serve the read
 sides of the two lanes, the merge, the dispatcher and the control registers.
 The layout copies each engine's gate and the output gate twice, the dispatcher's
 gate 16 times and each lane's six times, so the netlist holds 53 regional gate
-cells. On run r10c the 23 outputs of the track-unit gates and their copies lie
-within 0.192 ns of each other at the slow corner, and every gating check is met
-at both corners (worst setup slack 0.082 ns at slow, worst hold slack 0.234 ns
+cells. On run r12f the 23 outputs of the track-unit gates and their copies lie
+within 0.106 ns of each other at the slow corner, and every gating check is met
+at both corners (worst setup slack 0.075 ns at slow, worst hold slack 0.220 ns
 at fast).
 
 The ingest gates close while the block holds no hit and no control access, and
@@ -260,14 +262,14 @@ Scan
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
 no inversion between them. They were stitched by location after the first
-placement and hold 17,704 flops in run r09a, 1,106 or 1,107 in each chain:
+placement and hold 17,738 flops in run r12f, 1,108 or 1,109 in each chain:
 
 ========= ====== ========================================================
 Chains    Length Domains, in shift order
 ========= ====== ========================================================
-0 to 7    1,107  ``core_clk``
-8 to 14   1,106  ``core_clk``
-15        1,106  ``core_clk`` (707 flops), ``aclk`` (111), ``rx0_clk``
+0 to 9    1,109  ``core_clk``
+10 to 14  1,108  ``core_clk``
+15        1,108  ``core_clk`` (709 flops), ``aclk`` (111), ``rx0_clk``
                  (144), ``rx1_clk`` (144)
 ========= ====== ========================================================
 
@@ -283,7 +285,7 @@ shift simulation (``make scan_shift``) runs the routed netlist without delays in
 this way: one 40 ns clock on the four clock ports, the reset ports high,
 ``scan_in`` changed on the falling edge, a random pattern and its inverse
 shifted through, ``scan_out`` compared after every shift and every flop compared
-after one and two chain lengths. All 16 chains passed on the release build.
+after one and two chain lengths. All 16 chains passed on the release 1.2 build.
 
 The shift mode's constraints give the scan ports 10 ns (a quarter of the shift
 period) on either side. ``scan_out[0]`` to ``scan_out[14]`` are timed on
@@ -306,7 +308,7 @@ Ports                         Clock      Counted from       Input delay  Output 
 ``rx0_hit_data``                         ``rx0_clk`` pin
 ``rx1_hit_valid``,            rx1_clk    the block's        0.5 / 4.5 ns
 ``rx1_hit_data``                         ``rx1_clk`` pin
-``ev_ready``                  core_clk   mean port-flop     0 / 3.1 ns
+``ev_ready``                  core_clk   mean register      0 / 3.1 ns
                                          arrival
 ``ev_valid``, ``ev_data``     core_clk   likewise                        0 / 3.1 ns
 ``s_axi_*`` inputs            aclk       likewise           0 / 7.8 ns
@@ -316,14 +318,14 @@ Ports                         Clock      Counted from       Input delay  Output 
 ============================= ========== ================== ============ ============
 
 The core and control budgets count from the mean clock arrival at the block's
-port flops. Sign-off measured it without derates on the release layout as
-2.794 ns after the ``core_clk`` edge at its port and 2.469 ns after the ``aclk``
-edge at the slow corner, and 1.261 and 1.109 ns at the fast corner. Measured from the clock
-ports instead, ``ev_valid`` is valid 4.21 ns after the ``core_clk`` edge at the
-slow corner and holds until 1.65 ns after it at the fast corner, and an
-``s_axi_wdata`` bit must be held for 1.81 ns after the ``aclk`` edge at the slow
-corner and 0.90 ns at the fast corner (release build, from the routed timing and
-the models alike). The reset ports are bounded at one core period from the port to
+registers of that clock. Sign-off gives it on run r12f as 2.448 ns after the
+``core_clk`` edge at its port and 2.408 ns after the ``aclk`` edge at the slow
+corner, and 1.144 and 1.133 ns at the fast corner. Measured from the clock ports
+instead, ``ev_valid`` is valid 4.12 ns after the ``core_clk`` edge at the slow
+corner and holds until 1.62 ns after it at the fast corner, and an
+``s_axi_wdata`` bit must be held for 1.82 ns after the ``aclk`` edge at the slow
+corner and 0.95 ns at the fast corner (run r12f, from the routed timing, with
+the models within 0.01 ns of it). The reset ports are bounded at one core period from the port to
 every flop that they clear, and ``scan_en`` and ``scan_mode`` are constants in
 each mode.
 
@@ -365,8 +367,8 @@ shift ``set_max_delay 7.843 -ignore_clock_latency`` ``rx0_clk`` and ``rx1_clk`` 
 shift ``set_false_path -hold``                      the same                      They lose only hold.
 ===== ============================================= ============================= =============================================
 
-The table follows ``constraints/func.sdc`` and ``constraints/shift.sdc`` of run
-r09a. The scan-joint exceptions start at the latches, so they cover the two
+The table follows ``constraints/func.sdc`` and ``constraints/shift.sdc`` of
+release 1.2. The scan-joint exceptions start at the latches, so they cover the two
 joints of chain 15 and no functional path between ``aclk`` and the lane clocks
 (:doc:`../runs/r07_scan_joint_exceptions`). The functional SDC sets them only
 where it finds the latches, which exist from scan stitching on. The
@@ -380,35 +382,34 @@ Power
 =========================== ========== ====================== ================================= =====
 Load                        Power      Corner                 Source                            Run
 =========================== ========== ====================== ================================= =====
-Full-rate workload          63.4 mW    typical, 1.20 V, 25 C  sign-off, whole block with SRAMs  release
+Full-rate workload          56.8 mW    typical, 1.20 V, 25 C  sign-off, whole block with SRAMs  r12f
                                                               (7.4 mW) and clock network
-                                                              (36.0 mW)
-Full-rate workload          68.8 mW    slow, 1.08 V, 125 C    standard cells only (clock        release
-                                                              network 40.2 mW), idle power
+                                                              (29.9 mW)
+Full-rate workload          61.7 mW    slow, 1.08 V, 125 C    standard cells only (clock        r12f
+                                                              network 33.5 mW), idle power
                                                               check
-Idle, lanes clocked, no     6.42 mW    slow, 1.08 V, 125 C    standard cells only (clock        release
-hits                                                          network 4.8 mW), idle power check
+Idle, lanes clocked, no     5.26 mW    slow, 1.08 V, 125 C    standard cells only (clock        r12f
+hits                                                          network 4.0 mW), idle power check
 =========================== ========== ====================== ================================= =====
 
 The full-rate workload is the testbench's ``workload`` run, which carries
-127.5 M hits/s. The idle power check runs it on the routed netlist of the release build
+127.5 M hits/s. The idle power check runs it on the routed netlist of release 1.2
 and reads its activity over 22.5 us of full load and over 20 us of an idle
 period with the lanes clocked and no hits, and times both with the slow SPEF of
 the same layout. The activity comes from a simulation without cell delays, so
-glitch power is left out. Idle power is 9.3% of full load (release), within the
+glitch power is left out. Idle power is 8.5% of full load (run r12f), within the
 specification's 15%, because the ingest gates stop the clock of the lanes' read
-sides, the merge, the dispatcher and the control registers. Run r07, without
-them, read 33.7%.
+sides, the merge, the dispatcher and the control registers.
 
 What is open
 ------------
 
 These points are open:
 
-- Release 1.1 (run r10c) meets the core_clk insertion target with 2.783 ns, and
-  keeps 42 ps of the 0.6 ns skew limit (0.558 ns) and 8 ps of the 0.2 ns spread
-  of the target gates (0.192 ns). Release 1.0 (run r09a) missed the insertion
-  target with 3.306 ns. See :doc:`../runs/r10_clock_network`.
+- The clock report of release 1.2 (run r12f) keeps 0.100 ns of the 3.0 ns
+  core_clk insertion target (2.900 ns), 33 ps of the 0.6 ns skew limit
+  (0.567 ns) and 94 ps of the 0.2 ns spread of the target gates (0.106 ns). Sign-off's worst slacks are +0.075 ns
+  for setup and +0.093 ns for hold. See :doc:`../runs/r12_changed_rtl`.
 - Scan capture is neither constrained nor simulated.
 - The six clock and reset pins named above reach 0.5 um beyond the outline.
 - The kit's SRAM layouts hold empty placeholder cells for their bit cells, which
